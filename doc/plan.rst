@@ -1,0 +1,459 @@
+==========================================
+tormentil-sic: specification and plan
+==========================================
+
+tormentil-sic is the four-carrier frequency-domain interference canceller of the
+backhaul hub baseband chip, in IHP SG13G2 at 125 MHz. The top level ``tormentil``
+holds four hardened copies of the receive-link partition ``rxlink``
+(``u_link0`` to ``u_link3``, west to east). The top transforms the four
+transmit references and broadcasts their spectra. Each link cancels the leakage
+of all four references from its own receive stream by overlap-save filtering
+with a per-bin 4 x 4 complex weight row, adapted by normalized LMS.
+
+This document is the specification. The RTL, the reference model in
+``tb/model`` and the testbench are written against it, and the reference model
+is bit-exact with the RTL.
+
+Signal processing
+=================
+
+Blocks
+------
+
+Every stream carries 16-bit signed I in ``tdata[15:0]`` and Q in
+``tdata[31:16]``. A block is 128 new samples on each of the eight input
+streams (four references, four receive streams). The first 128 samples after
+reset form block 0 on every stream. Block b of link i produces 128 cancelled
+samples on ``out<i>``. Transforms are 256 points long; the input to a reference
+transform is the previous block's 128 samples followed by the new 128. Before
+block 0 the previous samples are zero.
+
+The reference of block b whose weights are constrained is jb = b mod 4. The top
+transforms and broadcasts the references in the order jb, jb+1, jb+2, jb+3
+(mod 4).
+
+Number formats
+--------------
+
+All arithmetic is on two's complement integers. The following operators are
+used below.
+
+=================  ==============================================================
+operator           meaning
+=================  ==============================================================
+``floor(v/2^s)``   arithmetic shift right by s (rounds toward minus infinity)
+``rnd(v,s)``       ``floor((v + 2^(s-1)) / 2^s)`` for s > 0, v for s = 0
+``sat16(v)``       v clipped to [-32768, 32767]
+``sat32(v)``       v clipped to [-2^31, 2^31 - 1]
+``conj(a)``        (a.re, -a.im)
+=================  ==============================================================
+
+Complex values are formed and rounded component by component. A complex
+product ``a*b`` is ``(a.re*b.re - a.im*b.im, a.re*b.im + a.im*b.re)`` computed
+exactly before any rounding.
+
+=============  ====================================  =================================
+quantity       width and scale                       where it is held
+=============  ====================================  =================================
+samples        16-bit I and Q                        streams, banked stores
+spectra X, E   16-bit I and Q, DFT / 256             S SRAMs, link store
+weights W      32-bit I and Q, 2^28 is 1.0           weight SRAMs (I low, Q high word)
+bin power P    32-bit unsigned                       top store, power region
+=============  ====================================  =================================
+
+The transform
+-------------
+
+The transform engine ``xform`` computes a 256-point radix-4 decimation in
+frequency transform in four stages, in place, on 32-bit words that each hold a
+complex sample (I in bits 15:0, Q in bits 31:16). The engine runs in one of two
+directions (forward or inverse) and one of two scalings (``scaled``: shift of 2
+at each stage, ``unscaled``: no shift).
+
+Stage s (0 to 3) has quarter length Q = 4^(3-s) (64, 16, 4, 1). It runs 64
+butterflies. Butterfly (g, n), with group g from 0 to 4^s - 1 and n from 0 to
+Q - 1, reads the four words at p_i = g*4*Q + n + i*Q (i = 0 to 3) as a0 to a3 and
+forms, exactly::
+
+    b0 = (a0 + a2) + (a1 + a3)
+    b2 = (a0 + a2) - (a1 + a3)
+    b1 = (a0 - a2) - j*(a1 - a3)      forward;  (a0 - a2) + j*(a1 - a3) inverse
+    b3 = (a0 - a2) + j*(a1 - a3)      forward;  (a0 - a2) - j*(a1 - a3) inverse
+
+with ``j*(u + j*v) = -v + j*u``. Each bi is then scaled, ``ci = sat16(rnd(bi, 2))``
+when scaled and ``ci = sat16(bi)`` when unscaled, and multiplied by its
+twiddle factor::
+
+    zi = sat16(rnd(ci * w(ei), 14)),   ei = (i * n * 4^s) mod 256
+
+The twiddle table holds, for e = 0 to 255, ``C[e] = round(16384 * cos(2*pi*e/256))``
+and ``S[e] = round(16384 * sin(2*pi*e/256))``, rounded half away from zero.
+The forward twiddle is ``w(e) = (C[e], -S[e])`` and the inverse one
+``(C[e], S[e])``. For e = 0 the factor is exactly (16384, 0), so zi = ci and the
+multiplier may be bypassed. zi is written back to p_i. Stage 3 has Q = 1 and
+uses no twiddle.
+
+After stage 3 the word at position p holds output bin (or tap) ``rev4(p)``,
+where rev4 reverses the four base-4 digits of p. The forward scaled transform
+is the DFT divided by 256. The inverse unscaled transform is the inverse DFT
+without the 1/256 factor, so that an inverse unscaled transform undoes a
+forward scaled one.
+
+A stage 3 butterfly q (0 to 63) reads positions 4q to 4q+3 and produces bins
+kq, kq+64, kq+128 and kq+192, with kq = rev3(q), the three base-4 digits of q
+reversed.
+
+The reference model implements exactly these formulas, in the same order of
+stages and butterflies.
+
+Top: reference spectra and power
+--------------------------------
+
+For each reference j of block b::
+
+    X_j = FFT_scaled([x_j,b-1 , x_j,b])          forward, scaled
+
+The top then forms the bin power for every bin k (0 to 255)::
+
+    S(k) = floor( sum over j of (X_j(k).re^2 + X_j(k).im^2) / 4 )      (32-bit unsigned)
+    P(k) = max( S(k), P(k) + floor((S(k) - P(k)) / 2^a) )              a from ALPHA
+
+and the reciprocal of the regularized power as a mantissa m and exponent n::
+
+    D  = P(k) + delta                        (33-bit, delta from DELTA, at least 1)
+    n  = floor(log2(D))                      (0 to 32)
+    Dt = floor(D / 2^(n-15)) if n >= 15, else D * 2^(15-n)     (2^15 <= Dt < 2^16)
+    m  = floor(2^30 / Dt)                    (2^14 < m <= 2^15)
+
+so that 1/D is close to m * 2^-(15+n). The normalized spectrum is::
+
+    Xn_j(k) = sat16(rnd(X_j(k) * m, 15))     (each component times the unsigned m)
+
+and it is broadcast with n.
+
+Link: filter, error, update
+---------------------------
+
+Each link holds W_j(k) for j = 0 to 3 and k = 0 to 255. The weights used by the
+filter are their upper halves, ``w16 = floor(W / 2^16)`` (per component). For
+block b, with X_j the raw spectra and d the 128 receive samples:
+
+1. Filter, with the references in broadcast order jb, jb+1, jb+2, jb+3::
+
+       Y(k) = sat16(rnd(X_jb(k) * w16_jb(k), 12))                     first reference
+       Y(k) = sat16(Y(k) + rnd(X_j(k) * w16_j(k), 12))                the others, in order
+
+2. Error::
+
+       y = IFFT_unscaled(Y)                         inverse, unscaled
+       e(t) = sat16(d(t) - y(128 + t))              t = 0 to 127, sent on out
+
+3. Error spectrum::
+
+       E = FFT_scaled(v),  v(t) = 0 for t < 128, v(128 + t) = e(t)
+
+4. Update, when adaptation is enabled, for every j and k::
+
+       G      = conj(Xn_j(k)) * E(k)                                  (33-bit parts)
+       u      = n(k) + mu + 4
+       dW     = sat32( floor( (G * 2^32 + 2^(u-1)) / 2^u ) )
+       W_j(k) = sat32(W_j(k) + dW)
+
+   mu is the step shift from the MU register. dW equals G * 2^(28-n-mu), rounded.
+
+5. Constraint of reference jb, when adaptation is enabled, after step 4::
+
+       v16    = floor(W_jb / 2^16)                                    (per bin)
+       h      = IFFT_scaled(v16)                                      inverse, scaled
+       c(t)   = h(128 + t)                                            t = 0 to 127
+       C      = FFT_unscaled(v),  v(t) = 0 for t < 128, v(128 + t) = c(t)
+       W_jb(k) = sat32(W_jb(k) - C(k) * 2^16)
+
+   This removes the taps 128 to 255 of reference jb's filter, the ones that
+   wrap around in overlap-save, from the weights themselves. Each reference is
+   returned to 128 causal taps once in every four blocks, whatever the
+   unconstrained updates of the other three blocks added. Block b+1 filters
+   with the weights after step 5 of block b.
+
+The adaptation enable, mu, alpha and delta are sampled at the start of each
+block and hold for the whole block (steps 1 to 5 and the power update).
+
+After reset the weights, the bin power and the reference history are zero.
+
+Memories
+========
+
+SRAM instances
+--------------
+
+=============================  =========  ========================================  ===========
+instance                       macro      contents                                  level
+=============================  =========  ========================================  ===========
+``u_smem0``, ``u_smem1``       1P 512x64  block samples, then spectra (ping-pong)   top
+``u_tmem0`` to ``u_tmem3``     2P 256x32  top store, banks 0 to 3                   top
+``u_wmem0``, ``u_wmem1``       1P 512x64  weights                                   rxlink
+``u_tmem0`` to ``u_tmem3``     2P 256x32  link store, banks 0 to 3                  rxlink
+=============================  =========  ========================================  ===========
+
+The 1P macro is RM_IHPSG13_1P_512x64_c2_bm_bist and the 2P macro
+RM_IHPSG13_2P_256x32_c2_bm_bist. Every SRAM sits behind its wrapper
+(``sram_sp512x64``, ``sram_tp256x32``), which also captures the read data in a
+flop with no logic in front of it. A read issued in cycle t is available from
+the wrapper in cycle t+2. On the 2P SRAMs, port A only reads and port B only
+writes in functional mode. A_DLY and B_DLY are tied to 1.
+
+S SRAMs
+-------
+
+Block b uses ``u_smem`` (b mod 2). While block b arrives, sample t (0 to 127)
+of reference j is written into word ``{j, 0, t[5:0]}``, into bits 31:0 for
+t < 64 and bits 63:32 otherwise, with the bit mask. The transform of reference
+j then replaces words ``{j, a}`` (a = 0 to 127) with its spectrum: word a holds
+bin ``k0 = {a[6], 0, a[5:0]}`` in bits 31:0 and bin ``k1 = k0 + 64`` in bits
+63:32. Both broadcast passes read these words.
+
+Banked stores
+-------------
+
+Each level's four 2P SRAMs form one store of four banks. A word of region r at
+index i (0 to 255) lies in bank ``(i[1:0] + i[3:2] + i[5:4] + i[7:6]) mod 4`` at
+bank address ``{r[1:0], i[7:2]}``. The four words of every butterfly, and the
+two bins of every beat, then lie in four (or two) different banks. A half h of
+a region is its indices ``{h, t[6:0]}``.
+
+======  ====================  =================================================
+level   region                contents
+======  ====================  =================================================
+top     0 work                transform work, position p
+top     1 power               P(k) at index k
+top     2, 3 history          reference j at region 2 + j[1], index {j[0], t}
+rxlink  0 work                transform work; after the constraint, C(k) at rev4(k)
+rxlink  1 receive             half b mod 2 holds d(t) of block b, later c(t)
+rxlink  2 sum and error       Y(k) during the filter, E(k) after the error transform
+rxlink  3 output              half b mod 2 holds e(t) of block b
+======  ====================  =================================================
+
+Weight SRAMs
+------------
+
+``u_wmem0`` holds W_j(k) for k[6] = 0 and ``u_wmem1`` for k[6] = 1, both at
+address ``{j, k[7], k[5:0]}``, with the real part in bits 31:0 and the
+imaginary part in bits 63:32. A beat (j, a) therefore reads and writes address
+``{j, a}`` in both SRAMs.
+
+Store access
+------------
+
+Three kinds of client share a store.
+
+- The transform engine issues a butterfly at a cycle t and writes its results
+  at t + ``XF_LAT`` (and t + ``XF_LAT`` + 1 where a butterfly writes in two
+  cycles). Its reads take cycle t (and t + 1 where a mode reads twice).
+- One fixed-timing client (the weight unit in a link, the broadcast unit in the
+  top) accesses the store at times set by the broadcast. It announces each
+  use of port A or of port B ``XF_RESV`` = 16 cycles ahead, on any bank. The
+  engine issues a butterfly only where none of the port cycles that the
+  butterfly will use is announced.
+- Stream clients (receive writes, output reads, the power unit, the clear
+  after reset) take a bank port in a cycle where neither of the others uses it,
+  and wait otherwise.
+
+``XF_LAT`` and ``XF_RESV`` are constants of the package ``xform_pkg``. An
+assertion in each store checks that no bank port is driven by two clients in
+one cycle.
+
+Transform jobs
+--------------
+
+=====  ======  =====================  ===========================================  ==============================================
+level  job     direction, scaling     stage 0 input                                stage 3 output
+=====  ======  =====================  ===========================================  ==============================================
+top    FFT j   forward, scaled        history j (positions 0 to 127) and S words   S words ``{j, a}``, each also a raw beat;
+                                      ``{j, 0, n}``; writes the new samples to      two words a butterfly
+                                      history j
+link   J1      inverse, unscaled      region 2 (Y) at p                            e(t) = sat16(d(t) - y(128+t)) into output half
+                                                                                   b mod 2; d from receive half b mod 2
+link   J2      forward, scaled        zeros, then output half b mod 2              E(k) into region 2 at k
+link   J3      inverse, scaled        region 0 (v16 of reference jb) at p          c(t) = h(128+t) into receive half b mod 2
+link   J4      forward, unscaled      zeros, then receive half b mod 2             C(k) in place in region 0 (position rev4(k))
+=====  ======  =====================  ===========================================  ==============================================
+
+A job reads and writes every other stage in region 0. Stage 0 of a zero-padded
+input reads only the upper half: a0 = a1 = 0, a2 = half word n and a3 = half
+word n + 64.
+
+Partition interface
+===================
+
+Ports
+-----
+
+Every partition input except the clock, the reset and the scan ports is
+registered at the partition edge, and so is every output except
+``scan_out``. The top registers each signal that it sends to a link in a flop
+placed above that link.
+
+==================  =====  =========  ====================================================
+port                dir    width      meaning
+==================  =====  =========  ====================================================
+clk                 in     1          core clock
+rst_n               in     1          core reset, active low
+bc_start            in     1          a block starts; bc_ref gives jb
+bc_valid            in     1          a beat is on bc_data
+bc_norm             in     1          0 raw pass, 1 normalized pass
+bc_ref              in     2          reference j of the beat (jb with bc_start)
+bc_addr             in     7          word a of the beat
+bc_data             in     64         bin k0 in 31:0, bin k1 in 63:32
+bc_exp0, bc_exp1    in     6          exponent n of bins k0 and k1 (normalized pass)
+cfg_adapt           in     1          adaptation enable, sampled at bc_start
+cfg_mu              in     5          step shift mu, sampled at bc_start
+sts_ready           out    1          clear after reset done, not holding for BIST
+sts_rx_full         out    1          the receive half of the next block is full
+sts_out_room        out    1          an output half is free for the next block
+sts_e_ready         out    1          E(k) of the current block is ready
+sts_idle            out    1          no work of any block is left
+mbist_hold          in     1          stop streams for memory BIST
+mbist_run           in     1          run March C- on the six SRAMs
+mbist_done          out    1          the test has finished
+mbist_fail          out    6          u_wmem0, u_wmem1, u_tmem0 to u_tmem3 failed
+test_mode           in     1          scan test mode
+scan_en             in     1          scan shift enable
+scan_in             in     16         chain inputs
+scan_out            out    16         chain outputs, each from its lockup latch
+rx_tdata            in     32         receive stream
+rx_tvalid           in     1
+rx_tready           out    1
+out_tdata           out    32         cancelled stream
+out_tvalid          out    1
+out_tready          in     1
+==================  =====  =========  ====================================================
+
+Broadcast
+---------
+
+The top sends ``bc_start`` for one cycle at the start of every block, with
+``bc_ref`` = jb and ``bc_valid`` low. The raw pass follows. It sends the four
+references in the order jb, jb+1, jb+2, jb+3, and the 128 words of each in
+the order in which stage 3 produces them (a = kq, then a = 64 + kq, for
+q = 0 to 63), at up to one beat a cycle. When every link shows
+``sts_e_ready`` and the power update is done, the top sends the normalized
+pass: the same references in the same order, words a = 0 to 127 in order, at
+most one beat every two cycles, with bc_data = Xn and the exponents in
+``bc_exp0`` and ``bc_exp1``.
+
+The broadcast takes the same number of cycles, at most 6, from the S SRAM
+access (the write of a raw beat, the read of a normalized one) to every
+link's input register. The last normalized beat of a block reaches the links
+before the first raw beat of the next.
+
+Block schedule
+==============
+
+The top starts block b when every reference has delivered block b into its S
+SRAM, every link shows ``sts_ready``, ``sts_rx_full`` and ``sts_out_room``, the
+top's transform engine is idle, no memory BIST is pending, CTRL.RUN is set and
+the normalized pass of block b-1 has at most ``START_LEAD`` cycles left. Stage 3
+of the first reference of block b does not start before that pass has ended.
+
+In a link, the filter accumulates Y in region 2 as the raw beats arrive. After
+the last raw beat, J1 and J2 run and the link raises ``sts_e_ready``. During
+the normalized pass every beat updates both weights of its word, a read and a
+write on each weight SRAM, so a beat takes two cycles. The beats of reference
+jb (the first 128) also write v16 into region 0. J3 and J4 start after beat 128
+and may run on into the raw pass of block b+1, between the weight unit's
+announced store cycles. The correction of W_jb then runs on the weight SRAMs in
+cycles that no beat uses. Reference jb of block b is the last reference that
+block b+1 filters, and the link checks by assertion that its correction has
+ended before block b+1 reads those weights.
+
+Registers
+=========
+
+The register port is a four-phase handshake in the ``reg_clk`` domain. The
+master sets ``reg_addr``, ``reg_we`` and ``reg_wdata``, raises ``reg_req`` and
+holds all four until ``reg_ack`` rises; for a read, ``reg_rdata`` is valid while
+``reg_ack`` is high. It then lowers ``reg_req`` and waits for ``reg_ack`` to fall
+before the next request. Addresses are byte addresses of 32-bit registers.
+
+=======  ========  ======  =========  ==========================================================
+address  name      access  reset      fields
+=======  ========  ======  =========  ==========================================================
+0x000    ID        RO      0x544F5231 identification
+0x004    CTRL      RW      0x3        bit 0 RUN (start blocks), bit 1 ADAPT (update weights)
+0x008    MU        RW      10         bits 4:0 step shift mu
+0x00C    ALPHA     RW      3          bits 3:0 power smoothing shift a
+0x010    DELTA     RW      256        bits 31:0 regularization delta; 0 is stored as 1
+0x020    STATUS    RO      0          bit 0 READY, bit 1 HOLD (memory BIST requested), bit 2 BIST_DONE
+0x024    BLOCKS    RO      0          blocks started since reset
+0x028    STALLS    RO      0          cycles in which a block was due but a stream had not delivered it
+                                      or an output had no room
+=======  ========  ======  =========  ==========================================================
+
+Other addresses read as zero and ignore writes. CTRL, MU, ALPHA and DELTA are
+sampled at the start of each block, so a write during a block takes effect in
+the next one.
+
+Test access port
+================
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register, which loads
+IDCODE in Test-Logic-Reset.
+
+===========  ======  =========  ================================================================
+instruction  code    DR length  data register
+===========  ======  =========  ================================================================
+IDCODE       0x1     32         0x17AE1001
+MBIST_CTRL   0x8     1          START, loaded at Update-DR, cleared by trst_n and Test-Logic-Reset
+MBIST_STATUS 0x9     32         bit 0 DONE, bit 1 PASS, bits 7:2 top SRAMs (u_smem0, u_smem1,
+                                u_tmem0 to u_tmem3), bits 13:8 u_link0 (u_wmem0, u_wmem1,
+                                u_tmem0 to u_tmem3), bits 19:14 u_link1, 25:20 u_link2, 31:26 u_link3
+BYPASS       0xF     1          and every other code
+===========  ======  =========  ================================================================
+
+Memory BIST
+===========
+
+A rising edge of START, seen in the ``clk`` domain, requests the test. The
+synchronizer and the edge detector of START reset to 1, so that a START left
+high through a reset of ``clk`` does not start the test again. The request
+raises HOLD: every input stream lowers ``tready``, the top starts no further
+block, and each output stream sends only the samples already read from its
+SRAM and then keeps ``tvalid`` low until ``rst_n``. The samples of the output
+buffer that were not sent are discarded. When the top and every link are idle,
+the engines of all five levels run March C- at once on their six SRAMs, each
+2P SRAM once through port A and once through port B. Each engine keeps MEN and
+BIST_MEN low for one cycle on each side of every change of BIST_EN. DONE and
+the fail bits then hold until ``rst_n``. The test destroys the SRAM contents,
+so the design must be reset before it carries traffic again.
+
+Clocks and resets
+=================
+
+=========  ======  =========  ==============================================
+clock      period  reset      logic
+=========  ======  =========  ==============================================
+clk        8 ns    rst_n      datapath, register file, BIST
+reg_clk    20 ns   reg_rst_n  register port handshake
+tck        100 ns  trst_n     TAP
+=========  ======  =========  ==============================================
+
+Each reset asserts asynchronously and is released through ``rst_sync`` in its
+own domain. The register port's handshake synchronizers are cleared by both
+resets, each passed through a two-flop synchronizer into the other domain and
+used there as a synchronous clear.
+
+- ``rst_n`` alone resets the datapath, the register file and the BIST state,
+  then clears the weights, the bin power and the reference history (about 520
+  cycles) with every input ``tready`` low. A register request pending at the
+  port is held and is served after the reset ends.
+- ``reg_rst_n`` alone resets the port side of the handshake. A request that the
+  core has taken completes in the core; one it has not taken is dropped.
+- ``trst_n`` alone resets the TAP. A test in progress runs on.
+
+============  =================================================================
+reset         minimum length
+============  =================================================================
+rst_n         80 ns (ten clk cycles, four reg_clk cycles)
+reg_rst_n     80 ns (four reg_clk cycles, ten clk cycles)
+trst_n        200 ns (two tck cycles)
+============  =================================================================
