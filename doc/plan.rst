@@ -384,12 +384,17 @@ address  name      access  reset      fields
 0x00C    ALPHA     RW      3          bits 3:0 power smoothing shift a
 0x010    DELTA     RW      256        bits 31:0 regularization delta; 0 is stored as 1
 0x020    STATUS    RO      0          bit 0 READY, bit 1 HOLD (memory BIST requested), bit 2 BIST_DONE
-0x024    BLOCKS    RO      0          blocks started since reset
+0x024    BLOCKS    RO      0          blocks started since reset (wraps)
 0x028    STALLS    RO      0          cycles in which a block was due but a stream had not delivered it
-                                      or an output had no room
+                                      or an output had no room (wraps)
 =======  ========  ======  =========  ==========================================================
 
-Other addresses read as zero and ignore writes. CTRL, MU, ALPHA and DELTA are
+Other addresses read as zero and ignore writes, and unused bits of a
+register read as zero. A block is due in a cycle where RUN and READY are set,
+no memory BIST is requested, the top's engine is idle and the previous
+normalized pass is within ``START_LEAD`` of its end. Once ``reg_ack`` has risen
+it stays high until ``reg_req`` falls, whatever the core's reset does, and the
+request is not served again. CTRL, MU, ALPHA and DELTA are
 sampled at the start of each block, so a write during a block takes effect in
 the next one.
 
@@ -403,12 +408,16 @@ IDCODE in Test-Logic-Reset.
 instruction  code    DR length  data register
 ===========  ======  =========  ================================================================
 IDCODE       0x1     32         0x17AE1001
-MBIST_CTRL   0x8     1          START, loaded at Update-DR, cleared by trst_n and Test-Logic-Reset
+MBIST_CTRL   0x8     1          START, loaded at Update-DR, captured as its value, cleared by trst_n
+                                and Test-Logic-Reset
 MBIST_STATUS 0x9     32         bit 0 DONE, bit 1 PASS, bits 7:2 top SRAMs (u_smem0, u_smem1,
                                 u_tmem0 to u_tmem3), bits 13:8 u_link0 (u_wmem0, u_wmem1,
                                 u_tmem0 to u_tmem3), bits 19:14 u_link1, 25:20 u_link2, 31:26 u_link3
 BYPASS       0xF     1          and every other code
 ===========  ======  =========  ================================================================
+
+The instruction register captures binary 0001. PASS is DONE with no fail bit
+set. A rising edge of START while HOLD is already set is ignored.
 
 Memory BIST
 ===========
@@ -438,7 +447,8 @@ tck        100 ns  trst_n     TAP
 =========  ======  =========  ==============================================
 
 Each reset asserts asynchronously and is released through ``rst_sync`` in its
-own domain. The register port's handshake synchronizers are cleared by both
+own domain. With ``test_mode`` high, ``rst_sync`` passes the port reset straight
+through, so that the scan patterns control every reset. The register port's handshake synchronizers are cleared by both
 resets, each passed through a two-flop synchronizer into the other domain and
 used there as a synchronous clear.
 

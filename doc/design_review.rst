@@ -1,0 +1,211 @@
+===========================
+tormentil-sic design review
+===========================
+
+The plan was reviewed against the requirements by reading alone, working
+concrete cases through it step by step and recomputing its budgets. Findings
+R1 to R14 come from the first review, and S1 to S6 from a second review of the
+revised plan. Each finding was shown with its failing case. The plan and the
+specification were then fixed, or the row gives the reason for no change. A
+later change to the architecture is reviewed the same way and adds its rows
+here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 32 26
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - The single-port S SRAM was booked twice. The raw beats of reference j
+       read it while the transform of reference j+1 loaded from it, so a
+       transform took at least 384 cycles and the normalized pass ended near
+       cycle 3,290, after block b+2 began to arrive in the same SRAM at
+       3,200.
+     - serious
+     - Stage 0 reads the new samples and writes the history as it goes.
+       Stage 3 writes one S word a cycle, and that word is the raw beat of
+       the same cycle, so the raw pass needs no second read.
+     - Store assertion that no port is driven twice in a cycle, assertion
+       that the S SRAM of block b is idle before block b+2 writes it, and
+       the workload run (``block_cycles``)
+   * - R2
+     - A transform output word held bins k and k+128, while the weights were
+       split by bin parity. Both weights of a beat then lay in one
+       single-port SRAM, and the filter ran at half the broadcast rate.
+     - serious
+     - An S word holds bins k and k+64 of one reference. ``u_wmem0`` holds
+       the bins with k[6] = 0 and ``u_wmem1`` those with k[6] = 1.
+     - Assertion that every beat reads one weight from each weight SRAM, and
+       the workload run
+   * - R3
+     - The output buffer held one block. A sink taking one sample every 25
+       cycles and starting 1,000 cycles late lost samples 92 to 127 when
+       block b+1 overwrote them.
+     - serious
+     - The output region holds two blocks, and a block starts only when
+       every link has a free half.
+     - Slow-sink run
+   * - R4
+     - With ``out_tready`` registered at the partition edge, a sample was
+       sent twice when ``tready`` rose for two cycles after being low.
+     - serious
+     - Every stream port passes through a register slice with a two-entry
+       skid buffer.
+     - Random-handshake run at both levels
+   * - R5
+     - Registers on ``scan_in`` and ``scan_out`` at the partition edge made
+       128 crossings between the partition trees and the top tree with no
+       lockup latch.
+     - serious
+     - The scan ports are not registered. Each partition chain ends in a
+       lockup latch that drives ``scan_out``.
+     - Scan shift simulation through all 16 chains on the final netlist, and
+       flat timing of shift hold across the partitions
+   * - R6
+     - A reset of one side of the register port let the other side finish a
+       request with stale data. ``rst_n`` alone raised ``reg_ack`` with zero
+       read data, and ``reg_rst_n`` alone wrote zero to address 0.
+     - serious
+     - Address, write data and read data sit in registers without reset,
+       loaded only while the handshake is idle. Both resets clear both
+       handshake synchronizers, and a request that the core has taken
+       completes.
+     - Reset runs, with each reset alone in every cycle of a register
+       transfer and an access in the first cycle after each reset
+   * - R7
+     - After reset P(k) was near zero, so the first normalized steps were
+       2^a times the steady step and above the NLMS bound. SRAM contents
+       left from an earlier run, or random in gate simulation, corrupted the
+       output after reset.
+     - serious
+     - P(k) is the larger of S(k) and its smoothed value. After ``rst_n``
+       the weights, the bin power and the history are cleared with every
+       input ``tready`` low.
+     - Silent-reference run, and reset runs from a random start state and in
+       mid-traffic
+   * - R8
+     - Memory BIST started in mid-block reached the SRAMs in the cycle around
+       a BIST_EN change, against the datasheet. CLK and BIST_CLK on separate
+       gated nets made ``bist`` timing start from the wrong pin, and traffic
+       resumed on destroyed contents.
+     - serious
+     - The sequencers stop at a block boundary and the inputs are held. MEN
+       and BIST_MEN stay low for one cycle on each side of every change. CLK
+       and BIST_CLK share one ungated net, and a reset is required after the
+       test.
+     - BIST-during-traffic run, and the mbist run on the final netlist
+   * - R9
+     - The top band could not hold the S SRAM row (191 um) with the 200 um
+       keep-out below it (391 um against about 375 um), and six SRAMs in one
+       row needed 4,380 um of a die about 4,440 um wide.
+     - serious
+     - The keep-out sits in the macro row beside ``u_smem1``, the 2P SRAMs
+       form two facing pairs around ``xform``, and the band height is
+       derived from its contents.
+     - Floorplan check in CI (keep-out, macro orientation, pin sides, band
+       density), and the placement checks of sign-off
+   * - R10
+     - LANES chosen by cell count could fall below 3, where the block time
+       (about 4,800 cycles at two lanes) misses the 3,200-cycle limit.
+     - serious
+     - None, because the requirements accept one to three lanes. A setting
+       below 3 leaves the block time as a listed miss.
+     - Cell count of the first synthesis, with the LANES decision in its run
+       record, and the workload run
+   * - R11
+     - A cell limit of twice the planned size lets synthesis reach three
+       times the plan, since the size check allows 1.5 times the limit.
+     - serious
+     - None, because the planned size is an estimate that synthesis settings
+       alone move by half. Each level's count is reported against the
+       planned 24,000 and 26,000.
+     - Cell count in every synthesis run record
+   * - R12
+     - The port budgets named only ``func`` and ``bist``, so a capture-mode
+       constraint could hide a hold miss behind a large minimum delay.
+     - minor
+     - The limits give the port budgets in all four modes.
+     - ``signoff run --early`` at every level in CI, and the port budget
+       check of sign-off
+   * - R13
+     - The normalized pass ended at 3,075 and the W_jb update near 3,340, not
+       at 3,060 and 3,210, which left less margin before the next block
+       filtered with those weights.
+     - minor
+     - The schedule was recounted port by port. The top transforms the
+       references in the order jb, jb+1, jb+2, jb+3, so the previous block's
+       constrained reference is filtered last.
+     - Assertion that the correction of W_jb ends before block b+1 reads
+       those weights
+   * - R14
+     - The RTL was to print ``mbist_cycles``, which needs a system task, and
+       the testbench was to check the broadcast latency inside the design,
+       which it cannot see.
+     - minor
+     - The testbench times the test from the TAP update that starts it to
+       the first status read that shows it done. An RTL assertion holds the
+       broadcast latency at 6 cycles or less, equal for every link.
+     - mbist run (``mbist_cycles``), and the broadcast latency assertion in
+       every run
+   * - S1
+     - A reset of one side asynchronously cleared a synchronizer that feeds
+       running logic on the other side. ``reg_rst_n`` falling alone during a
+       write could half-load a 32-bit register.
+     - serious
+     - Each side's reset passes through a two-flop synchronizer into the
+       other domain and acts there only as a synchronous clear of the
+       handshake. The minimum reset length covers that delay.
+     - Reset runs in every cycle of a register transfer, and the crossing
+       check of sign-off
+   * - S2
+     - The rotating gradient constraint never removed the wrap-around taps
+       that the unconstrained updates of the other three blocks add, so the
+       weights settled as if there were no constraint.
+     - serious
+     - The constraint acts on the weights of reference jb after the update.
+       The FFT of taps 128 to 255 of their inverse transform is subtracted,
+       so each reference returns to 128 causal taps every four blocks.
+     - Reference model, bit-exact in every bench run, the workload run, and
+       the model's convergence test
+   * - S3
+     - The shortest block time was about 3,110 cycles, not 2,200, and the
+       start rule let the next block's filter reads collide with the weight
+       updates.
+     - serious
+     - A block starts only when the normalized pass of the previous block has
+       at most ``START_LEAD`` cycles left, and its raw beats wait until that
+       pass has ended. The correction of W_jb runs in weight SRAM cycles that
+       no beat uses.
+     - Workload run (``block_cycles`` against 3,200), and the assertion that
+       the correction of W_jb ends before block b+1 reads those weights
+   * - S4
+     - The reset required after memory BIST started the test again, because
+       START stayed high in the TAP and the cleared synchronizer saw a new
+       rising edge.
+     - serious
+     - The test starts on a rising edge of the synchronized START, and the
+       synchronizer and the edge detector reset to 1.
+     - BIST-during-traffic run (``rst_n`` after the test, then traffic
+       resumes)
+   * - S5
+     - Memory BIST started during traffic could present BIST or stale data as
+       valid cancelled samples.
+     - serious
+     - Once held, each output sends only the samples already read from its
+       SRAM and then keeps ``tvalid`` low until ``rst_n``. The rest of the
+       output buffer is discarded, and the test does not wait for
+       ``out_tready``.
+     - BIST-during-traffic run
+   * - S6
+     - Scan capture pulsed all three clocks together with no hold check
+       between their domains, although ``reg_clk`` flops feed ``clk`` flops
+       directly.
+     - serious for test
+     - Each capture pattern pulses one clock domain and holds the others, as
+       the capture constraints and the integration notes state.
+     - Capture-mode constraints and the integration notes. No patterns are
+       generated in the project.
