@@ -316,7 +316,10 @@ When requests meet
    * - ``rst_n`` during a register transfer
      - The request is held and served after ``rst_n`` ends. A write then
        takes effect after the reset values are loaded, and a read returns
-       the value after reset.
+       the value after reset. A request whose acknowledge is already on its
+       way to the port when ``rst_n`` asserts (a window of about three
+       ``reg_clk`` cycles) completes instead. Its write landed before the
+       reset, so a read-back shows the reset value.
    * - ``reg_rst_n`` during a register transfer
      - ``reg_ack`` is low while the port side is in reset. A request that
        the core has taken completes in the core, whole, and one that it has
@@ -330,7 +333,8 @@ When requests meet
        ``rst_n`` or ``reg_rst_n`` ends is served, and ``reg_ack`` rises once
        both sides of the handshake are out of reset. The inputs accept data
        only after the clear that follows ``rst_n``. The TAP follows ``tms``
-       from the first ``tck`` after ``trst_n`` ends.
+       from the third rising edge of ``tck`` after ``trst_n`` ends, because
+       its reset is released through a synchronizer.
    * - ``rst_n`` during a stream transfer
      - Every ``tready`` and ``tvalid`` falls as ``rst_n`` asserts, so a
        sample presented in that cycle is not transferred. Output samples not

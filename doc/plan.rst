@@ -455,10 +455,12 @@ used there as a synchronous clear.
 - ``rst_n`` alone resets the datapath, the register file and the BIST state,
   then clears the weights, the bin power and the reference history (about 520
   cycles) with every input ``tready`` low. A register request pending at the
-  port is held and is served after the reset ends.
+  port is held and is served after the reset ends, unless its acknowledge was
+  already on its way to the port, in which case it completes before the reset.
 - ``reg_rst_n`` alone resets the port side of the handshake. A request that the
   core has taken completes in the core; one it has not taken is dropped.
-- ``trst_n`` alone resets the TAP. A test in progress runs on.
+- ``trst_n`` alone resets the TAP. A test in progress runs on. The TAP
+  follows ``tms`` from the third rising edge of ``tck`` after ``trst_n`` rises.
 
 ============  =================================================================
 reset         minimum length
