@@ -1,0 +1,237 @@
+# tormentil-sic build
+
+# Levels and stages
+#
+# Every level builds in build/<level>/, and build/ may be a plain empty
+# folder. Synthesis writes synth.v. Each layout stage runs
+# flow/<stage>.tcl with the router, in the order of STAGES. It reads the
+# previous stage's build/<level>/<previous>.odb (the floorplan reads
+# synth.v) and writes build/<level>/<stage>.odb and
+# build/<level>/<stage>.def. A stage script finds its inputs in these
+# environment variables:
+#
+#   LEVEL        rxlink or tormentil
+#   NETLIST      build/<level>/synth.v
+#   SDC          constraints/<level>.sdc, read with SIGNOFF_MODE unset
+#   BUILD_DIR    build/<level>
+#   PREVIOUS     the previous stage, empty for the floorplan
+#   RXLINK_LEF   at the top, the partition's abstract
+#   RXLINK_LIB   at the top, the partition's slow timing view
+#   PDK_ROOT, FLOW_HOME, THREADS
+#
+# flow/views.tcl writes a level's views from $BUILD_DIR/$INPUT.odb into
+# $VIEWS, one corner a call (CORNER is slow, typ or fast): $LEVEL.lef,
+# $LEVEL.v, ${LEVEL}_$CORNER.lib and ${LEVEL}_$CORNER.spef. TIMING_VIEWS
+# is set for it, so that the SDC leaves out the port drivers.
+# flow/gds.py merges a level's final.def with the kit's GDS into
+# final.gds in KLayout (-rd level, def, out). flow/check.tcl holds a
+# placed level to the floorplan and scan targets, and exits 1 on a miss.
+#
+# A stage runs again only when the content of one of its inputs or its
+# command changes. The hash of both stands in build/<level>/<stage>.key,
+# which is rewritten only when it differs.
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+
+include tools/tools.mk
+
+BUILD ?= build
+LEVELS := rxlink tormentil
+STAGES := floorplan pdn place cts route final
+VIEW_STAGE ?= final
+
+# Kit views
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAMS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+CELL_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+MACRO_LEFS := $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lef/$(sram).lef)
+SLOW_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib)
+SRAM_MODELS := $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+  $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v
+export PDK_ROOT FLOW_HOME THREADS
+
+# Sources, as each level's design description lists them
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+RTL_rxlink := $(call design_files,rxlink)
+RTL_tormentil := $(call design_files,tormentil)
+BOXES_rxlink :=
+BOXES_tormentil := rxlink
+CLOCKS_rxlink := clk
+CLOCKS_tormentil := clk reg_clk tck
+
+# Lanes, for a trial of the sizing parameter only
+LANES ?=
+PARAMETERS := $(if $(LANES),LANES=$(LANES))
+
+# Flow files that every stage reads
+STAGE_SCRIPTS := $(foreach stage,$(STAGES) views check,flow/$(stage).tcl) flow/gds.py
+FLOW_COMMON := $(filter-out $(STAGE_SCRIPTS),$(sort $(shell find flow -type f 2>/dev/null)))
+
+# Partition views at the top
+PARTITION_VIEWS_rxlink :=
+PARTITION_VIEWS_tormentil := $(BUILD)/rxlink/views/rxlink.lef $(BUILD)/rxlink/views/rxlink_slow.lib
+
+# Content stamp: the hash of the input files and the command
+stamp = @mkdir -p $(@D); { echo '$(2)'; sha256sum $(1); } | sha256sum > $@.new; \
+  if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "changed: $@"; fi
+
+.PHONY: all rtl lint bench synth equiv floorplan pdn place cts route final gds views early signoff ci clean size model-test floorplan-check FORCE
+FORCE:
+
+all: gds
+
+# Generated RTL against its generator
+rtl:
+	@mkdir -p $(BUILD)/rtl
+	@echo "rtl: regenerating the twiddle table"
+	python3 scripts/xform_twiddle.py $(BUILD)/rtl/xform_twiddle.sv
+	@cmp rtl/common/xform_twiddle.sv $(BUILD)/rtl/xform_twiddle.sv || \
+	  { echo "rtl: rtl/common/xform_twiddle.sv differs from its generator"; exit 1; }
+	@echo "rtl: generated files are current"
+
+# Lint
+$(BUILD)/lint/cells.sv:
+	@mkdir -p $(@D)
+	@printf '%s\n' \
+	  'module sg13g2_slgcp_1 (input CLK, input GATE, input SCE, output GCLK); endmodule' \
+	  'module sg13g2_dllrq_1 (input D, input GATE_N, input RESET_B, output Q); endmodule' > $@
+
+lint: $(BUILD)/lint/cells.sv
+	@echo "lint: rxlink"
+	$(call lint,rxlink,$(RTL_rxlink),$(BUILD)/lint/cells.sv $(SRAM_MODELS))
+	@echo "lint: tormentil"
+	$(call lint,tormentil,$(RTL_tormentil),$(BUILD)/lint/cells.sv $(SRAM_MODELS))
+	@echo "lint: clean"
+
+# Testbench and design descriptions, through sign-off
+bench:
+	@for level in $(LEVELS); do \
+	  echo "bench: $$level"; \
+	  $(SIGNOFF) signoff/$$level.toml --only lock,design,bench --out $(BUILD)/bench/$$level || exit 1; \
+	done
+
+model-test:
+	SIMULATE="$(SIMULATE)" BUILD_DIR=$(BUILD) tests/model/run_model_test.sh
+
+# Synthesis
+define synth_rules
+SYNTH_$(1) = $$(call synthesize,$(1),$(1),$$(RTL_$(1)),constraints/$(1).sdc,$$(PARAMETERS),$$(BOXES_$(1)))
+
+$(BUILD)/$(1)/synth.key: $$(RTL_$(1)) constraints/$(1).sdc tools/synth.tcl tools/tools.mk FORCE
+	$$(call stamp,$$(filter-out FORCE,$$^),$$(SYNTH_$(1)) $$(TOOL_VERSIONS))
+
+$(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.key
+	@echo "synthesis: $(1) $(PARAMETERS)"
+	$$(SYNTH_$(1))
+	@grep -E '^(cells|registers|area) ' $(BUILD)/$(1)/synth.rpt | sed 's/^/synthesis: $(1) /'
+endef
+$(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
+
+synth: $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth.v)
+
+# Synthesized netlists against the RTL
+equiv: synth
+	$(call equivalence,rxlink,$(BUILD)/rxlink/synth.v,$(CLOCKS_rxlink))
+	$(call equivalence,tormentil,$(BUILD)/tormentil/synth.v,$(CLOCKS_tormentil))
+
+# Cell counts as sign-off takes them
+size: synth
+	@for level in $(LEVELS); do \
+	  echo "size: $$level"; \
+	  $(SIGNOFF) signoff/$$level.toml --only size -v --out $(BUILD)/size/$$level || exit 1; \
+	done
+
+# Layout stages
+define stage_rules
+$(BUILD)/$(1)/$(2).key: flow/$(2).tcl $(FLOW_COMMON) $(if $(3),$(BUILD)/$(1)/$(3).odb,$(BUILD)/$(1)/synth.v) constraints/$(1).sdc $(PARTITION_VIEWS_$(1)) FORCE
+	$$(call stamp,$$(filter-out FORCE,$$^),$(1) $(2) $$(TOOL_VERSIONS))
+
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).key
+	@echo "layout: $(1) $(2)"
+	LEVEL=$(1) NETLIST=$(BUILD)/$(1)/synth.v SDC=constraints/$(1).sdc BUILD_DIR=$(BUILD)/$(1) PREVIOUS=$(3) \
+	  $(if $(PARTITION_VIEWS_$(1)),RXLINK_LEF=$(word 1,$(PARTITION_VIEWS_$(1))) RXLINK_LIB=$(word 2,$(PARTITION_VIEWS_$(1)))) \
+	  $$(call layout,flow/$(2).tcl,$(BUILD)/$(1)/$(2).log)
+	@test -s $(BUILD)/$(1)/$(2).def || { echo "layout: $(1) $(2) wrote no DEF"; exit 1; }
+	@echo "layout: $(1) $(2) done"
+
+$(BUILD)/$(1)/$(2).def: $(BUILD)/$(1)/$(2).odb ;
+endef
+$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),floorplan,)))
+$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),pdn,floorplan)))
+$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),place,pdn)))
+$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),cts,place)))
+$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),route,cts)))
+$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),final,route)))
+
+$(foreach stage,$(STAGES),$(eval $(stage): $(foreach level,$(LEVELS),$(BUILD)/$(level)/$(stage).odb)))
+
+# Views, from the stage that VIEW_STAGE names
+define view_rules
+$(BUILD)/$(1)/views.key: flow/views.tcl $(FLOW_COMMON) $(BUILD)/$(1)/$(VIEW_STAGE).odb constraints/$(1).sdc FORCE
+	$$(call stamp,$$(filter-out FORCE,$$^),$(1) $(VIEW_STAGE) $$(TOOL_VERSIONS))
+
+$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/views.key
+	@mkdir -p $$(@D)
+	@for corner in slow typ fast; do \
+	  echo "views: $(1) $$$$corner from $(VIEW_STAGE)"; \
+	  LEVEL=$(1) SDC=constraints/$(1).sdc BUILD_DIR=$(BUILD)/$(1) INPUT=$(VIEW_STAGE) VIEWS=$$(@D) CORNER=$$$$corner TIMING_VIEWS=1 \
+	    $$(call layout,flow/views.tcl,$(BUILD)/$(1)/views_$$$$corner.log) || exit 1; \
+	done
+
+$(foreach corner,slow typ fast,$(BUILD)/$(1)/views/$(1)_$(corner).lib): $(BUILD)/$(1)/views/$(1).lef ;
+
+$(BUILD)/$(1)/final.gds.key: flow/gds.py $(BUILD)/$(1)/final.def FORCE
+	$$(call stamp,$$(filter-out FORCE,$$^),$(1) gds)
+
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.gds.key
+	@echo "gds: $(1)"
+	$(KLAYOUT) -r flow/gds.py -rd level=$(1) -rd def=$(BUILD)/$(1)/final.def -rd out=$$@
+endef
+$(foreach level,$(LEVELS),$(eval $(call view_rules,$(level))))
+
+gds: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds)
+
+# Hand-off views: GDS, LEF, Liberty, netlist, SPEF and SDC of each level
+views: gds $(foreach level,$(LEVELS),$(BUILD)/$(level)/views/$(level).lef)
+	@for level in $(LEVELS); do \
+	  mkdir -p $(BUILD)/handoff/$$level; \
+	  cp $(BUILD)/$$level/final.gds constraints/$$level.sdc $(BUILD)/$$level/views/* $(BUILD)/handoff/$$level/; \
+	  echo "views: $(BUILD)/handoff/$$level"; \
+	done
+
+# Constraints and taps on each level's placed layout
+early: $(foreach level,$(LEVELS),$(BUILD)/$(level)/place.def)
+	@for level in $(LEVELS); do \
+	  echo "early: $$level"; \
+	  $(SIGNOFF) signoff/$$level.toml --early $(BUILD)/$$level/place.def --out $(BUILD)/early/$$level || exit 1; \
+	done
+
+floorplan-check: $(foreach level,$(LEVELS),$(BUILD)/$(level)/place.odb)
+	@for level in $(LEVELS); do \
+	  echo "floorplan check: $$level"; \
+	  LEVEL=$$level SDC=constraints/$$level.sdc BUILD_DIR=$(BUILD)/$$level INPUT=place $(call layout,flow/check.tcl,$(BUILD)/$$level/check.log) || exit 1; \
+	done
+
+# Sign-off, partition first, since the top's run reads its verdict
+signoff: gds $(PARTITION_VIEWS_tormentil)
+	$(SIGNOFF) signoff/rxlink.toml
+	$(SIGNOFF) signoff/tormentil.toml
+
+# Continuous integration
+ci:
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory bench && \
+	$(MAKE) --no-print-directory equiv && \
+	$(MAKE) --no-print-directory VIEW_STAGE=place place && \
+	$(MAKE) --no-print-directory VIEW_STAGE=place early floorplan-check && \
+	echo "ci: passed in $$(( $$(date +%s) - start )) s"
+
+clean:
+	rm -rf $(BUILD)/*
