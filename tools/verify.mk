@@ -1,0 +1,24 @@
+# Netlist checks
+
+# Simulator and router hooks
+NETLIST_SIM := tools/netlist_sim.sh
+LAYOUT_RUN := tools/layout_run.sh
+VERIFY_ENV = BUILD=$(BUILD) THREADS=$(THREADS) NETLIST_SIM=$(NETLIST_SIM) LAYOUT_RUN=$(LAYOUT_RUN)
+
+# Scan shift through every chain of a level's netlist
+# $(call scan_shift,LEVEL)
+scan_shift = $(VERIFY_ENV) scripts/scan_shift.sh $(1)
+
+# Control outputs known after reset, in four states
+# $(call xcheck,LEVEL)
+xcheck = $(VERIFY_ENV) scripts/xcheck.sh $(1)
+
+# Memory BIST through the TAP on the top's netlist
+netlist_bist = $(VERIFY_ENV) scripts/netlist_bist.sh tormentil
+
+# Flat timing of the top with its partitions
+flat_timing = $(VERIFY_ENV) scripts/flat_timing.sh tormentil
+
+# Each check on a bad input, which it must reject
+verify_bad = $(VERIFY_ENV) tests/scan/run_bad.sh && $(VERIFY_ENV) tests/xcheck/run_bad.sh && \
+  $(VERIFY_ENV) tests/netlist_bist/run_bad.sh && $(VERIFY_ENV) tests/flat_timing/run_bad.sh
