@@ -219,10 +219,29 @@ floorplan-check: $(foreach level,$(LEVELS),$(BUILD)/$(level)/place.odb)
 	  LEVEL=$$level SDC=constraints/$$level.sdc BUILD_DIR=$(BUILD)/$$level INPUT=place $(call layout,flow/check.tcl,$(BUILD)/$$level/check.log) || exit 1; \
 	done
 
+# Own checks on the final netlists
+include tools/verify.mk
+VIEWS_ALL := $(foreach level,$(LEVELS),$(BUILD)/$(level)/views/$(level).lef)
+.PHONY: scan-shift xcheck netlist-bist flat-timing verify verify-bad
+scan-shift: $(VIEWS_ALL)
+	$(call scan_shift,rxlink)
+	$(call scan_shift,tormentil)
+xcheck: $(VIEWS_ALL)
+	$(call xcheck,rxlink)
+	$(call xcheck,tormentil)
+netlist-bist: $(VIEWS_ALL)
+	$(netlist_bist)
+flat-timing: $(VIEWS_ALL)
+	$(flat_timing)
+verify: scan-shift xcheck netlist-bist flat-timing
+verify-bad: $(VIEWS_ALL)
+	$(verify_bad)
+
 # Sign-off, partition first, since the top's run reads its verdict
 signoff: gds $(PARTITION_VIEWS_tormentil)
-	$(SIGNOFF) signoff/rxlink.toml
-	$(SIGNOFF) signoff/tormentil.toml
+	$(SIGNOFF) signoff/rxlink.toml --out $(BUILD)/signoff/rxlink
+	$(SIGNOFF) signoff/tormentil.toml --out $(BUILD)/signoff/tormentil
+	$(MAKE) --no-print-directory verify
 
 # Continuous integration
 ci:
