@@ -81,16 +81,18 @@
       "tb/tormentil_tb.sv"
     ],
     "inc": [],
+    "timescale": "1ns/1ps",
+    "seconds": 10,
     "plusargs": [
-      "+test=workload",
-      "+test=mbist",
-      "+test=resets",
-      "+test=minimum_reset",
-      "+test=random +seed=1",
-      "+test=slow_sink",
-      "+test=silence",
-      "+test=bist_traffic",
-      "+test=registers"
+      "+test=workload +seed=1",
+      "+test=mbist +seed=2",
+      "+test=resets +seed=3",
+      "+test=minimum_reset +seed=4",
+      "+test=random +seed=5",
+      "+test=slow_sink +seed=6",
+      "+test=silence +seed=7",
+      "+test=bist_traffic +seed=8",
+      "+test=registers +seed=9"
     ]
   },
   "spec": "doc/plan.rst",
