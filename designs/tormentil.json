@@ -21,7 +21,7 @@
     "rtl/link/rx_in.sv",
     "rtl/link/rxlink.sv",
     "rtl/link/wunit.sv",
-    "rtl/link/wunit_corr.sv",
+    "rtl/link/wunit_correction.sv",
     "rtl/link/wunit_mul.sv",
     "rtl/link/wunit_step.sv",
     "rtl/top/top_pkg.sv",
