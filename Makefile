@@ -114,7 +114,7 @@ lint: $(BUILD)/lint/cells.sv
 bench:
 	@for level in $(LEVELS); do \
 	  echo "bench: $$level"; \
-	  $(SIGNOFF) signoff/$$level.toml --only lock,design,bench --out $(BUILD)/bench/$$level || exit 1; \
+	  $(SIGNOFF) signoff/$$level.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/bench/$$level || exit 1; \
 	done
 
 model-test:

@@ -57,12 +57,13 @@ module wunit import xform_pkg::*; (
   // slot holds the write of the beat three cycles before it.
   localparam int E_READ  = 16;
   localparam int W_RAW   = 16;
-  localparam int Y_READ  = 19;
+  localparam int Y_READ  = 18;
   localparam int Y_WRITE = 22;
   localparam int W_READ  = 20;
   localparam int W_WRITE = 23;
+  localparam int V16_WRITE = 24;
   localparam int OPERAND = E_READ + 2;
-  localparam int LAST    = W_WRITE - 1;
+  localparam int LAST    = V16_WRITE - 1;
 
   // Raw beats of a block read their weights W_WRITE - W_RAW + 1 cycles or
   // more after the last normalized beat of the block before, so that they
@@ -122,6 +123,8 @@ module wunit import xform_pkg::*; (
   logic [127:0]     w_old;
   logic [3:0][31:0] w_new;
   logic [1:0][31:0] y_old;
+  logic [1:0][31:0] y_held;
+  logic [1:0][31:0] v16_held;
   logic [3:0][15:0] y_new;
   logic             stale_read;
   logic             raw_too_soon;
@@ -191,7 +194,7 @@ module wunit import xform_pkg::*; (
   // the beat arrives, so its announcement comes from the edge register.
   assign fixed_announce_a = (beat_valid && beat_in.update)
                  || (valid[Y_READ-XF_RESV] && !beat[Y_READ-XF_RESV].norm && !beat[Y_READ-XF_RESV].first);
-  assign fixed_announce_b = (valid[W_WRITE-XF_RESV] && beat[W_WRITE-XF_RESV].v16)
+  assign fixed_announce_b = (valid[V16_WRITE-XF_RESV] && beat[V16_WRITE-XF_RESV].v16)
                  || (valid[Y_WRITE-XF_RESV] && !beat[Y_WRITE-XF_RESV].norm);
 
   // Clear both weight SRAMs after reset
@@ -380,10 +383,26 @@ module wunit import xform_pkg::*; (
     end
   end
 
+  // Hold the upper halves a cycle on their way to the store
+  // The store lies across the partition from the weight SRAMs, so the
+  // update and the long wire get a cycle each.
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 2; b++) begin
+      v16_held[b] <= {w_new[2*b+1][31:16], w_new[2*b][31:16]};
+    end
+  end
+
+  // Hold the old sums a cycle after the store read, for the same reason
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 2; b++) begin
+      y_held[b] <= st_rd_data[xf_bank(bin(beat[Y_WRITE-2].word, b[0]))];
+    end
+  end
+
   // Sum Y: the first reference writes, the others accumulate
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      y_old[b] = st_rd_data[xf_bank(bin(beat[Y_WRITE-1].word, b[0]))];
+      y_old[b] = y_held[b];
     end
     for (int c = 0; c < 4; c++) begin
       if (beat[Y_WRITE-1].first) begin
@@ -409,8 +428,8 @@ module wunit import xform_pkg::*; (
         if (valid[Y_READ-1] && !beat[Y_READ-1].norm && !beat[Y_READ-1].first) begin
           fixed_rd_en[xf_bank(bin(beat[Y_READ-1].word, b[0]))] <= 1'b1;
         end
-        if (valid[W_WRITE-1] && beat[W_WRITE-1].v16) begin
-          fixed_wr_en[xf_bank(bin(beat[W_WRITE-1].word, b[0]))] <= 1'b1;
+        if (valid[V16_WRITE-1] && beat[V16_WRITE-1].v16) begin
+          fixed_wr_en[xf_bank(bin(beat[V16_WRITE-1].word, b[0]))] <= 1'b1;
         end
         if (valid[Y_WRITE-1] && !beat[Y_WRITE-1].norm) begin
           fixed_wr_en[xf_bank(bin(beat[Y_WRITE-1].word, b[0]))] <= 1'b1;
@@ -426,9 +445,9 @@ module wunit import xform_pkg::*; (
       end else begin
         fixed_rd_addr[xf_bank(bin(beat[Y_READ-1].word, b[0]))] <= xf_addr(2'd2, bin(beat[Y_READ-1].word, b[0]));
       end
-      if (valid[W_WRITE-1] && beat[W_WRITE-1].norm) begin
-        fixed_wr_addr[xf_bank(bin(beat[W_WRITE-1].word, b[0]))] <= xf_addr(2'd0, bin(beat[W_WRITE-1].word, b[0]));
-        fixed_wr_data[xf_bank(bin(beat[W_WRITE-1].word, b[0]))] <= {w_new[2*b+1][31:16], w_new[2*b][31:16]};
+      if (valid[V16_WRITE-1] && beat[V16_WRITE-1].norm) begin
+        fixed_wr_addr[xf_bank(bin(beat[V16_WRITE-1].word, b[0]))] <= xf_addr(2'd0, bin(beat[V16_WRITE-1].word, b[0]));
+        fixed_wr_data[xf_bank(bin(beat[V16_WRITE-1].word, b[0]))] <= v16_held[b];
       end else begin
         fixed_wr_addr[xf_bank(bin(beat[Y_WRITE-1].word, b[0]))] <= xf_addr(2'd2, bin(beat[Y_WRITE-1].word, b[0]));
         fixed_wr_data[xf_bank(bin(beat[Y_WRITE-1].word, b[0]))] <= {y_new[2*b+1], y_new[2*b]};
@@ -444,7 +463,7 @@ module wunit import xform_pkg::*; (
       norm_done <= 1'b0;
     end else begin
       sum_done <= valid[Y_WRITE-1] && !beat[Y_WRITE-1].norm && beat[Y_WRITE-1].last_raw;
-      v16_done <= valid[W_WRITE-1] && beat[W_WRITE-1].v16 && beat[W_WRITE-1].last_jb;
+      v16_done <= valid[V16_WRITE-1] && beat[V16_WRITE-1].v16 && beat[V16_WRITE-1].last_jb;
       norm_done <= valid[W_WRITE-1] && beat[W_WRITE-1].norm && beat[W_WRITE-1].last_norm;
     end
   end
@@ -495,7 +514,7 @@ module wunit import xform_pkg::*; (
     !(valid[E_READ-1] && beat[E_READ-1].update && valid[Y_READ-1] && !beat[Y_READ-1].norm));
 
   assert property (@(posedge clk) disable iff (!rst_n)
-    !(valid[W_WRITE-1] && beat[W_WRITE-1].v16 && valid[Y_WRITE-1] && !beat[Y_WRITE-1].norm));
+    !(valid[V16_WRITE-1] && beat[V16_WRITE-1].v16 && valid[Y_WRITE-1] && !beat[Y_WRITE-1].norm));
 
   // Beats wait for the clear, and normalized beats come at most every other cycle
   assert property (@(posedge clk) disable iff (!rst_n)
