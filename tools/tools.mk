@@ -18,6 +18,7 @@ lint = gatesyn lint --top $(1) --rules chip --empty-blackboxes $(foreach model,$
 # Place and route, one flow script a stage
 # $(call layout,SCRIPT,LOG)
 layout = laypnr -exit -no_splash -threads $(THREADS) -log $(2) $(1)
+export LAYOUT_HOOK := tools/layout_hook.tcl
 
 # Simulation
 SIMULATE = poppy sim
