@@ -38,8 +38,8 @@ include tools/tools.mk
 
 BUILD ?= build
 LEVELS := rxlink tormentil
-STAGES := floorplan pdn place cts route final
-VIEW_STAGE ?= final
+STAGES := floorplan pdn place cts route final eco
+VIEW_STAGE ?= eco
 
 # Kit views
 PDK_ROOT ?= /opt/pdk
@@ -169,6 +169,7 @@ $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),place,pdn)))
 $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),cts,place)))
 $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),route,cts)))
 $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),final,route)))
+$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),eco,final)))
 
 $(foreach stage,$(STAGES),$(eval $(stage): $(foreach level,$(LEVELS),$(BUILD)/$(level)/$(stage).odb)))
 
@@ -187,12 +188,12 @@ $(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/views.key
 
 $(foreach corner,slow typ fast,$(BUILD)/$(1)/views/$(1)_$(corner).lib): $(BUILD)/$(1)/views/$(1).lef ;
 
-$(BUILD)/$(1)/final.gds.key: flow/gds.py $(BUILD)/$(1)/final.def FORCE
+$(BUILD)/$(1)/final.gds.key: flow/gds.py $(BUILD)/$(1)/eco.def $(if $(PARTITION_VIEWS_$(1)),$(BUILD)/rxlink/final.gds $(PARTITION_VIEWS_$(1))) FORCE
 	$$(call stamp,$$(filter-out FORCE,$$^),$(1) gds)
 
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.gds.key
 	@echo "gds: $(1)"
-	$(KLAYOUT) -r flow/gds.py -rd level=$(1) -rd def=$(BUILD)/$(1)/final.def -rd out=$$@
+	$(KLAYOUT) -r flow/gds.py -rd level=$(1) -rd def=$(BUILD)/$(1)/eco.def -rd out=$$@
 endef
 $(foreach level,$(LEVELS),$(eval $(call view_rules,$(level))))
 

@@ -46,6 +46,12 @@ set_timing_derate -late 1.05
 
 # Test inputs by mode
 switch $mode {
+  layout {
+    # Layout holds test_mode off, because every sign-off mode fixes it and
+    # repair would otherwise chase the reset bypass paths. scan_en stays
+    # free, so that shift paths still get their hold repair.
+    set_case_analysis 0 [get_ports test_mode]
+  }
   func -
   bist {
     # Functional modes run with scan and the clock gate bypass off

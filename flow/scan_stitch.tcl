@@ -234,6 +234,39 @@ proc source_cell {net} {
   return ""
 }
 
+# Count the inverters between a clock pin and its clock port
+proc clock_inverted {iterm} {
+  set inverted 0
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    if {[llength [lmap bterm [$net getBTerms] {expr {[$bterm getIoType] eq "INPUT" ? 1 : [continue]}}]]} {
+      return $inverted
+    }
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver $pin
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    if {[string match "sg13g2_inv_*" [[$inst getMaster] getName]]} {
+      set inverted [expr {!$inverted}]
+    }
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm A]
+    }
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  return $inverted
+}
+
 # Scan flops, each with its place and its clock
 set scan_masters [dict values $scan_twin]
 set flops {}
@@ -413,6 +446,14 @@ foreach group $groups k $chain_of_group {
     set points [lmap flop $members {lrange $flop 1 2}]
     set order [short_path $points $here [lindex $finish 2]]
     set chain [lmap index $order {lindex $members $index 0}]
+
+    # Put falling-edge flops at the head of the run
+    # A falling-edge flop after a rising-edge one of the same clock takes
+    # that flop's new bit in the same cycle and loses a shift position.
+    set falling [lmap inst $chain {expr {[clock_inverted [$inst findITerm CLK]] ? $inst : [continue]}}]
+    if {[llength $falling]} {
+      set chain [concat $falling [lmap inst $chain {expr {$inst in $falling ? [continue] : $inst}}]]
+    }
 
     # Each first stage just before its second stage
     foreach inst $chain {

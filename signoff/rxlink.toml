@@ -7,7 +7,7 @@ build = "build"                # another build folder: -D build=FOLDER
 
 [files]
 synth = "$build/rxlink/synth.v"
-def = "$build/rxlink/final.def"
+def = "$build/rxlink/eco.def"
 gds = "$build/rxlink/final.gds"
 
 # Modes

@@ -7,7 +7,7 @@ build = "build"                # another build folder: -D build=FOLDER
 
 [files]
 synth = "$build/tormentil/synth.v"
-def = "$build/tormentil/final.def"
+def = "$build/tormentil/eco.def"
 gds = "$build/tormentil/final.gds"
 
 # Modes

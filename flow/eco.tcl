@@ -1,0 +1,108 @@
+# Timing ECO on the routed layout
+
+source flow/setup.tcl
+source flow/settings/cts.tcl
+source flow/settings/route.tcl
+load_stage final
+source $::env(LAYOUT_HOOK)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_routing_layers -signal $min_signal_layer-$max_signal_layer
+set_dont_use $repair_dont_use
+set block [ord::get_db_block]
+
+# Time on the extracted wires
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/eco_start.spef
+read_spef $build/eco_start.spef
+puts "eco: before repair"
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -min -digits 3
+
+# Note every cell's master, place and nets
+set before {}
+foreach inst [$block getInsts] {
+  set nets {}
+  foreach pin [$inst getITerms] {
+    if {[$pin getNet] ne "NULL"} {
+      lappend nets [[$pin getNet] getName]
+    }
+  }
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $nets]
+}
+
+# Repair with the fill taken out of the rows
+# Hold is mended with buffers alone, whose edges stay within the SRAMs'
+# slew limits.
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin $eco_slew_margin -cap_margin $cap_margin
+repair_timing -setup
+set_dont_use {sg13g2_dlygate*}
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+
+# Find the nets of every cell that was added, removed, resized or moved
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation]]
+  if {[dict exists $before $name] && [lrange [dict get $before $name] 0 1] eq $now} {
+    dict unset before $name
+    continue
+  }
+  foreach pin [$inst getITerms] {
+    if {[$pin getNet] ne "NULL"} {
+      dict set touched [[$pin getNet] getName] 1
+    }
+  }
+  dict unset before $name
+}
+dict for {name record} $before {
+  foreach net [lindex $record 2] {
+    dict set touched $net 1
+  }
+}
+
+# Take their wires up and route them again
+set rerouted 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+puts "eco: $rerouted nets to route again"
+global_route -end_incremental
+filler_placement $fill_cells
+global_connect
+detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
+
+# Check the routes as the finishing stage does
+drt::check_drc -output_file $build/eco_drc.rpt
+set markers [[$block findMarkerCategory DRC] getMarkerCount]
+set antennas [check_antennas -report_file $build/eco_antenna.rpt]
+puts "eco: $markers routing rule violations, $antennas antenna violations"
+save_stage eco
+if {$markers > 0 || $antennas > 0} {
+  error "eco: $markers routing rule violations in $build/eco_drc.rpt, $antennas antenna violations in $build/eco_antenna.rpt"
+}
+
+# Time the result
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/eco.spef
+read_spef $build/eco.spef
+puts "eco: after repair"
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -min -digits 3

@@ -1,0 +1,114 @@
+# Routing stage
+
+source flow/setup.tcl
+source flow/settings/cts.tcl
+source flow/settings/route.tcl
+load_stage cts
+source $::env(LAYOUT_HOOK)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_routing_layers -signal $min_signal_layer-$max_signal_layer
+set_dont_use $repair_dont_use
+set block [ord::get_db_block]
+
+# Keep back routing capacity on each layer
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Diodes at the partition pins
+# The router checks a partition pin against the areas that its abstract
+# states, which do not say on which layer the partition's own wire reaches
+# its gate or driver. A top wire into a partition input, or from an output
+# to a gate here, can then break the rule in the GDS while the router's
+# check passes, so a diode goes beside every partition input and beside
+# every gate that a partition drives.
+if {$level eq "tormentil"} {
+  set diode_master [[ord::get_db] findMaster $diode_cell]
+  set diodes 0
+  foreach partition [$block getInsts] {
+    if {![[$partition getMaster] isBlock] || [string match RM_IHPSG13_* [[$partition getMaster] getName]]} {
+      continue
+    }
+    foreach pin [$partition getITerms] {
+      set net [$pin getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {[$pin isInputSignal]} {
+        set targets [list $pin]
+      } else {
+        set targets {}
+        foreach load [$net getITerms] {
+          if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+            lappend targets $load
+          }
+        }
+      }
+      foreach target $targets {
+        set diode [odb::dbInst_create $block $diode_master "partition_diode_[incr diodes]"]
+        lassign [$target getAvgXY] found x y
+        if {!$found} {
+          set box [[$target getInst] getBBox]
+          set x [$box xMin]
+          set y [$box yMin]
+        }
+        $diode setLocation $x $y
+        $diode setPlacementStatus PLACED
+        [$diode findITerm A] connect $net
+      }
+    }
+  }
+  global_connect
+  detailed_placement
+  puts "route: $diodes diodes at the partition pins"
+}
+
+# Global route
+# Overflow here is left for detailed routing to settle, and the finishing
+# stage fails on any violation that remains.
+global_route -congestion_report_file $build/route_congestion.rpt -verbose -allow_congestion
+estimate_parasitics -global_routing
+puts "route: at global route"
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -min -digits 3
+
+# Repair on the global routes
+global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+
+# Sharpen the edges of the delay cells that hold repair added
+# A delay cell before an SRAM input drove 0.61 ns into its limit of
+# 0.5952 ns, so the slew repair runs again behind the hold repair. Hold
+# that this takes back is mended with buffers alone, whose edges are
+# sharp enough.
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+set_dont_use {sg13g2_dlygate*}
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+puts "route: after repair on global routes"
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -min -digits 3
+
+# Antennas
+repair_antennas $diode_cell -ratio_margin $antenna_margin
+check_antennas
+
+# Fill the rows before detailed routing
+filler_placement $fill_cells
+global_connect
+check_placement
+
+# Detailed route
+detailed_route -output_drc $build/route_drc.rpt -droute_end_iter $route_iterations -verbose 1
+save_stage route
