@@ -1,0 +1,105 @@
+====
+Runs
+====
+
+Every run that decided something has a record in this folder, failed ones
+too. Slack is the worst setup slack in ``func`` at the slow corner with 5%
+derates and 3% uncertainty, as the flow's own report gives it at that stage.
+Hold is the worst hold slack at the fast corner where the stage reports it.
+Overflow is global route's count of tracks over the adjusted capacity. Area
+is the die. Each row names the commit whose files made it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 12 10 10 8 10 8 14 14
+
+   * - run
+     - commit
+     - level, LANES
+     - stage reached
+     - WNS, ns
+     - TNS, ns
+     - hold, ns
+     - overflow
+     - router DRC
+     - die, um
+   * - `First synthesis <lanes.rst>`_
+     - 91bc643
+     - both, 1 to 3
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `First placement <first_placement.rst>`_
+     - 3a5be0f
+     - rxlink, 3
+     - placement
+     - -0.135
+     - -1.99
+     - 
+     - 
+     - 
+     - 1,100 x 2,340
+   * - `First placement <first_placement.rst>`_
+     - 3a5be0f
+     - tormentil, 3
+     - placement
+     - -2.040
+     - -316.0
+     - 
+     - 
+     - 
+     - 4,625 x 2,933
+   * - `Partition store wires <partition_store_wires.rst>`_
+     - f29a683
+     - rxlink, 1
+     - placement
+     - -0.665
+     - -21.9
+     - 
+     - 
+     - 
+     - 1,100 x 2,147
+   * - `Partition store wires <partition_store_wires.rst>`_
+     - 35c6ca1
+     - rxlink, 1
+     - placement
+     - +0.224
+     - 0
+     - 
+     - 
+     - 
+     - 1,100 x 2,147
+   * - `Partition routed <partition_routed.rst>`_
+     - 0126e63
+     - rxlink, 1
+     - ECO after detailed route
+     - +0.301
+     - 0
+     - +0.216
+     - 0
+     - 0
+     - 1,100 x 2,147
+   * - `Top band at three lanes <top_band.rst>`_
+     - 0126e63
+     - tormentil, 3
+     - detailed route, stopped
+     - -1.416
+     - 
+     - +0.216
+     - 26,340
+     - 59,166
+     - 4,625 x 2,933
+   * - `Top placement at one lane <top_power_paths.rst>`_
+     - 0126e63
+     - tormentil, 1
+     - placement
+     - -2.038
+     - -307.0
+     - 
+     - 
+     - 
+     - 4,625 x 2,741
