@@ -99,4 +99,4 @@ modes = ["func", "bist"]
 reason = "rst_n asserts asynchronously and is released through rst_sync"
 
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"

@@ -108,4 +108,4 @@ from = ["u_rst_sync.u_sync.q", "u_regif.u_port_rst.u_sync.q"]
 reason = "the core and port resets, once synchronized, also clear the handshake through a two-flop synchronizer in the other domain"
 
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"
