@@ -161,7 +161,7 @@ value in place.
    * - 0x008
      - MU
      - RW
-     - 10
+     - 3
      - bits 4:0 step shift mu
    * - 0x00C
      - ALPHA

@@ -380,7 +380,7 @@ address  name      access  reset      fields
 =======  ========  ======  =========  ==========================================================
 0x000    ID        RO      0x544F5231 identification
 0x004    CTRL      RW      0x3        bit 0 RUN (start blocks), bit 1 ADAPT (update weights)
-0x008    MU        RW      10         bits 4:0 step shift mu
+0x008    MU        RW      3          bits 4:0 step shift mu
 0x00C    ALPHA     RW      3          bits 3:0 power smoothing shift a
 0x010    DELTA     RW      256        bits 31:0 regularization delta; 0 is stored as 1
 0x020    STATUS    RO      0          bit 0 READY, bit 1 HOLD (memory BIST requested), bit 2 BIST_DONE

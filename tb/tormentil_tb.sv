@@ -486,10 +486,15 @@ module tormentil_tb;
   endfunction
 
   function automatic void reset_shadow();
-    shadow[1] = 32'h3;
-    shadow[2] = 32'd10;
-    shadow[3] = 32'd3;
-    shadow[4] = 32'd256;
+    block_config_t reset_value = default_config();
+    shadow[1] = {30'h0, reset_value.adapt, 1'b1};
+    shadow[2] = 32'(reset_value.mu);
+    shadow[3] = 32'(reset_value.alpha);
+    shadow[4] = 32'(reset_value.delta);
+  endfunction
+
+  function automatic bit [31:0] mu_reset();
+    return 32'(default_config().mu);
   endfunction
 
   function automatic bit [31:0] stored_value(bit [11:0] address, bit [31:0] data);
@@ -733,9 +738,11 @@ module tormentil_tb;
     repeat (3) tap_step(1'b0, 1'b0, ignored);
   endtask
 
-  // Scan from Run-Test/Idle, LSB first
-  task automatic tap_scan(bit instruction, int length, bit [31:0] data_in, output bit [31:0] data_out);
+  // Scan from Run-Test/Idle, LSB first, with a stop in Pause after pause_after bits if given
+  task automatic tap_scan(bit instruction, int length, bit [31:0] data_in, output bit [31:0] data_out,
+                          input int pause_after = 0);
     bit bit_out;
+    bit leave_shift;
     data_out = '0;
     tap_step(1'b1, 1'b0, bit_out);
     if (instruction)
@@ -744,8 +751,16 @@ module tormentil_tb;
     tap_step(1'b0, 1'b0, bit_out);
     capture_cycle = cycle;
     for (int i = 0; i < length; i++) begin
-      tap_step(i == length - 1, data_in[i], bit_out);
+      leave_shift = i == length - 1 || i + 1 == pause_after;
+      tap_step(leave_shift, data_in[i], bit_out);
       data_out[i] = bit_out;
+
+      // Wait in Pause, then return to Shift through Exit2
+      if (i + 1 == pause_after && i < length - 1) begin
+        repeat (3) tap_step(1'b0, 1'b0, bit_out);
+        tap_step(1'b1, 1'b0, bit_out);
+        tap_step(1'b0, 1'b0, bit_out);
+      end
     end
     tap_step(1'b1, 1'b0, bit_out);
     @(negedge tck);
@@ -897,6 +912,21 @@ module tormentil_tb;
         load_instruction(4'(code));
         expect_one_bit($sformatf("instruction 0x%h", code), 8'b0110_1101, 1'b1);
       end
+
+    // Pass through Pause-IR and Pause-DR
+    $display("TAP: scans through Pause-IR and Pause-DR");
+    tap_scan(1'b1, 4, {28'h0, IR_BYPASS}, data, 1);
+    if (data[1:0] !== 2'b01)
+      fail($sformatf("the instruction register captured %b through Pause-IR", data[3:0]));
+    expect_one_bit("BYPASS loaded through Pause-IR", 8'b1100_1010, 1'b1);
+    tap_scan(1'b1, 4, {28'h0, IR_IDCODE}, data, 3);
+    tap_scan(1'b0, 32, 32'h0, data, 13);
+    if (data !== IDCODE_VALUE)
+      fail($sformatf("IDCODE reads 0x%08h through Pause-DR, expected 0x%08h", data, IDCODE_VALUE));
+    tap_scan(1'b0, 32, 32'h0, data, 31);
+    if (data !== IDCODE_VALUE)
+      fail($sformatf("IDCODE reads 0x%08h with Pause-DR before its last bit, expected 0x%08h", data, IDCODE_VALUE));
+
     load_instruction(IR_MBIST_STATUS);
     tap_scan(1'b0, 32, 32'h0, data);
     if (data[0] !== 1'b0)
@@ -1012,8 +1042,8 @@ module tormentil_tb;
     // Accept the old value only from an acknowledge that the reset overtook
     if (!completed)
       fail("a read of MU pending over rst_n did not complete");
-    else if (data !== 32'd10 && !(data === 32'd6 && last_ack_time <= core_assert_time + 80.0))
-      fail($sformatf("a read of MU pending over rst_n returned 0x%08h, expected 10", data));
+    else if (data !== mu_reset() && !(data === 32'd6 && last_ack_time <= core_assert_time + 80.0))
+      fail($sformatf("a read of MU pending over rst_n returned 0x%08h, expected %0d", data, mu_reset()));
 
     // Write right after rst_n
     wait_cycles(100);
@@ -1182,16 +1212,16 @@ module tormentil_tb;
         if (!completed)
           fail($sformatf("trial %0d: the %s held over rst_n did not complete", trial, what));
         else if (ack_time < assert_time) begin
-          if (write ? data !== 32'd10 : result !== old_value)
+          if (write ? data !== mu_reset() : result !== old_value)
             fail($sformatf("trial %0d: %s done before rst_n returned 0x%08h, MU then 0x%08h", trial, what, result, data));
         end else if (ack_time <= release_time) begin
           // An acknowledge already on its way when rst_n asserts completes the request before the reset
-          if (write ? data !== 32'd10 : result !== old_value)
+          if (write ? data !== mu_reset() : result !== old_value)
             fail($sformatf("trial %0d: %s acknowledged during rst_n returned 0x%08h, MU then 0x%08h",
                            trial, what, result, data));
-        end else if (write ? data !== new_value : result !== 32'd10)
+        end else if (write ? data !== new_value : result !== mu_reset())
           fail($sformatf("trial %0d: %s served after rst_n returned 0x%08h, MU then 0x%08h, expected %0d",
-                         trial, what, result, data, write ? new_value : 32'd10));
+                         trial, what, result, data, write ? new_value : mu_reset()));
       end
       1: begin
         // Taken or dropped
@@ -1208,8 +1238,8 @@ module tormentil_tb;
       end
       default: begin
         // Reset values
-        if (data !== 32'd10)
-          fail($sformatf("trial %0d: MU reads 0x%08h after overlapping resets, expected 10", trial, data));
+        if (data !== mu_reset())
+          fail($sformatf("trial %0d: MU reads 0x%08h after overlapping resets, expected %0d", trial, data, mu_reset()));
       end
     endcase
     shadow[2] = data;
@@ -1242,6 +1272,13 @@ module tormentil_tb;
     wait_received(BLOCKS, BLOCKS * 8000);
     check_clear();
     expect_output_count(BLOCKS);
+
+    // Drain slower than blocks complete, so that both output halves fill
+    sink_interval = 100;
+    $display("sinks at one sample every %0d cycles", sink_interval);
+    start_traffic(BLOCKS + 4);
+    wait_received(BLOCKS + 4, 4 * 128 * sink_interval + 12000);
+    expect_output_count(BLOCKS + 4);
     reg_read(ADDR_STALLS, stalls);
     $display("STALLS reads %0d", stalls);
     if (stalls < 1000)

@@ -161,7 +161,7 @@ module regif (
     if (!rst_n) begin
       cfg_run <= 1'b1;
       cfg_adapt <= 1'b1;
-      cfg_mu <= 5'd10;
+      cfg_mu <= 5'd3;
       cfg_alpha <= 4'd3;
       cfg_delta <= 32'd256;
     end else if (take && port_we) begin

@@ -12,7 +12,7 @@ package tormentil_model_pkg;
   function automatic block_config_t default_config();
     block_config_t config_value;
     config_value.adapt = 1'b1;
-    config_value.mu    = 10;
+    config_value.mu    = 3;
     config_value.alpha = 3;
     config_value.delta = 256;
     return config_value;
