@@ -44,6 +44,9 @@ repair_design -slew_margin $eco_slew_margin -cap_margin $cap_margin
 repair_timing -setup
 set_dont_use {sg13g2_dlygate*}
 repair_timing -hold -hold_margin $hold_margin
+
+# Mend the edges that the hold buffers drive
+repair_design -slew_margin $eco_slew_margin -cap_margin $cap_margin
 detailed_placement
 
 # Find the nets of every cell that was added, removed, resized or moved

@@ -21,10 +21,11 @@ set small_clock_buffer sg13g2_buf_4
 # Repair margins
 # Setup is repaired past zero, because the partition lost about 0.1 ns of
 # it from the tree to the global routes. The flow times hold at the slow
-# corner alone, and with 0.1 ns in hand there the fast corner kept 0.03 ns
-# at sign-off.
+# corner alone. With 0.1 ns in hand there, sign-off's fast corner left 26
+# input port paths of the partition short by up to 6 ps, so hold keeps
+# 0.15 ns.
 set setup_margin 0.10
-set hold_margin 0.10
+set hold_margin 0.15
 
 # Cells the repairs may not use
 set repair_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}

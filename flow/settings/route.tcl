@@ -22,7 +22,7 @@ set cap_margin 20
 # Slew margin of the ECO on extracted wires
 # Sign-off still read two SRAM inputs 7 ps over after routing, where the
 # flow's extraction found them within the limit.
-set eco_slew_margin 10
+set eco_slew_margin 20
 
 # Antennas
 set diode_cell sg13g2_antennanp
