@@ -245,12 +245,17 @@ signoff: gds $(PARTITION_VIEWS_tormentil)
 	$(MAKE) --no-print-directory verify
 
 # Continuous integration
+# The partition goes through detailed routing and its ECO stage, which
+# also gives the top its views. The top goes as far as placement until its
+# band routes.
 ci:
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory bench && \
 	$(MAKE) --no-print-directory equiv && \
-	$(MAKE) --no-print-directory VIEW_STAGE=place place && \
-	$(MAKE) --no-print-directory VIEW_STAGE=place early floorplan-check && \
+	$(MAKE) --no-print-directory $(BUILD)/rxlink/eco.odb $(BUILD)/tormentil/place.odb && \
+	python3 scripts/check_stage_slack.py rxlink eco $(BUILD)/rxlink/eco.log && \
+	python3 scripts/check_stage_slack.py tormentil place $(BUILD)/tormentil/place.log && \
+	$(MAKE) --no-print-directory early floorplan-check && \
 	echo "ci: passed in $$(( $$(date +%s) - start )) s"
 
 clean:
