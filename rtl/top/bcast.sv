@@ -39,15 +39,24 @@ module bcast import xform_pkg::*; (
 );
 
   localparam logic [1:0] POWER_REGION = 2'd1;
-  localparam int RECIP_LAT = 18;
-  localparam int S_LEAD = RECIP_LAT;
+  localparam int RECIP_LAT = 22;
+  localparam int S_LEAD = RECIP_LAT + 1;
   localparam logic [15:0] UNITY = 16'h8000;
+
+  // Add three words into a sum word and a carry word
+  function automatic logic [1:0][30:0] carry_save(input logic [30:0] a, input logic [30:0] b, input logic [30:0] c);
+    logic [1:0][30:0] result;
+    result[0] = a ^ b ^ c;
+    result[1] = {(a[29:0] & b[29:0]) | (a[29:0] & c[29:0]) | (b[29:0] & c[29:0]), 1'b0};
+    return result;
+  endfunction
 
   logic [9:0]  front_left;
   logic        front_phase;
   logic        reserve;
   logic [XF_RESV-1:0] resv_q;
 
+  logic [3:0]  norm_go;
   logic [1:0]  jb;
   logic [31:0] delta_q;
 
@@ -70,8 +79,10 @@ module bcast import xform_pkg::*; (
   logic [15:0] recip_mant;
   logic [5:0]  recip_expo;
   logic        pair_second;
-  logic [15:0] mant0;
-  logic [5:0]  expo0;
+  logic        pair_ready;
+  logic [1:0][15:0] mant;
+  logic [1:0][15:0] mant_neg;
+  logic [1:0][5:0]  expo;
 
   logic [S_LEAD-1:0] sched;
   logic        s_go;
@@ -98,18 +109,31 @@ module bcast import xform_pkg::*; (
   logic [6:0]  mul_addr;
   logic [5:0]  mul_exp0;
   logic [5:0]  mul_exp1;
-  logic [3:0][23:0] mul_high;
-  logic [3:0][23:0] mul_low;
+  logic [3:0][30:0] mul_sum;
+  logic [3:0][30:0] mul_carry;
+  logic [63:0] mul_raw;
 
   logic        start_pend;
   logic [1:0]  start_ref;
   logic        start_send;
 
-  // Latch the pass settings
+  // Start the pass a cycle after norm_start and latch its settings, which
+  // hold until the next block starts. Each group of registers below takes
+  // its own copy of the start, since they lie apart.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      norm_go <= '0;
+    end else begin
+      norm_go <= {4{norm_start}};
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (norm_start) begin
-      jb <= norm_ref;
+    if (norm_go[0]) begin
       delta_q <= delta;
+    end
+    if (norm_go[3]) begin
+      jb <= norm_ref;
     end
   end
 
@@ -122,7 +146,7 @@ module bcast import xform_pkg::*; (
       front_phase <= 1'b0;
       resv_q <= '0;
     end else begin
-      if (norm_start) begin
+      if (norm_go[1]) begin
         front_left <= 10'd512;
         front_phase <= 1'b0;
       end else if (front_left != 10'd0) begin
@@ -158,7 +182,7 @@ module bcast import xform_pkg::*; (
       p2_valid <= 1'b0;
       p3_valid <= 1'b0;
     end else begin
-      if (norm_start) begin
+      if (norm_go[1]) begin
         p_word <= '0;
       end else if (p_read) begin
         p_word <= p_word + 7'd1;
@@ -195,19 +219,25 @@ module bcast import xform_pkg::*; (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pair_second <= 1'b0;
-    end else if (recip_valid) begin
-      pair_second <= !pair_second;
+      pair_ready <= 1'b0;
+    end else begin
+      if (recip_valid) begin
+        pair_second <= !pair_second;
+      end
+      pair_ready <= recip_valid && pair_second;
     end
   end
 
+  // Hold both reciprocals of a beat, with -m for the product's offset row
   always_ff @(posedge clk) begin
-    if (recip_valid && !pair_second) begin
-      mant0 <= recip_mant;
-      expo0 <= recip_expo;
+    if (recip_valid) begin
+      mant[pair_second] <= recip_mant;
+      mant_neg[pair_second] <= 16'(-recip_mant);
+      expo[pair_second] <= recip_expo;
     end
   end
 
-  // Read the S word so that it arrives with the second reciprocal
+  // Read the S word so that it arrives a cycle after the second reciprocal
   assign s_go = sched[S_LEAD-1];
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -221,7 +251,7 @@ module bcast import xform_pkg::*; (
       s2_valid <= 1'b0;
     end else begin
       sched <= {sched[S_LEAD-2:0], p_read};
-      if (norm_start) begin
+      if (norm_go[2]) begin
         s_count <= '0;
         norm_left <= 10'd512;
       end else if (s_go) begin
@@ -265,8 +295,11 @@ module bcast import xform_pkg::*; (
     r2_data <= r1_data;
   end
 
-  // Scale the S word by m in two halves of m. Raw beats pass beside the
-  // multipliers in the low halves.
+  // Scale the S word by m, leaving the product as a sum and a carry word.
+  // With Xu = X + 2^15 (X with its sign bit inverted), X*m + 2^14 is the sum
+  // of the rows Xu[j] * m * 2^j and of the offset row 2^14 - m * 2^15. Only
+  // bits 30:15 are kept, so the words are 31 bits wide. Raw beats pass
+  // beside the multipliers.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mul_valid <= 1'b0;
@@ -276,21 +309,49 @@ module bcast import xform_pkg::*; (
   end
 
   always_ff @(posedge clk) begin
-    logic [15:0] mant;
+    logic [15:0] offset;
+    logic [16:0][30:0] rows;
+    logic [11:0][30:0] level1;
+    logic [7:0][30:0]  level2;
+    logic [5:0][30:0]  level3;
+    logic [3:0][30:0]  level4;
+    logic [2:0][30:0]  level5;
+    logic [1:0][30:0]  level6;
     mul_norm <= s2_valid;
     mul_ref <= s2_valid ? s2_ref : r2_ref;
     mul_addr <= s2_valid ? s2_addr : r2_addr;
-    mul_exp0 <= s2_valid ? expo0 : 6'd0;
-    mul_exp1 <= s2_valid ? recip_expo : 6'd0;
+    mul_exp0 <= s2_valid ? expo[0] : 6'd0;
+    mul_exp1 <= s2_valid ? expo[1] : 6'd0;
     for (int part = 0; part < 4; part++) begin
-      mant = part < 2 ? mant0 : recip_mant;
-      mul_high[part] <= 24'($signed(s_rdata[16*part +: 16]) * $signed({1'b0, mant[15:8]}));
-      if (s2_valid) begin
-        mul_low[part] <= 24'($signed(s_rdata[16*part +: 16]) * $signed({1'b0, mant[7:0]}));
-      end else begin
-        mul_low[part] <= 24'($signed(r2_data[16*part +: 16]));
+      offset = s_rdata[16*part +: 16] ^ 16'h8000;
+      for (int row = 0; row < 16; row++) begin
+        rows[row] = offset[row] ? 31'(mant[part/2]) << row : 31'd0;
       end
+      rows[16] = {mant_neg[part/2], 15'h4000};
+
+      // Reduce the seventeen rows to two
+      for (int group = 0; group < 5; group++) begin
+        level1[2*group +: 2] = carry_save(rows[3*group], rows[3*group+1], rows[3*group+2]);
+      end
+      level1[11:10] = rows[16:15];
+      for (int group = 0; group < 4; group++) begin
+        level2[2*group +: 2] = carry_save(level1[3*group], level1[3*group+1], level1[3*group+2]);
+      end
+      for (int group = 0; group < 2; group++) begin
+        level3[2*group +: 2] = carry_save(level2[3*group], level2[3*group+1], level2[3*group+2]);
+      end
+      level3[5:4] = level2[7:6];
+      for (int group = 0; group < 2; group++) begin
+        level4[2*group +: 2] = carry_save(level3[3*group], level3[3*group+1], level3[3*group+2]);
+      end
+      level5[1:0] = carry_save(level4[0], level4[1], level4[2]);
+      level5[2] = level4[3];
+      level6 = carry_save(level5[0], level5[1], level5[2]);
+
+      mul_sum[part] <= level6[0];
+      mul_carry[part] <= level6[1];
     end
+    mul_raw <= r2_data;
   end
 
   // Send bc_start in the first cycle without a beat
@@ -317,30 +378,30 @@ module bcast import xform_pkg::*; (
   // Round X*m to 16 bits. Note that m <= 2^15, so the result always fits
   // and sat16 never clips.
   always_ff @(posedge clk) begin
-    logic [31:0] product;
+    logic [30:0] product;
     bc_norm <= mul_norm;
     bc_ref <= mul_valid ? mul_ref : start_ref;
     bc_addr <= mul_addr;
     bc_exp0 <= mul_exp0;
     bc_exp1 <= mul_exp1;
     for (int part = 0; part < 4; part++) begin
-      product = {mul_high[part], 8'h00} + 32'($signed(mul_low[part])) + 32'h0000_4000;
-      bc_data[16*part +: 16] <= mul_norm ? 16'(product >> 15) : mul_low[part][15:0];
+      product = mul_sum[part] + mul_carry[part];
+      bc_data[16*part +: 16] <= mul_norm ? product[30:15] : mul_raw[16*part +: 16];
     end
   end
 
-  assign active = front_left != 10'd0 || resv_q != '0 || p1_valid || p2_valid || p3_valid
+  assign active = |norm_go || front_left != 10'd0 || resv_q != '0 || p1_valid || p2_valid || p3_valid
                   || sched != '0 || s_en || s1_valid || s2_valid || norm_done
                   || r1_valid || r2_valid || mul_valid || bc_valid || bc_start || start_pend;
 
   // Check the fixed schedule of the normalized pass
   mant_with_data: assert property (@(posedge clk) disable iff (!rst_n)
-    s2_valid == (recip_valid && pair_second));
+    s2_valid == pair_ready);
   mant_in_range: assert property (@(posedge clk) disable iff (!rst_n)
-    s2_valid |-> mant0 <= UNITY && recip_mant <= UNITY);
+    s2_valid |-> mant[0] <= UNITY && mant[1] <= UNITY);
   raw_apart_from_norm: assert property (@(posedge clk) disable iff (!rst_n)
     !(s2_valid && r2_valid));
   norm_when_idle: assert property (@(posedge clk) disable iff (!rst_n)
-    norm_start |-> !norm_busy && front_left == 10'd0);
+    norm_go[1] |-> !norm_busy && front_left == 10'd0);
 
 endmodule

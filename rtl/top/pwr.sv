@@ -24,6 +24,7 @@ module pwr import xform_pkg::*; (
 
   localparam logic [1:0] POWER_REGION = 2'd1;
   localparam int DEPTH = 4;
+  localparam int QUEUE = 4;
 
   logic       running;
   logic [3:0] shift;
@@ -45,44 +46,94 @@ module pwr import xform_pkg::*; (
   logic       in_first;
   logic       in_last;
   logic [63:0] in_data;
+  logic       part_valid;
+  logic       part_first;
+  logic       part_last;
+  logic [3:0][14:0] high_square;
+  logic [3:0][11:0] cross_low;
+  logic [3:0][11:0] cross_high;
+  logic [3:0][15:0] low_square;
   logic       sq_valid;
   logic       sq_first;
   logic       sq_last;
   logic [3:0][30:0] square;
+  logic       pair_valid;
+  logic       pair_first;
+  logic       pair_last;
+  logic [1:0][31:0] pair;
+  logic       acc_valid;
+  logic       acc_last;
   logic [1:0][33:0] acc;
-  logic [1:0][33:0] acc_next;
 
   logic [DEPTH-1:0][63:0] sums;
   logic [1:0] put_ptr;
   logic [1:0] take_ptr;
-  logic [2:0] count;
   logic       push;
   logic       take;
 
-  logic [7:0] ask_word;
-  logic       ask;
+  logic [7:0] pushed;
+  logic [8:0] req_item;
+  logic       req_valid;
+  logic [7:0] req_k;
+  logic [1:0] req_bank;
+  logic [8:0] next_item;
+  logic [7:0] next_k;
+  logic [7:0] next_word;
+  logic [1:0] next_bank;
+  logic       next_ok;
+  logic       load;
   logic       asked;
-  logic [1:0] ask_bank0;
-  logic [1:0] ask_bank1;
-  logic [7:0] ask_k0;
-  logic [7:0] ask_k1;
+  logic [2:0] pending;
   logic       b1_valid;
-  logic [6:0] b1_word;
+  logic [7:0] b1_k;
+  logic [1:0] b1_bank;
   logic       b2_valid;
-  logic [6:0] b2_word;
-  logic       b3_valid;
-  logic [6:0] b3_word;
-  logic [1:0][31:0] b3_power;
-  logic [1:0][32:0] b3_diff;
-  logic       b3_move;
-  logic       w_valid;
-  logic [6:0] w_word;
-  logic [1:0][31:0] w_power;
-  logic       w_done;
-  logic [2:0] back_count;
-  logic [7:0] w_k0;
-  logic [7:0] w_k1;
-  logic [3:0] w_banks;
+  logic [7:0] b2_k;
+  logic [1:0] b2_bank;
+  logic       c_valid;
+  logic [7:0] c_k;
+  logic [1:0] c_bank;
+  logic [31:0] c_power;
+  logic [31:0] c_sum;
+  logic       d_valid;
+  logic [7:0] d_k;
+  logic [1:0] d_bank;
+  logic [31:0] d_power;
+  logic [15:0] d_sum_high;
+  logic [16:0] d_low;
+  logic       e_valid;
+  logic [7:0] e_k;
+  logic [1:0] e_bank;
+  logic [31:0] e_power;
+  logic [32:0] e_diff;
+  logic       f_valid;
+  logic [7:0] f_k;
+  logic [1:0] f_bank;
+  logic [31:0] f_power;
+  logic [32:0] f_step;
+  logic       g_valid;
+  logic [7:0] g_k;
+  logic [1:0] g_bank;
+  logic [15:0] g_power_high;
+  logic [15:0] g_step_high;
+  logic [16:0] g_low;
+  logic [QUEUE-1:0][7:0]  queue_k;
+  logic [QUEUE-1:0][1:0]  queue_bank;
+  logic [QUEUE-1:0][31:0] queue_power;
+  logic [1:0] queue_put;
+  logic [1:0] queue_take;
+  logic [2:0] queue_count;
+  logic       queue_any;
+  logic [1:0]       slot_valid;
+  logic [1:0][31:0] slot_power;
+  logic [1:0][7:0]  slot_addr;
+  logic [1:0][1:0]  slot_bank;
+  logic             slot_next;
+  logic             fill_slot;
+  logic             w_load;
+  logic             w_valid;
+  logic [1:0]       w_bank;
+  logic             w_done;
 
   // Pass control
   always_ff @(posedge clk or negedge rst_n) begin
@@ -93,7 +144,7 @@ module pwr import xform_pkg::*; (
       done <= 1'b0;
       if (start) begin
         running <= 1'b1;
-      end else if (w_done && w_word == 7'd127) begin
+      end else if (running && req_item[8] && pending == 3'd0) begin
         running <= 1'b0;
         done <= 1'b1;
       end
@@ -120,7 +171,10 @@ module pwr import xform_pkg::*; (
       mid_valid <= 1'b0;
       data_valid <= 1'b0;
       in_valid <= 1'b0;
+      part_valid <= 1'b0;
       sq_valid <= 1'b0;
+      pair_valid <= 1'b0;
+      acc_valid <= 1'b0;
     end else begin
       if (start) begin
         issue_word <= '0;
@@ -136,7 +190,10 @@ module pwr import xform_pkg::*; (
       mid_valid <= s_en;
       data_valid <= mid_valid;
       in_valid <= data_valid;
-      sq_valid <= in_valid;
+      part_valid <= in_valid;
+      sq_valid <= part_valid;
+      pair_valid <= sq_valid;
+      acc_valid <= pair_valid;
     end
   end
 
@@ -150,37 +207,69 @@ module pwr import xform_pkg::*; (
     data_last <= mid_last;
     in_first <= data_first;
     in_last <= data_last;
-    sq_first <= in_first;
-    sq_last <= in_last;
+    part_first <= in_first;
+    part_last <= in_last;
+    sq_first <= part_first;
+    sq_last <= part_last;
+    pair_first <= sq_first;
+    pair_last <= sq_last;
+    acc_last <= pair_last;
   end
 
-  // Register the selected S word, then square each component
+  // Register the selected S word
   always_ff @(posedge clk) begin
     in_data <= s_rdata;
+  end
+
+  // Square each component from partial products. With x = 256h + 16m + b,
+  // h signed and m, b unsigned nibbles, x^2 = 2^16 h^2 + 2^13 hm + 2^9 hb
+  // plus the square of the low byte.
+  always_ff @(posedge clk) begin
+    logic signed [16:0] high;
+    logic signed [16:0] middle;
+    logic signed [16:0] bottom;
+    logic signed [16:0] low;
     for (int part = 0; part < 4; part++) begin
-      square[part] <= 31'($signed(in_data[16*part +: 16]) * $signed(in_data[16*part +: 16]));
+      high = 17'($signed(in_data[16*part+8 +: 8]));
+      middle = {13'h0000, in_data[16*part+4 +: 4]};
+      bottom = {13'h0000, in_data[16*part +: 4]};
+      low = {9'h000, in_data[16*part +: 8]};
+      high_square[part] <= 15'(high * high);
+      cross_high[part] <= 12'(high * middle);
+      cross_low[part] <= 12'(high * bottom);
+      low_square[part] <= 16'(low * low);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int part = 0; part < 4; part++) begin
+      square[part] <= 31'({high_square[part], 16'h0000} + {{7{cross_high[part][11]}}, cross_high[part], 13'h0000}
+                          + {{11{cross_low[part][11]}}, cross_low[part], 9'h000} + {16'h0000, low_square[part]});
+    end
+  end
+
+  // Add the two components of each bin
+  always_ff @(posedge clk) begin
+    for (int bin = 0; bin < 2; bin++) begin
+      pair[bin] <= 32'(square[2*bin]) + 32'(square[2*bin+1]);
     end
   end
 
   // Accumulate |X|^2 over the references
-  always_comb begin
-    for (int bin = 0; bin < 2; bin++) begin
-      acc_next[bin] = (sq_first ? 34'd0 : acc[bin]) + 34'(square[2*bin]) + 34'(square[2*bin+1]);
-    end
-  end
-
   always_ff @(posedge clk) begin
-    if (sq_valid) begin
-      acc <= acc_next;
+    if (pair_valid) begin
+      for (int bin = 0; bin < 2; bin++) begin
+        acc[bin] <= (pair_first ? 34'd0 : acc[bin]) + 34'(pair[bin]);
+      end
     end
   end
 
-  assign push = sq_valid && sq_last;
+  assign push = acc_valid && acc_last;
 
   // Hold S(k) pairs until their power words are read
   always_ff @(posedge clk) begin
     if (push) begin
-      sums[put_ptr] <= {acc_next[1][33:2], acc_next[0][33:2]};
+      sums[put_ptr] <= {acc[1][33:2], acc[0][33:2]};
     end
   end
 
@@ -188,122 +277,190 @@ module pwr import xform_pkg::*; (
     if (!rst_n) begin
       put_ptr <= '0;
       take_ptr <= '0;
-      count <= '0;
+      pushed <= '0;
     end else begin
       if (start) begin
         put_ptr <= '0;
         take_ptr <= '0;
+        pushed <= '0;
       end else begin
         put_ptr <= put_ptr + 2'(push);
         take_ptr <= take_ptr + 2'(take);
+        pushed <= pushed + 8'(push);
       end
-      count <= count + 3'(push) - 3'(take);
     end
   end
 
-  // Read P(k0) and P(k1) as a stream client
-  assign ask_k0 = {ask_word[6], 1'b0, ask_word[5:0]};
-  assign ask_k1 = {ask_word[6], 1'b1, ask_word[5:0]};
-  assign ask_bank0 = xf_bank(ask_k0);
-  assign ask_bank1 = xf_bank(ask_k1);
-  assign back_count = 3'(b1_valid) + 3'(b2_valid) + 3'(b3_valid) + 3'(w_valid);
-  assign ask = running && !ask_word[7] && count > 3'(b1_valid) + 3'(b2_valid) && back_count < 3'd2;
+  // Read P(k) of each bin as a stream client, k0 then k1 of every word, from
+  // a request register, once the word's S(k) pair is pushed. The stages after
+  // the read never stall, so a request is made only while the queue and the
+  // write slots have room for every bin in flight, counting the request held
+  // as granted.
+  assign next_item = req_item + 9'(req_valid);
+  assign next_k = {next_item[7], next_item[0], next_item[6:1]};
+  assign next_bank = xf_bank(next_k);
+  assign next_word = {1'b0, next_item[7:1]};
+  assign next_ok = running && !next_item[8] && (next_word < pushed || (push && next_word == pushed))
+                   && pending + 3'(req_valid) <= 3'(QUEUE + 1);
+  assign asked = req_valid && rd_gnt[req_bank];
+  assign load = !req_valid || asked;
 
   always_comb begin
     rd_req = '0;
-    rd_addr = '0;
-    if (ask) begin
-      rd_req[ask_bank0] = 1'b1;
-      rd_req[ask_bank1] = 1'b1;
-    end
-    rd_addr[ask_bank0] = xf_addr(POWER_REGION, ask_k0);
-    rd_addr[ask_bank1] = xf_addr(POWER_REGION, ask_k1);
+    rd_req[req_bank] = req_valid;
+    rd_addr = {4{xf_addr(POWER_REGION, req_k)}};
   end
-
-  assign asked = ask && (rd_gnt & rd_req) == rd_req;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ask_word <= '0;
+      req_item <= '0;
+      req_valid <= 1'b0;
+      pending <= '0;
       b1_valid <= 1'b0;
       b2_valid <= 1'b0;
-      b3_valid <= 1'b0;
-      w_valid <= 1'b0;
+      c_valid <= 1'b0;
+      d_valid <= 1'b0;
+      e_valid <= 1'b0;
+      f_valid <= 1'b0;
+      g_valid <= 1'b0;
     end else begin
       if (start) begin
-        ask_word <= '0;
-      end else if (asked) begin
-        ask_word <= ask_word + 8'd1;
+        req_item <= '0;
+        req_valid <= 1'b0;
+      end else if (load) begin
+        req_item <= next_item;
+        req_valid <= next_ok;
       end
+      pending <= pending + 3'(asked) - 3'(w_done);
       b1_valid <= asked;
       b2_valid <= b1_valid;
-      b3_valid <= b2_valid || (b3_valid && !b3_move);
-      w_valid <= b3_move || (w_valid && !w_done);
+      c_valid <= b2_valid;
+      d_valid <= c_valid;
+      e_valid <= d_valid;
+      f_valid <= e_valid;
+      g_valid <= f_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    b1_word <= ask_word[6:0];
-    b2_word <= b1_word;
+    if (load) begin
+      req_k <= next_k;
+      req_bank <= next_bank;
+    end
+    b1_k <= req_k;
+    b1_bank <= req_bank;
+    b2_k <= b1_k;
+    b2_bank <= b1_bank;
   end
 
-  // Form S(k) - P(k) when the power words arrive
-  assign take = b2_valid;
+  // Take the power word and its S(k) as it arrives, and free the S(k) pair
+  // with the second bin
+  assign take = b2_valid && b2_k[6];
 
   always_ff @(posedge clk) begin
-    logic [7:0] k0;
-    logic [7:0] k1;
-    logic [63:0] sum_pair;
-    if (b2_valid) begin
-      k0 = {b2_word[6], 1'b0, b2_word[5:0]};
-      k1 = {b2_word[6], 1'b1, b2_word[5:0]};
-      sum_pair = sums[take_ptr];
-      b3_power[0] <= rd_data[xf_bank(k0)];
-      b3_power[1] <= rd_data[xf_bank(k1)];
-      b3_diff[0] <= {1'b0, sum_pair[31:0]} - {1'b0, rd_data[xf_bank(k0)]};
-      b3_diff[1] <= {1'b0, sum_pair[63:32]} - {1'b0, rd_data[xf_bank(k1)]};
-      b3_word <= b2_word;
+    c_power <= rd_data[b2_bank];
+    c_sum <= sums[take_ptr][32*b2_k[6] +: 32];
+    c_k <= b2_k;
+    c_bank <= b2_bank;
+  end
+
+  // Form S(k) - P(k), low half first
+  always_ff @(posedge clk) begin
+    d_low <= {1'b0, c_sum[15:0]} - {1'b0, c_power[15:0]};
+    d_sum_high <= c_sum[31:16];
+    d_power <= c_power;
+    d_k <= c_k;
+    d_bank <= c_bank;
+  end
+
+  always_ff @(posedge clk) begin
+    e_diff <= {{1'b0, d_sum_high} - {1'b0, d_power[31:16]} - 17'(d_low[16]), d_low[15:0]};
+    e_power <= d_power;
+    e_k <= d_k;
+    e_bank <= d_bank;
+  end
+
+  // Take S(k) where it exceeds P(k), else step P(k) toward it
+  always_ff @(posedge clk) begin
+    f_step <= e_diff[32] ? 33'($signed(e_diff) >>> shift) : e_diff;
+    f_power <= e_power;
+    f_k <= e_k;
+    f_bank <= e_bank;
+  end
+
+  // Add the step to P(k), low half first
+  always_ff @(posedge clk) begin
+    g_low <= {1'b0, f_power[15:0]} + {1'b0, f_step[15:0]};
+    g_power_high <= f_power[31:16];
+    g_step_high <= f_step[31:16];
+    g_k <= f_k;
+    g_bank <= f_bank;
+  end
+
+  // Queue the new P(k) with its high half
+  always_ff @(posedge clk) begin
+    if (g_valid) begin
+      queue_power[queue_put] <= {g_power_high + g_step_high + 16'(g_low[16]), g_low[15:0]};
+      queue_k[queue_put] <= g_k;
+      queue_bank[queue_put] <= g_bank;
     end
   end
 
-  assign b3_move = b3_valid && (!w_valid || w_done);
+  // Move queued words into two write slots in turn. A slot loads only while
+  // it is empty, so no enable waits for the write grant.
+  assign queue_any = queue_count != 3'd0;
+  assign fill_slot = slot_valid[slot_next] ? !slot_next : slot_next;
+  assign w_load = queue_any && !slot_valid[fill_slot];
 
-  // Take S(k) where it exceeds P(k), else smooth P(k) toward it
-  always_ff @(posedge clk) begin
-    logic [32:0] step;
-    if (b3_move) begin
-      for (int bin = 0; bin < 2; bin++) begin
-        step = b3_diff[bin][32] ? 33'($signed(b3_diff[bin]) >>> shift) : b3_diff[bin];
-        w_power[bin] <= 32'({1'b0, b3_power[bin]} + step);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_put <= '0;
+      queue_take <= '0;
+      queue_count <= '0;
+      slot_valid <= '0;
+      slot_next <= 1'b0;
+    end else begin
+      queue_put <= queue_put + 2'(g_valid);
+      queue_take <= queue_take + 2'(w_load);
+      queue_count <= queue_count + 3'(g_valid) - 3'(w_load);
+      if (w_load) begin
+        slot_valid[fill_slot] <= 1'b1;
       end
-      w_word <= b3_word;
+      if (w_done) begin
+        slot_valid[slot_next] <= 1'b0;
+        slot_next <= !slot_next;
+      end
     end
   end
 
-  // Write the new P(k0) and P(k1) back
-  assign w_k0 = {w_word[6], 1'b0, w_word[5:0]};
-  assign w_k1 = {w_word[6], 1'b1, w_word[5:0]};
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < 2; slot++) begin
+      if (w_load && fill_slot == slot[0]) begin
+        slot_power[slot] <= queue_power[queue_take];
+        slot_addr[slot] <= xf_addr(POWER_REGION, queue_k[queue_take]);
+        slot_bank[slot] <= queue_bank[queue_take];
+      end
+    end
+  end
+
+  // Write P(k) back from the older slot
+  assign w_valid = slot_valid[slot_next];
+  assign w_bank = slot_bank[slot_next];
 
   always_comb begin
-    w_banks = '0;
-    w_banks[xf_bank(w_k0)] = 1'b1;
-    w_banks[xf_bank(w_k1)] = 1'b1;
-    wr_req = w_valid ? w_banks : 4'b0;
-    wr_addr = '0;
-    wr_data = '0;
-    wr_addr[xf_bank(w_k0)] = xf_addr(POWER_REGION, w_k0);
-    wr_addr[xf_bank(w_k1)] = xf_addr(POWER_REGION, w_k1);
-    wr_data[xf_bank(w_k0)] = w_power[0];
-    wr_data[xf_bank(w_k1)] = w_power[1];
+    wr_req = '0;
+    wr_req[w_bank] = w_valid;
+    wr_addr = {4{slot_addr[slot_next]}};
+    wr_data = {4{slot_power[slot_next]}};
   end
 
-  assign w_done = w_valid && (wr_gnt & wr_req) == wr_req;
+  assign w_done = w_valid && wr_gnt[w_bank];
 
   // Check the buffer and the fixed-latency stages
   sums_bounded: assert property (@(posedge clk) disable iff (!rst_n)
-    count <= 3'(DEPTH) && !(push && count == 3'(DEPTH)));
-  data_has_room: assert property (@(posedge clk) disable iff (!rst_n)
-    !(b2_valid && b3_valid && !b3_move));
+    owed <= 3'(DEPTH));
+  queue_bounded: assert property (@(posedge clk) disable iff (!rst_n)
+    queue_count <= 3'(QUEUE) && pending <= 3'(QUEUE + 2));
   start_when_idle: assert property (@(posedge clk) disable iff (!rst_n)
     start |-> !running);
 

@@ -24,8 +24,13 @@ module ref_in import top_pkg::*; (
 );
 
   logic [3:0][7:0]  in_count;
-  logic [3:0][7:0]  in_next;
+  logic [1:0]       filling;
+  logic             start_seen;
+  logic             start_half;
   logic [3:0]       in_fire;
+  logic [3:0]       in_wrap;
+  logic [3:0]       stop_same;
+  logic [3:0]       stop_other;
   logic [3:0]       in_hold;
   logic [3:0][31:0] sample;
   logic [3:0]       sample_valid;
@@ -35,6 +40,25 @@ module ref_in import top_pkg::*; (
   logic [1:0]       last_ref;
   logic             pick_valid;
   logic [1:0]       pick;
+
+  // Note which S SRAMs are filling, and which block started. Both copies lag
+  // by a cycle. That is safe, because an S SRAM leaves SM_FILL only with
+  // blk_start, when it is already delivered, and delivered clears after it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      filling <= '1;
+      start_seen <= 1'b0;
+    end else begin
+      for (int mem = 0; mem < 2; mem++) begin
+        filling[mem] <= smem_phase[mem] == SM_FILL;
+      end
+      start_seen <= blk_start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    start_half <= blk_par;
+  end
 
   // Receive each reference through a register slice
   for (genvar j = 0; j < 4; j++) begin : g_ref
@@ -52,18 +76,26 @@ module ref_in import top_pkg::*; (
       .out_tready(grant[j])
     );
 
-    // Ready is registered in the slice, so judge room for the sample after this cycle's
+    // Ready is registered in the slice, so judge room for the sample after
+    // this cycle's. Both outcomes are formed ahead of the late transfer.
     assign in_fire[j] = ref_tvalid[j] && ref_tready[j];
-    assign in_next[j] = in_count[j] + 8'(in_fire[j]);
-    assign in_hold[j] = !ready || hold || smem_phase[in_next[j][7]] != SM_FILL
-                        || delivered[in_next[j][7]][j];
+    assign stop_same[j] = !filling[in_count[j][7]] || delivered[in_count[j][7]][j];
+    assign stop_other[j] = !filling[!in_count[j][7]] || delivered[!in_count[j][7]][j];
+    assign in_hold[j] = !ready || hold || (in_fire[j] && in_wrap[j] ? stop_other[j] : stop_same[j]);
   end
 
+  // Count samples, and mark the last one of each half ahead
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_count <= '0;
+      in_wrap <= '0;
     end else begin
-      in_count <= in_next;
+      for (int j = 0; j < 4; j++) begin
+        if (in_fire[j]) begin
+          in_count[j] <= in_count[j] + 8'd1;
+          in_wrap[j] <= in_count[j][6:0] == 7'h7e;
+        end
+      end
     end
   end
 
@@ -99,7 +131,7 @@ module ref_in import top_pkg::*; (
             delivered[mem][j] <= 1'b1;
           end
         end
-        if (blk_start && blk_par == mem[0]) begin
+        if (start_seen && start_half == mem[0]) begin
           delivered[mem] <= '0;
         end
       end

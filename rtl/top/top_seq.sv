@@ -67,9 +67,15 @@ module top_seq import top_pkg::*; #(
   blk_state_t state;
   logic       clearing;
   logic [7:0] clr_count;
+  logic       run_ready;
+  logic       inputs_ready;
+  logic       lead_near;
+  logic [1:0] norm_recent;
+  logic       stalled;
+  logic       blk_sample;
+  logic       norm_half;
   logic       lead_ok;
   logic       due;
-  logic       inputs_in;
   logic       go;
   logic [1:0] job_count;
   logic       job_wait;
@@ -93,12 +99,53 @@ module top_seq import top_pkg::*; #(
 
   assign ready = !clearing && links_ready && !hold;
 
+  // Add one to a 16-bit count with a prefix carry, since the count and its
+  // enable may lie apart
+  function automatic logic [15:0] count_up(input logic [15:0] value, input logic enable);
+    logic [15:0] carry;
+    carry = {value[14:0], enable};
+    for (int level = 0; level < 4; level++) begin
+      for (int bit_index = 0; bit_index < 16; bit_index++) begin
+        if (((bit_index >> level) & 1) == 1) begin
+          carry[bit_index] = carry[bit_index] & carry[((bit_index >> level) << level) - 1];
+        end
+      end
+    end
+    return value ^ carry;
+  endfunction
+
+  // Sample the start conditions a cycle early, since they come from across the top
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_ready <= 1'b0;
+      inputs_ready <= 1'b0;
+      lead_near <= 1'b0;
+      norm_recent <= '0;
+    end else begin
+      run_ready <= ready && cfg_run;
+      inputs_ready <= ref_full[blocks[0]] && links_rx_full && links_out_room;
+      lead_near <= !norm_busy || {norm_left, 1'b0} <= 11'(START_LEAD);
+      norm_recent <= {norm_recent[0], norm_start};
+    end
+  end
+
   // Start a block when its inputs are in and the previous pass is nearly done.
-  // The broadcast raises norm_busy a cycle after norm_start, so wait that cycle out.
-  assign lead_ok = !norm_start && (!norm_busy || {norm_left, 1'b0} <= 11'(START_LEAD));
-  assign due = state == BLK_IDLE && ready && cfg_run && lead_ok;
-  assign inputs_in = ref_full[blocks[0]] && links_rx_full && links_out_room;
-  assign go = due && inputs_in;
+  // norm_busy rises two cycles after norm_start and lead_near lags it by one
+  // more, so mask the first three cycles of a pass.
+  assign lead_ok = !norm_start && norm_recent == 2'b00 && lead_near;
+  assign due = state == BLK_IDLE && run_ready && lead_ok;
+  assign go = due && inputs_ready;
+
+  // Register the events that the counters and the block settings take
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stalled <= 1'b0;
+      blk_sample <= 1'b0;
+    end else begin
+      stalled <= due && !inputs_ready;
+      blk_sample <= go;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -114,27 +161,25 @@ module top_seq import top_pkg::*; #(
       smem_phase <= {SM_FILL, SM_FILL};
       blk_par <= 1'b0;
       norm_par <= 1'b0;
+      norm_half <= 1'b0;
       blk_ref <= '0;
-      blk_adapt <= 1'b0;
-      blk_mu <= '0;
     end else begin
       blk_start <= 1'b0;
       job_start <= 1'b0;
       pwr_start <= 1'b0;
       norm_start <= 1'b0;
-      if (due && !inputs_in) begin
-        stalls <= stalls + 32'd1;
-      end
+      // Count in two halves to keep the carries short
+      blocks[15:0] <= count_up(blocks[15:0], blk_sample);
+      blocks[31:16] <= count_up(blocks[31:16], blk_sample && &blocks[15:0]);
+      stalls[15:0] <= count_up(stalls[15:0], stalled);
+      stalls[31:16] <= count_up(stalls[31:16], stalled && &stalls[15:0]);
       case (state)
         BLK_IDLE: begin
           if (go) begin
             state <= BLK_XFORM;
-            blocks <= blocks + 32'd1;
             blk_start <= 1'b1;
             blk_ref <= blocks[1:0];
             blk_par <= blocks[0];
-            blk_adapt <= cfg_adapt;
-            blk_mu <= cfg_mu;
             smem_phase[blocks[0]] <= SM_XFORM;
             job_count <= '0;
             job_wait <= 1'b0;
@@ -165,21 +210,34 @@ module top_seq import top_pkg::*; #(
             state <= BLK_IDLE;
             norm_start <= 1'b1;
             norm_par <= blk_par;
+            norm_half <= blk_par;
             smem_phase[blk_par] <= SM_NORM;
           end
         end
       endcase
       if (norm_done) begin
-        smem_phase[norm_par] <= SM_FILL;
+        smem_phase[norm_half] <= SM_FILL;
       end
     end
   end
 
   assign job_ref = blk_ref + job_count;
 
-  // Sample the block's power settings with its start
+  // Sample the block's settings a cycle after its start, from a copy of
+  // blk_start that stays in the sequencer. The links take adapt and mu only
+  // with bc_start, which comes later.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      blk_adapt <= 1'b0;
+      blk_mu <= '0;
+    end else if (blk_sample) begin
+      blk_adapt <= cfg_adapt;
+      blk_mu <= cfg_mu;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (go) begin
+    if (blk_sample) begin
       pwr_alpha <= cfg_alpha;
       norm_delta <= cfg_delta;
     end
@@ -202,7 +260,7 @@ module top_seq import top_pkg::*; #(
 
   // Check the order of the phases of each S SRAM
   fill_after_norm: assert property (@(posedge clk) disable iff (!rst_n)
-    norm_done |-> smem_phase[norm_par] == SM_NORM);
+    norm_done |-> smem_phase[norm_half] == SM_NORM);
   start_on_filled: assert property (@(posedge clk) disable iff (!rst_n)
     go |-> smem_phase[blocks[0]] == SM_FILL);
   done_while_xform: assert property (@(posedge clk) disable iff (!rst_n)

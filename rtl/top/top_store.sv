@@ -40,8 +40,10 @@ module top_store (
   logic [3:0] rd_free;
   logic [3:0] wr_free;
 
-  // Grant stream clients the ports that neither the engine nor the fixed client uses
-  assign rd_free = ~xf_rd_en & ~fx_rd_en;
+  // Grant stream clients the ports that the engine does not use. The power
+  // unit runs between the transforms and the normalized pass, never beside
+  // the fixed client, so its grant leaves out the fixed reads.
+  assign rd_free = ~xf_rd_en;
   assign wr_free = ~xf_wr_en;
   assign clr_wr_gnt = clr_wr_req & wr_free;
   assign pwr_rd_gnt = pwr_rd_req & rd_free;
@@ -83,5 +85,7 @@ module top_store (
     (xf_rd_en & fx_rd_en) == 4'b0);
   no_stream_overlap: assert property (@(posedge clk) disable iff (!rst_n)
     !(|clr_wr_req && (|pwr_wr_req || |pwr_rd_req)));
+  power_apart_from_fixed: assert property (@(posedge clk) disable iff (!rst_n)
+    !(|fx_rd_en && |pwr_rd_req));
 
 endmodule
