@@ -42,15 +42,15 @@ module xform import xform_pkg::*; #(
   // Cycles a butterfly of stages 0 to 2 holds the multipliers
   localparam int SLOTS = (3 + LANES - 1) / LANES;
 
-  // History writes of XS_TOP go out two cycles after the S read data.
-  // Five cycles before the stage writes, they never meet those of a
-  // butterfly issued two or three cycles apart.
-  localparam int HISTORY_LAT = 4;
+  // History writes of XS_TOP go out straight from the S read data. Five
+  // cycles ahead of the stage writes, they never meet those of a butterfly
+  // issued two or three cycles apart.
+  localparam int HISTORY_LAT = 3;
 
   // Stage s+1 reads a word at least 16 issues after the stage s butterfly
-  // that writes it (16 from stage 0 to 1, 52 and 61 for the later
-  // stages), so with XF_LAT + 1 below 16 a stage follows the previous one
-  // without a drain.
+  // that wrote it (16 from stage 0 to 1, 52 and 61 for the later stages).
+  // An issue takes at least a cycle and XF_LAT is below 16, so each stage
+  // follows the previous one without a drain.
 
   // Job
   logic               inverse_q;
@@ -81,10 +81,10 @@ module xform import xform_pkg::*; #(
   logic               issue;
 
   // Butterflies in flight, by cycles since issue
-  logic [XF_LAT:0]      pipe_valid;
-  logic [XF_LAT:0][1:0] pipe_stage;
-  logic [XF_LAT:0][5:0] pipe_bfly;
-  logic [XF_LAT:0]      mult;
+  logic [XF_LAT-1:0]      pipe_valid;
+  logic [XF_LAT-1:0][1:0] pipe_stage;
+  logic [XF_LAT-1:0][5:0] pipe_bfly;
+  logic [XF_LAT-1:0]      mult;
 
   // Reads
   logic [3:0]         read_en;
@@ -121,7 +121,6 @@ module xform import xform_pkg::*; #(
   logic [3:0]         history_en;
   logic [3:0][7:0]    history_addr;
   logic [3:0][1:0]    history_bank_word;
-  logic [63:0]        history_q;
   logic [3:0][31:0]   history_data;
   logic               history_store;
   logic [3:0]         st_wr_en_q;
@@ -247,7 +246,7 @@ module xform import xform_pkg::*; #(
       pipe_valid[0] <= issue;
       pipe_stage[0] <= stage_q;
       pipe_bfly[0]  <= bfly_q;
-      for (int o = 1; o <= XF_LAT; o++) begin
+      for (int o = 1; o < XF_LAT; o++) begin
         pipe_valid[o] <= pipe_valid[o-1];
         pipe_stage[o] <= pipe_stage[o-1];
         pipe_bfly[o]  <= pipe_bfly[o-1];
@@ -256,7 +255,7 @@ module xform import xform_pkg::*; #(
   end
 
   always_comb begin
-    for (int o = 0; o <= XF_LAT; o++) begin
+    for (int o = 0; o < XF_LAT; o++) begin
       mult[o] = pipe_valid[o] && pipe_stage[o] != 2'd3;
     end
   end
@@ -408,7 +407,7 @@ module xform import xform_pkg::*; #(
   // Carry the outputs to the write cycle, taking each product as it is done
   always_ff @(posedge clk) begin
     for (int k = 1; k < 4; k++) begin
-      pipe_sum[4][k] <= 17'($signed(bfly_result[k][15:0])) + 17'($signed(bfly_result[k][31:16]));
+      pipe_sum[4][k] <= 17'($signed(pipe_in[k][15:0])) + 17'($signed(pipe_in[k][31:16]));
     end
     for (int o = 5; o < 4 + SLOTS; o++) begin
       pipe_sum[o] <= pipe_sum[o-1];
@@ -418,7 +417,7 @@ module xform import xform_pkg::*; #(
       pipe_data[o] <= pipe_data[o-1];
     end
     for (int l = 0; l < LANES; l++) begin
-      for (int j = 0; j < SLOTS; j++) begin
+      for (int j = 0; j < SLOTS && 6 + j < XF_LAT; j++) begin
         if (j * LANES + l < 3 && (SLOTS == 1 || mult[5+j])) begin
           pipe_data[6+j][j * LANES + l + 1] <= lane_result[l];
         end
@@ -443,8 +442,15 @@ module xform import xform_pkg::*; #(
     .bank_word  (write_bank_word)
   );
 
+  // The product of the third multiplier cycle of a single lane goes
+  // straight to the write data.
   always_comb begin
     word_value = pipe_data[XF_LAT-1];
+    for (int l = 0; l < LANES; l++) begin
+      if (SLOTS == 3 && mult[XF_LAT-1]) begin
+        word_value[2 * LANES + l + 1] = lane_result[l];
+      end
+    end
     if (pipe_stage[XF_LAT-1] == 2'd3 && dst_q == XD_ERROR) begin
       word_value[2] = error_sample(pipe_data[XF_LAT-1][0], pipe_data[XF_LAT-1][2]);
       word_value[3] = error_sample(pipe_data[XF_LAT-1][1], pipe_data[XF_LAT-1][3]);
@@ -473,13 +479,9 @@ module xform import xform_pkg::*; #(
     .bank_word  (history_bank_word)
   );
 
-  always_ff @(posedge clk) begin
-    history_q <= sm_rdata;
-  end
-
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      history_data[b] = history_bank_word[b][0] ? history_q[63:32] : history_q[31:0];
+      history_data[b] = history_bank_word[b][0] ? sm_rdata[63:32] : sm_rdata[31:0];
     end
   end
 
@@ -514,9 +516,9 @@ module xform import xform_pkg::*; #(
   assign st_wr_data = st_wr_data_q;
 
   // S SRAM port and raw beats
-  // Stage 3 outputs need no multiplier, so the first S word of a butterfly
-  // goes out one cycle ahead of XF_LAT and the second at XF_LAT, each
-  // straight from the pipe.
+  // Stage 3 outputs are final two cycles after the butterfly, so the first
+  // S word goes out one cycle ahead of XF_LAT and the second at XF_LAT,
+  // each straight from the pipe.
   if (TOP) begin : g_smem
     logic        sm_en_q;
     logic        sm_we_q;
@@ -595,5 +597,9 @@ module xform import xform_pkg::*; #(
   a_resv_b: assert property (@(posedge clk) !(resv_b[0] && |st_wr_en));
   a_start_idle: assert property (@(posedge clk) !(job_start && busy_q));
   a_top_modes: assert property (@(posedge clk) job_start |-> TOP || (job_src != XS_TOP && job_dst != XD_SMEM));
+
+  // Stage 3 reads region 0 in another order than XD_NATURAL and XD_UPPER
+  // write it, so neither may write there.
+  a_dst_region: assert property (@(posedge clk) job_start && (job_dst == XD_NATURAL || job_dst == XD_UPPER) |-> job_dst_region != 2'd0);
 
 endmodule

@@ -97,6 +97,7 @@ module xform_agen import xform_pkg::*; (
           endcase
         end
       end
+      // History writes of XS_TOP
       default: begin
         region  = {1'b1, job_ref[1]};
         word_en = 4'b1100;

@@ -29,13 +29,13 @@ package xform_pkg;
   // Port footprint of one butterfly issued in cycle t, by LANES = 1 to 3.
   //
   //   butterfly                      port A    port B       S port
-  //   stages 0 to 2, XS_REGION       t         t+9          -
-  //   stage 0, XS_HALF               t         t+9          -
-  //   stage 0, XS_TOP                t         t+4, t+9     t (read)
-  //   stage 3, XD_INPLACE            t         t+9          -
-  //   stage 3, XD_NATURAL, XD_UPPER  t         t+9          -
-  //   stage 3, XD_ERROR              t, t+1    t+9          -
-  //   stage 3, XD_SMEM               t         -            t+8, t+9 (writes)
+  //   stages 0 to 2, XS_REGION       t         t+8          -
+  //   stage 0, XS_HALF               t         t+8          -
+  //   stage 0, XS_TOP                t         t+3, t+8     t (read)
+  //   stage 3, XD_INPLACE            t         t+8          -
+  //   stage 3, XD_NATURAL, XD_UPPER  t         t+8          -
+  //   stage 3, XD_ERROR              t, t+1    t+8          -
+  //   stage 3, XD_SMEM               t         -            t+7, t+8 (writes)
   //
   // The issue decision is taken in cycle t-1, so it reads bit f+1 of
   // resv_a and resv_b for a port cycle at t+f. The engine also keeps a
@@ -43,7 +43,7 @@ package xform_pkg;
   // mode that uses a port in two cycles issues at most every other cycle.
   // Stages 0 to 2 also hold the multipliers for ceil(3/LANES) cycles.
   localparam int XF_RESV = 16;
-  localparam int XF_LAT  = 9;
+  localparam int XF_LAT  = 8;
 
   // Bank of store index i
   function automatic logic [1:0] xf_bank(input logic [7:0] index);

@@ -1,16 +1,16 @@
 #!/usr/bin/env bash
 # Transform engine unit test
-#
-# Usage: run.sh [LANES:TOP ...]    (default 3:1 3:0 1:1 1:0)
-# BUILD_DIR, SEED, JOBS and THREADS override the defaults below.
 
 set -euo pipefail
 
+# Settings, each open to the environment
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=${BUILD_DIR:-$root/build/unit/xform}
 seed=${SEED:-1}
 jobs=${JOBS:-60}
 threads=${THREADS:-2}
+
+# Configurations as LANES:TOP
 configs=${*:-"3:1 3:0 1:1 1:0"}
 
 sources=(

@@ -5,6 +5,9 @@ module xform_tb import xform_pkg::*; #(
   parameter bit TOP   = 1'b1
 );
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   logic               clk = 1'b0;
   logic               rst_n;
   logic               job_start;
