@@ -19,36 +19,45 @@ cells) and SRAMs cover 62% of the counted core on the final layout. At the top
 the counted core is the core less the four partitions and the keep-out. The
 floorplan stage starts from the synthesized cell area, counts each flop at
 the size of its scan twin (the swap adds 14.5 um2 a flop), and multiplies the
-result by 1.175, the growth from the clock tree and the repairs between
-synthesis and the final layout on IHP (15 to 20%). The height follows from a
-fixed width and is rounded up to whole rows of 3.78 um.
+result by the growth from the clock tree and the repairs between synthesis
+and the final layout: 1.175 in a partition (15 to 20% on IHP) and 1.12 at the
+top, as measured on its routed layout. The height follows from a fixed width
+and is rounded up to whole rows of 3.78 um.
 
 ===============================  ==============  ==============
 figure                           ``rxlink``      ``tormentil``
 ===============================  ==============  ==============
-synthesized cells                44,709          42,934
-scan flops                       5,811           5,284
-cell area with scan, um2         735,870         688,763
-after growth (x 1.175), um2      864,647         809,296
+synthesized cells                33,264          36,147
+scan flops                       5,752           6,431
+cell area with scan, um2         625,821         686,513
+growth                           1.175           1.12
+after growth, um2                735,340         768,894
 SRAMs (2 x 1P, 4 x 2P), um2      685,271         685,271
-counted core at 62%, um2         2,499,868       2,410,592
+counted core at 62%, um2         2,291,308       2,345,428
 core, um                         1,080.00 x      4,520.64 x
-                                 2,317.14        2,827.44
+                                 2,124.36        2,619.54
 die, um                          1,100.16 x      4,625.28 x
-                                 2,339.82        2,933.28
-placed utilization               58.6%           59.2%
+                                 2,147.04        2,725.38
+placed utilization               58.9%           60.9%
+final utilization                59.9%           61.9%
 ===============================  ==============  ==============
 
-The partition width of 1,080 um is the one at which the top's band, sized
-by area, is as tall as its contents need. The band height by area is
-(counted core + partitions + keep-out) / core width - strip - partition
-height = 440.0 um, and by contents it is the reference strip (40 um), two
-2P SRAMs (2 x 136.97 um), the transform band (110 um) and a halo (20 um),
-443.9 um. A wider partition makes the top wider and its band thinner by area
-while its contents keep their height, so the top's utilization falls below
-62%. A narrower one makes the partition taller still. The band is then
-denser than the level as a whole, because the strip and the channels count
-in the core but hold only buffers: its cells and SRAMs cover about 70% of it.
+At the top the width is that of the partition row, and the height is the
+strip (40 um), the partitions and the band above them. The band takes the
+larger of two heights. By area it is (counted core + partitions + keep-out)
+/ core width - strip - partition height, 430.7 um. By contents it is the
+stack of a 2P pair, two SRAMs (2 x 136.97 um) around a transform band of
+at least 120 um, with a halo of 20 um above the partitions, 413.9 um. The
+band is therefore set by area, and the transform band gets the 16.8 um to
+spare (134.1 um). The band is denser than the level as a whole, because the
+strip and the channels count in the core but hold only buffers. Its own
+cells and SRAMs cover 76.9% of it (1,453,497 of 1,889,952 um2, the keep-out
+left out), and the strip and channels hold 3,788 um2 of cells.
+
+The band cannot be made taller for its wires without leaving the level's
+window. A band of 443.9 um, with a transform band of 150 um, left 703 tracks
+of overflow at global route against 3,107 at 413.9 um, but the level came
+to 56.3% on the final layout.
 
 The check in ``scripts/check_floorplan.py`` accepts 53 to 65% on a placed
 layout and 59 to 65% on the final one. The placed window starts lower
@@ -110,25 +119,38 @@ buffering and legalization can still use their rows.
 
 The band above the partitions holds, from west to east:
 
-- the west end (at least 120 um) for the register port, the TAP, the BIST
-  controller and the scan ports, which enter there;
-- the four 2P SRAMs as two facing pairs, ``u_tmem0`` (R0) over ``u_tmem1``
-  (MX) and ``u_tmem2`` (R0) over ``u_tmem3`` (MX), side by side, so that all
-  four pin rows open onto one transform band of 110 um;
-- ``u_smem0`` and ``u_smem1`` side by side in R0 under the 40 um reference
-  strip, with their pins facing south onto the broadcast logic;
-- the keep-out, 40 um east of ``u_smem1`` and top-aligned with it;
-- the rest of the broadcast, the power unit and the sequencer.
+- the west end (120 um) for the register port, the TAP, the BIST controller
+  and the scan ports, which enter there;
+- the four 2P SRAMs as two facing pairs side by side, ``u_tmem0`` (R0) over
+  ``u_tmem1`` (MX) and ``u_tmem2`` (R0) over ``u_tmem3`` (MX), 80 um apart,
+  so that all four pin rows open onto one transform band;
+- the transform logic, 860 um wide and the full height of the band, where
+  the transform engine and the power unit are placed;
+- ``u_smem0`` and ``u_smem1`` side by side in R0, 40 um apart, with their pins
+  facing south onto the broadcast logic;
+- the keep-out, about 75 um east of ``u_smem1``, under a 40 um strip;
+- the rest of the broadcast and its last flop bank.
 
-The S SRAMs would be centred on the die, but the west end and the 2P pairs
-need 1,626 um west of them, so they sit 169.8 um east of the middle. The
-broadcast leaves the S SRAM pins southward and runs along the south side of
-the band, under the keep-out, to the flop bank above each partition.
+Every SRAM reaches the north edge of the core. The reference ports above
+them route in the core margin and across the SRAMs on Metal5. The lower 2P
+SRAMs keep a halo of 20 um above the partitions, which is the way to the
+ports of ``u_link0`` and ``u_link1`` under them, and the transform band takes
+the rest of the band's height (at least 120 um).
 
-The keep-out is 200 x 200 um at (3,326.72, 2,641.12) to (3,526.72,
-2,841.12). It is closed to cells by a hard placement blockage and by
-splitting the rows around it, and to wires by a routing obstruction on every
-routing layer, which the power grid also respects.
+The transform engine and the power unit work on both stores: they read and
+write the 2P SRAMs, and write and read the S SRAMs. They are therefore placed
+between the two groups. With the S SRAMs at the middle of the die and the
+2P pairs at the west end, global placement put the transform engine east of
+the S SRAMs, in the largest free area, and every 2P SRAM wire crossed the
+band under the S SRAMs. The broadcast leaves the S SRAM pins southward and
+runs along the south side of the band to the flop bank above each partition.
+
+The keep-out is 200 x 200 um. Its east edge is placed on the middle of the
+gap between two TopMetal1 strap pairs of the power grid, so that the pair
+beside it remains for the logic east of it. It is closed to cells by a hard
+placement blockage and by removing the rows within 2 um of it, and to wires
+by a routing obstruction on every routing layer, which the power grid also
+respects.
 
 =====  ================  =====================================================
 edge   stretch           ports, in order from the west or the south
@@ -148,6 +170,9 @@ west   89 to 99%         ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_we``,
 =====  ================  =====================================================
 
 Top signals route on Metal2 to TopMetal1, and TopMetal2 carries power alone.
+The partition abstract blocks Metal1 to Metal5 over its whole outline, so top
+signals cross a partition on TopMetal1 only, and every horizontal top wire
+runs in the band, the strip or the core margin.
 
 Power grid
 ==========
@@ -169,42 +194,61 @@ the partitions the blocks' own obstructions cut them, so they remain in the
 band, the strip and the channels. The top's SRAMs get the same Metal5 grid as
 in a partition.
 
+Two details of the top grid keep it clean under the router's check:
+
+- A TopMetal1 strap can straddle the side edge of an SRAM. The vias of the
+  Metal1 rails beside the SRAM and those of its Metal5 straps then land on
+  one strap with cuts on different grids, which gave 357 TopVia1 cut spacing
+  and cut short markers. The rows are therefore removed from the side halos
+  of the SRAMs, which hold no cell anyway, and only the SRAM's vias remain.
+- The grid stops a strap 0.81 um short of a routing obstruction, inside the
+  TopMetal1 spacing of 1.64 um. While the grid is built, the keep-out's
+  obstructions on TopMetal1 and TopMetal2 are widened by 2 um and put back
+  afterwards, and the rows within 2 um of the keep-out are removed, because
+  their rails could not reach a strap.
+
 The chip feeds each rail by six TopMetal2 taps from its rings, three on the
 north edge and three on the south edge, at one sixth, one half and five
 sixths of the die width. They land on the ring's centre line, which sign-off
-takes as the top's power sources.
+takes as the top's power sources (``[power]`` in ``signoff/tormentil.toml``).
 
 ======  =========  ======================================  ===================
 rail    edge       y, um                                   x, um
 ======  =========  ======================================  ===================
 VDD     south      13.92                                   770.88, 2,312.64,
                                                            3,854.40
-VDD     north      2,919.36                                same
+VDD     north      2,711.46                                  same
 VSS     south      38.92                                   same
-VSS     north      2,894.36                                same
+VSS     north      2,686.46                                  same
 ======  =========  ======================================  ===================
 
-These figures follow the die size: they move when synthesis changes the
-cell area.
+The north figures follow the die height, so they move when synthesis changes
+the cell area, and the table in ``signoff/tormentil.toml`` must move with
+them.
 
 The static IR budget is 2% at 1.25 times the measured power, that is 1.6% at
 the measured power, shared as 0.6% in the top grid and 1.0% in a partition.
-A placement-stage estimate (all inputs at an activity of 0.2, slow corner,
-ideal clocks, each partition taken as 60 mW) gives the figures below. They
-rest on clock nets without a tree, whose whole load sits on a few drivers,
-and are estimates only.
+Sign-off counts only the top's own cells and SRAMs, because it has no power
+figure for the partitions. The router's estimate below adds each partition
+as 60 mW, which the analysis draws at the partition's centre.
 
-==============  ===========  ===========  =========
-level           worst VDD    worst VSS    budget
-==============  ===========  ===========  =========
-``rxlink``      1.01%        1.07%        1.0%
-``tormentil``   2.00%        1.67%        0.6%
-==============  ===========  ===========  =========
+===========================================  ==========  ==========  ======
+case                                         worst VDD   worst VSS   budget
+===========================================  ==========  ==========  ======
+sign-off, workload activity, typical corner  0.10%       0.10%       0.6%
+estimate, top cells, activity 0.2, slow      0.54%       0.53%       0.6%
+corner
+estimate, with 4 x 60 mW partitions          0.85%       0.76%       0.6%
+===========================================  ==========  ==========  ======
 
-The partition's average drop is 0.01%, and its worst points are clock gates
-and buffers that drive a whole untreed clock or enable. At the top the
-average drop is 0.38% (VDD), and the worst points are buffers east of the
-keep-out, where the grid is cut. The top grid does not meet its share yet.
+Sign-off reports the worst of both rails (1.15 mV at 46.7 mW), which is
+entered for each.
+
+With the partitions included, the drop is set by the way down to the middle
+of the die, where the partitions' own TopMetal1 straps are the only vertical
+metal. Wider TopMetal2 straps (36 um) did not change it. The worst cells of
+the top alone are the flops of the broadcast's reciprocal divider at the
+east end of the band, whose place moves from run to run.
 
 Scan
 ====
@@ -265,29 +309,82 @@ Placement
 Global placement is timing driven at the slow corner, with the SDC in its
 layout mode (test inputs free, so repair also sees the shift paths), at a
 target density of 0.68 in a partition and 0.72 at the top, where the band is
-denser than the level. The chains are stitched after global placement. The
-ports are then buffered, the design is repaired for slew, capacitance and
-fanout (this builds the ``scan_en`` tree), and detailed placement legalizes it.
+denser than the level. At the top it is also routability driven, so that it
+swells cells where the global routes crowd, because the band's wires rather
+than its cells set the room it needs. The chains are stitched after global
+placement. The ports are then buffered, the design is repaired for slew,
+capacitance and fanout (this builds the ``scan_en`` tree), and detailed
+placement legalizes it. At the top the buffers of the ``scan_en`` tree are
+then kept from later repair, because setup repair after the clock tree
+removed some of them and left a net with 11 loads against the limit of 8.
 
 The worst setup slack is read in the functional mode at the slow corner, with
 5% derates and 3% uncertainty, against a target of -0.40 ns. The top was
-placed against the partition's views from its own placement.
+placed against the partition's views from its ECO stage.
 
 =============  ===========  ==========  =============================================
 level          WNS, ns      TNS, ns     worst paths
 =============  ===========  ==========  =============================================
 ``rxlink``     -0.135       -1.99       transform multiplier products, weight write
                                         data
-``tormentil``  -2.040       -316.0      transform multiplier products, transform to
-                                        S SRAM write data
+``tormentil``  -0.950       -61.4       transform to S SRAM write data, transform
+                                        multiplier products
 =============  ===========  ==========  =============================================
 
-At the top, the transform engine works between the 2P pairs in the west of
-the band and the S SRAMs in the middle, about 1 mm apart. Its lanes spread along
-the band, and its paths carry 1 to 2.5 ns of wire and buffers. A register
-stage between the transform engine and the S SRAM ports, and copies of the
-lane controls (``pipe_valid`` drives all three lanes from one flop), are
-needed to reach the target there.
+With the transform logic between the 2P pairs and the S SRAMs, the top's
+placed slack went from -2.04 to about -1.0 ns, and the routed layout below
+misses by 0.58 ns after the ECO.
+
+Routing
+=======
+
+Global routing keeps back part of each layer's capacity (the adjustments in
+``flow/settings/route.tcl``), and detailed routing runs until no violation
+remains. At the top the horizontal wires have Metal3 and Metal5 only, in the
+band, the strip and the core margin, and the vertical ones Metal2, Metal4
+and TopMetal1. The band carries three kinds of traffic:
+
+- the wires of the four 2P SRAMs to the transform logic, where those of the
+  western pair cross the eastern pair's transform band or run over the
+  eastern pair on Metal5;
+- the broadcast, from the S SRAM pins along the south side of the band to
+  the flop bank above each partition;
+- the ports of ``u_link0`` and ``u_link1`` under the 2P pairs, reached
+  through the west end, the 80 um gap between the pairs and the 20 um under
+  the lower SRAMs.
+
+With the S SRAMs at the middle of the die, global placement put the
+transform engine east of them, and the first global route overflowed by
+27,489 tracks, up to 204% of capacity near (3,067, 2,462) under
+``u_smem1``. Moving the transform logic between the two SRAM groups removed
+most of it, and the later steps were judged at global route the same way:
+
+=====================================================  =========  =========  ===========
+step                                                   band, um   overflow   final
+                                                                  tracks     utilization
+=====================================================  =========  =========  ===========
+S SRAMs at the middle, pairs under a reference strip   443.9      27,489
+transform logic between the 2P pairs and S SRAMs       443.9      1,279
+pairs at the north edge, transform band 150 um         443.9      887
+80 um between the pairs, routability-driven placement  443.9      703        56.3%
+transform band 128 um                                  421.9      1,398      58.9%
+transform band 120 um                                  413.9      2,631      60.0%
+S SRAMs at the north edge, keep-out on a strap gap     413.9      3,107      60.0%
+present netlist, band set by area                      430.7      210        61.9%
+=====================================================  =========  =========  ===========
+
+The rows up to the last one were routed with an earlier, smaller netlist,
+and show the trade between the band's height and its wires. In the last one
+the band is set by area, and its 134.1 um transform band leaves 210 tracks of
+overflow, in the eastern pair's transform band and under the S SRAMs.
+Detailed routing clears the overflow in every run (0 violations after 8 to
+11 iterations, about half a minute), and the finishing and ECO stages find
+no routing rule or antenna violation.
+
+Detailed routing runs on a layout with fill cells, after antenna repair on
+the global routes. A diode goes beside every input of a partition, every
+gate that a partition drives and every gate behind a reference port, whose
+wire from the north edge runs across the margin or over an SRAM.
 
 Running the stages
 ==================
@@ -329,9 +426,12 @@ each check refusing a bad layout.
 Not yet checked
 ===============
 
-- The figures above are placement figures. Utilization, stitching share and
-  IR drop are judged again on the routed layout.
-- The IR estimates use a flat activity and untreed clocks, and the top grid
-  misses its 0.6% share in them.
-- The partition abstract used at the top came from the partition's
-  placement, so its timing leaves out the clock tree.
+- Global routing at the top still overflows by 210 tracks, which detailed
+  routing clears. A netlist that grows the top's cells makes the band taller
+  by area and lowers it, and one that shrinks them raises it.
+- The top misses setup by 0.58 ns after the ECO, on the transform engine's
+  paths to the S SRAM write data and its multiplier products.
+- The IR figures for the partitions rest on an assumed 60 mW each, drawn at
+  the partition's centre, and they exceed the top's share of 0.6%. Sign-off
+  leaves the partitions' power out.
+- The scan figures above come from an earlier netlist.

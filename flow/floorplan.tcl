@@ -73,7 +73,7 @@ if {$level eq "rxlink"} {
   set core_width [expr {$partition_count * $partition_width + ($partition_count - 1) * $channel_width}]
   set taken [expr {$partition_count * $partition_width * $partition_height + $keepout_size * $keepout_size}]
   set band_by_area [expr {($counted_area + $taken) / $core_width - $strip_height - $partition_height}]
-  set band_by_content [expr {$ref_strip_height + 2 * [macro_height u_tmem0] + $xform_band_height + $macro_halo_side}]
+  set band_by_content [expr {2 * [macro_height u_tmem0] + $xform_band_height + $macro_halo_side}]
   set band_height [expr {max($band_by_area, $band_by_content)}]
   set core_height [expr {$strip_height + $partition_height + $band_height}]
   puts [format "floorplan: %d partitions of %.2f x %.2f um, core %.1f um wide" \

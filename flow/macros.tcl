@@ -107,37 +107,58 @@ if {$level eq "rxlink"} {
     $soft setSoft
   }
 
-  # Macro row under the reference strip
-  set row_top [expr {$core_ury - $ref_strip_height}]
+  # Macro sizes
   set smem_width [expr {double([[[find_macro u_smem0] getMaster] getWidth]) / $dbu}]
   set smem_height [macro_height u_smem0]
   set tp_width [expr {double([[[find_macro u_tmem0] getMaster] getWidth]) / $dbu}]
   set tp_height [macro_height u_tmem0]
 
-  # S SRAMs at the middle, unless the 2P pairs and the west end need them further east
-  set smem_x [expr {($core_llx + $core_urx) / 2 - $smem_width - $macro_gap / 2}]
-  set tp_x [expr {$smem_x - $group_gap - 2 * $tp_width - $macro_gap}]
-  set shift [expr {max(0.0, $core_llx + $west_end_width - $tp_x)}]
-  set smem_x [expr {$smem_x + $shift}]
-  set tp_x [expr {$tp_x + $shift}]
-  if {$shift > 0} {
-    puts [format "macros: S SRAMs %.1f um east of the middle to leave the west end %.1f um" $shift $west_end_width]
-  }
-
-  # 2P SRAMs as two facing pairs around the transform band
+  # 2P SRAMs as two facing pairs side by side, east of the west end
+  # The pairs reach the north edge of the core. The reference ports above
+  # them route in the margin and across the SRAMs on Metal5, and the
+  # height that a reference strip would take widens the transform band,
+  # which carries the western pair's wires across the eastern pair. The
+  # gap between the pairs is the only way down to the first partition's
+  # ports apart from the west end.
+  # The lower SRAMs keep a side halo above the partitions, and the
+  # transform band takes whatever height the band has beyond that.
+  set tp_x [expr {$core_llx + $west_end_width}]
+  set pair_top [expr {$core_lly + floor(($core_ury - $tp_height - $core_lly) / 3.78) * 3.78 + $tp_height}]
+  set lower_y [expr {min($partition_top + $macro_halo_side, $pair_top - 2 * $tp_height - $xform_band_height)}]
+  puts [format "macros: transform band %.1f um" [expr {$pair_top - 2 * $tp_height - $lower_y}]]
   foreach {upper lower} {u_tmem0 u_tmem1 u_tmem2 u_tmem3} {
-    place_one $upper $tp_x [expr {$row_top - $tp_height}] R0
-    place_one $lower $tp_x [expr {$row_top - 2 * $tp_height - $xform_band_height}] MX
-    set tp_x [expr {$tp_x + $tp_width + $macro_gap}]
+    place_one $upper $tp_x [expr {$pair_top - $tp_height}] R0
+    set lower_box [place_one $lower $tp_x $lower_y MX]
+    set tp_x [expr {$tp_x + $tp_width + $pair_gap}]
   }
+  set pairs_east [lindex $lower_box 2]
+
+  # S SRAMs east of the transform logic
+  # The logic between the 2P pairs and the S SRAMs is the transform engine
+  # and the power unit, which use both stores. The S SRAMs reach the north
+  # edge too, so that the broadcast below them gets the height.
+  set row_top [expr {$core_lly + floor(($core_ury - $smem_height - $core_lly) / 3.78) * 3.78 + $smem_height}]
+  set smem_x [expr {$pairs_east + $xform_width}]
 
   # S SRAMs side by side, pins facing south onto the broadcast
   place_one u_smem0 $smem_x [expr {$row_top - $smem_height}] R0
   set smem1 [place_one u_smem1 [expr {$smem_x + $smem_width + $macro_gap}] [expr {$row_top - $smem_height}] R0]
 
-  # Keep-out beside u_smem1, top aligned with it
-  set keepout [list [expr {[lindex $smem1 2] + $keepout_gap}] [expr {[lindex $smem1 3] - $keepout_size}] \
-    [expr {[lindex $smem1 2] + $keepout_gap + $keepout_size}] [lindex $smem1 3]]
+  # Keep-out beside u_smem1, under the reference strip
+  # The strip above the keep-out gives the reference ports there a short
+  # way around it, since no wire may cross it.
+  # The keep-out cuts the TopMetal1 strap pairs that it overlaps. Its east
+  # edge is moved on to the middle of the gap between two pairs, which lie
+  # as the power grid stage sets them (a pair on the middle of every
+  # channel), so that the pair beside it remains for the logic east of it.
+  set partition_pitch [expr {double([[[find_macro u_link1] getBBox] xMin] - [[[find_macro u_link0] getBBox] xMin]) / $dbu}]
+  set strap_pitch [expr {$partition_pitch / round($partition_pitch / 76.0)}]
+  set channel_middle [expr {(double([[[find_macro u_link0] getBBox] xMax]) + [[[find_macro u_link1] getBBox] xMin]) / 2 / $dbu}]
+  set keep_east [expr {[lindex $smem1 2] + $keepout_gap + $keepout_size}]
+  set keep_east [expr {$keep_east + fmod($channel_middle + $strap_pitch / 2 - $keep_east + 100 * $strap_pitch, $strap_pitch)}]
+  set keep_east [expr {round($keep_east / 0.48) * 0.48}]
+  set keep_top [expr {$core_ury - $ref_strip_height}]
+  set keepout [list [expr {$keep_east - $keepout_size}] [expr {$keep_top - $keepout_size}] $keep_east $keep_top]
   lassign $keepout keep_llx keep_lly keep_urx keep_ury
   if {$keep_urx > $core_urx - $east_end_width} {
     error [format "macros: the keep-out ends at %.1f um, past the east end at %.1f um" $keep_urx [expr {$core_urx - $east_end_width}]]
@@ -200,13 +221,17 @@ foreach inst [$block getInsts] {
 # Rows under the macros
 cut_rows
 
-# Rows through the keep-out, split around it
-if {$level eq "tormentil"} {
-  set cut_llx [expr {round($keep_llx * $dbu)}]
-  set cut_urx [expr {round($keep_urx * $dbu)}]
+# Remove the rows inside a box given in microns, keeping the pieces beside it
+proc split_rows {llx lly urx ury} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set cut_llx [expr {round($llx * $dbu)}]
+  set cut_lly [expr {round($lly * $dbu)}]
+  set cut_urx [expr {round($urx * $dbu)}]
+  set cut_ury [expr {round($ury * $dbu)}]
   foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box yMax] <= round($keep_lly * $dbu) || [$box yMin] >= round($keep_ury * $dbu)} {
+    if {[$box yMax] <= $cut_lly || [$box yMin] >= $cut_ury} {
       continue
     }
     if {[$box xMax] <= $cut_llx || [$box xMin] >= $cut_urx} {
@@ -227,6 +252,27 @@ if {$level eq "tormentil"} {
     set east_sites [expr {($last - $east_x) / $step}]
     if {$east_sites > 0} {
       odb::dbRow_create $block ${name}_e $site $east_x $y0 $orient HORIZONTAL $east_sites $step
+    }
+  }
+}
+
+if {$level eq "tormentil"} {
+
+  # Rows through the keep-out, split around it
+  # The power grid keeps its straps a margin away from the keep-out, so a
+  # row within that margin would have no strap over its rails there.
+  split_rows [expr {$keep_llx - $keepout_strap_margin}] [expr {$keep_lly - $keepout_strap_margin}] \
+    [expr {$keep_urx + $keepout_strap_margin}] [expr {$keep_ury + $keepout_strap_margin}]
+
+  # No rows in the side halos of the SRAMs
+  # A TopMetal1 strap can straddle an SRAM's side edge, where the vias of
+  # the Metal1 rails and those of the SRAM's Metal5 straps would land on
+  # one strap with cuts on different grids. The halo holds no cell anyway.
+  foreach inst [$block getInsts] {
+    if {[string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+      set box [$inst getBBox]
+      split_rows [expr {double([$box xMin]) / $dbu - $macro_halo_side}] [expr {double([$box yMin]) / $dbu}] \
+        [expr {double([$box xMax]) / $dbu + $macro_halo_side}] [expr {double([$box yMax]) / $dbu}]
     }
   }
 }

@@ -61,7 +61,41 @@ add_pdn_stripe -grid sram -layer Metal5 -width $macro_strap_width -pitch $macro_
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
+# Widen the keep-out's obstructions on the strap layers while the grid is built
+# The grid stops a strap 0.81 um short of a routing obstruction, inside
+# the TopMetal1 spacing of 1.64 um, so the straps are cut against a wider
+# copy and the keep-out's own obstructions are put back afterwards. The
+# lower layers keep theirs, or the rails of the row beside the keep-out
+# would be cut.
+set block [ord::get_db_block]
+set obstructions {}
+set widened {}
+if {$level eq "tormentil"} {
+  set margin [expr {round($keepout_strap_margin * [$block getDbUnitsPerMicron])}]
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] ni {TopMetal1 TopMetal2}} {
+      continue
+    }
+    set item [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    lappend obstructions $item
+    odb::dbObstruction_destroy $obstruction
+    lassign $item layer llx lly urx ury
+    lappend widened [odb::dbObstruction_create $block $layer [expr {$llx - $margin}] [expr {$lly - $margin}] \
+      [expr {$urx + $margin}] [expr {$ury + $margin}]]
+  }
+}
+
 pdngen
+
+# Put back the keep-out's own obstructions
+foreach obstruction $widened {
+  odb::dbObstruction_destroy $obstruction
+}
+foreach item $obstructions {
+  odb::dbObstruction_create $block {*}$item
+}
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 

@@ -61,9 +61,32 @@ if {$level eq "tormentil"} {
       }
     }
   }
+
+  # Diodes at the gates behind the reference ports
+  # The SRAMs reach the north edge, so a reference port above them is wired
+  # to its gate across the margin or over an SRAM, up to 700 um, and
+  # antenna repair after global routing found no room for a diode at three
+  # of them.
+  set port_diodes 0
+  foreach port [$block getBTerms] {
+    if {![string match ref* [$port getName]] || [$port getIoType] ne "INPUT"} {
+      continue
+    }
+    set net [$port getNet]
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      set diode [odb::dbInst_create $block $diode_master "port_diode_[incr port_diodes]"]
+      set box [[$load getInst] getBBox]
+      $diode setLocation [$box xMin] [$box yMin]
+      $diode setPlacementStatus PLACED
+      [$diode findITerm A] connect $net
+    }
+  }
   global_connect
   detailed_placement
-  puts "route: $diodes diodes at the partition pins"
+  puts "route: $diodes diodes at the partition pins, $port_diodes at the reference ports"
 }
 
 # Global route

@@ -4,7 +4,9 @@
 # The core counted for utilization is the core less the partitions and
 # the keep-out.
 set target_utilization 0.62
-set area_growth 1.175
+# Growth from the synthesized cells with scan to the final layout, as
+# measured on the top's routed layout
+set area_growth 1.12
 # The margin holds the supply ring: its offset, two 20 um rails and the gap.
 set core_margin 52.0
 set channel_width 40.0
@@ -13,11 +15,12 @@ set partition_halo 4.0
 
 # Band along the north edge
 set ref_strip_height 40.0
-set xform_band_height 110.0
+set xform_band_height 120.0
+set xform_width 860.0
+set pair_gap 80.0
 set west_end_width 120.0
-set east_end_width 200.0
+set east_end_width 160.0
 set macro_gap 40.0
-set group_gap 60.0
 set keepout_size 200.0
 set keepout_gap 40.0
 set macro_halo_side 20.0
@@ -45,11 +48,14 @@ set top_strap_width 30.0
 set top_strap_pitch 80.0
 set macro_strap_width 4.0
 set macro_strap_pitch 24.0
+set keepout_strap_margin 2.0
 
 # Scan
 set scan_chains 16
 set scan_split y
-set scan_domains {clk reg_clk tck}
+# A chain runs the register port and TAP flops first and ends on clk, so
+# that every scan_out is timed against clk with its hold check.
+set scan_domains {reg_clk tck clk}
 
 # Placement
 set place_density 0.72
