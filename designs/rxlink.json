@@ -69,7 +69,9 @@
       "+test=slow_sink +seed=6",
       "+test=silence +seed=7",
       "+test=bist_traffic +seed=8",
-      "+test=registers +seed=9"
+      "+test=registers +seed=9",
+      "+test=large_step +seed=10",
+      "+test=test_mode +seed=11"
     ],
     "timescale": "1ns/1ps",
     "seconds": 10

@@ -103,3 +103,23 @@ is the die. Each row names the commit whose files made it.
      - 
      - 
      - 4,625 x 2,741
+   * - `Top placement at one lane <top_power_paths.rst>`_
+     - 4f17089
+     - tormentil, 1
+     - placement
+     - -1.260
+     - -15.7
+     - 
+     - 
+     - 
+     - 4,625 x 2,741
+   * - `Top band routed <top_routed.rst>`_
+     - aca6611
+     - tormentil, 1
+     - ECO after detailed route
+     - -0.584
+     - 
+     - +0.254
+     - 210
+     - 0
+     - see floorplan

@@ -98,5 +98,11 @@ from = ["rst_n"]
 modes = ["func", "bist"]
 reason = "rst_n asserts asynchronously and is released through rst_sync"
 
+# Partition bench at its own ports: memory BIST with resets, normalized beat spacing
+[[extra_bench]]
+top = "rxlink_ports_tb"
+files = ["tests/rxlink_ports/rxlink_ports_tb.sv"]
+plusargs = ["+seed=1"]
+
 [power]
 workload = "test=workload,seed=1"

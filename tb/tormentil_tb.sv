@@ -67,6 +67,8 @@ module tormentil_tb;
   logic        tms = 1'b1;
   logic        tdi = 1'b0;
   wire         tdo;
+  logic        test_mode = 1'b0;
+  logic [15:0] scan_in = '0;
   wire  [15:0] scan_out;
 
   tormentil dut (
@@ -121,9 +123,9 @@ module tormentil_tb;
     .tms           (tms),
     .tdi           (tdi),
     .tdo           (tdo),
-    .test_mode     (1'b0),
+    .test_mode     (test_mode),
     .scan_en       (1'b0),
-    .scan_in       (16'h0000),
+    .scan_in       (scan_in),
     .scan_out      (scan_out)
   );
 
@@ -1449,6 +1451,143 @@ module tormentil_tb;
     expect_shadow();
   endtask
 
+  // Largest step shift on strong tones
+  // With n + mu above 28 a step is a few LSBs, and its lowest bit decides
+  // whether a weight drops just below zero, where w16 reads -1 on a tone bin.
+  task automatic run_large_step();
+    localparam int BLOCKS = 8;
+    traffic.level = 150;
+    traffic.tone_level = 9000;
+    bring_up();
+    reg_write(ADDR_MU, 32'd31);
+    config_from(0, shadow_config());
+    start_traffic(BLOCKS);
+    wait_received(BLOCKS, BLOCKS * 6000);
+    check_clear();
+    expect_output_count(BLOCKS);
+    report_residual(0, BLOCKS);
+  endtask
+
+  // Check that every lockup latch holds while clk is high
+  task automatic check_lockup(int cycles);
+    logic [15:0] held;
+    repeat (cycles) begin
+      @(posedge clk);
+      #(clk_period_ns / 8.0);
+      held = scan_out;
+      scan_in = 16'(behaviour.next());
+      #(clk_period_ns / 4.0);
+      if (scan_out !== held)
+        fail($sformatf("scan_out moved from %h to %h while clk was high", held, scan_out));
+      @(negedge clk);
+      #(clk_period_ns / 4.0);
+      scan_in = 16'(behaviour.next());
+    end
+  endtask
+
+  // Pulse rst_n, raise START and count cycles to BIST_DONE
+  task automatic bist_after_reset(output longint cycles);
+    longint released;
+    pulse_resets(1'b1, 1'b0, 1'b0, 100.0, 0.0, 0.0);
+    released = cycle;
+    set_start(1'b1);
+    wait_status(STATUS_BIST_DONE, STATUS_BIST_DONE, 20000);
+    cycles = cycle - released;
+  endtask
+
+  // Reset in test mode, in the middle of the transforms and of memory BIST
+  task automatic run_test_mode();
+    int reset_delays[] = '{0, 400, 900, 1500, 2200, 3000, 3800};
+    bit [31:0] data;
+    bit [31:0] status;
+    longint start;
+    longint bist_plain;
+    longint bist_cut;
+
+    bring_up();
+    fork
+      check_lockup(2000);
+    join_none
+    start_traffic(40);
+    wait_received(2, 12000);
+    check_clear();
+
+    // Reset with test_mode high, which bypasses the synchronizers
+    $display("rst_n with test_mode high");
+    while (received[0] < 2 * 128 + 30)
+      @(posedge clk);
+    @(negedge clk);
+    test_mode = 1'b1;
+    wait_cycles(3);
+    #(clk_period_ns / 4.0);
+    rst_n = 1'b0;
+    reset_shadow();
+    wait_cycles(4);
+    #(clk_period_ns / 4.0);
+    rst_n = 1'b1;
+    wait_cycles(4);
+    @(negedge clk);
+    test_mode = 1'b0;
+    start_traffic(3);
+    wait_received(3, 20000);
+    check_clear();
+    expect_output_count(3);
+
+    // Time memory BIST from a reset in idle
+    wait_cycles(3000);
+    set_start(1'b0);
+    #(clk_period_ns / 4.0);
+    bist_after_reset(bist_plain);
+    $display("memory BIST done %0d cycles after rst_n in idle", bist_plain);
+
+    // Reset at several points of block 1. A reset must stop every engine, so
+    // memory BIST started right after it ends as early as after one in idle.
+    // The 64 cycles allowed cover the STATUS polling, and a link engine left
+    // running adds about 130.
+    foreach (reset_delays[p]) begin
+      $display("rst_n %0d cycles after block 0 ends", reset_delays[p]);
+      @(posedge clk);
+      #(clk_period_ns / 4.0);
+      pulse_resets(1'b1, 1'b0, 1'b0, 100.0, 0.0, 0.0);
+      set_start(1'b0);
+      start_traffic(40);
+      wait_received(1, 12000);
+      wait_cycles(reset_delays[p]);
+      #(clk_period_ns / 4.0);
+      bist_after_reset(bist_cut);
+      $display("memory BIST done %0d cycles after this rst_n", bist_cut);
+      if (bist_cut > bist_plain + 64 || bist_cut < bist_plain - 64)
+        fail($sformatf("memory BIST done %0d cycles after rst_n, against %0d after rst_n in idle", bist_cut, bist_plain));
+      @(posedge clk);
+      #(clk_period_ns / 4.0);
+      pulse_resets(1'b1, 1'b0, 1'b0, 100.0, 0.0, 0.0);
+      start_traffic(2);
+      wait_received(2, 20000);
+      check_clear();
+      expect_output_count(2);
+    end
+
+    // Reset while memory BIST runs
+    $display("rst_n during memory BIST");
+    set_start(1'b0);
+    set_start(1'b1);
+    start = update_cycle;
+    wait_status(STATUS_HOLD, STATUS_HOLD, 1000);
+    while (cycle < start + 2500)
+      @(posedge clk);
+    #(clk_period_ns / 4.0);
+    pulse_resets(1'b1, 1'b0, 1'b0, 200.0, 0.0, 0.0);
+    start_traffic(3);
+    wait_received(3, 20000);
+    check_clear();
+    expect_output_count(3);
+    reg_expect(ADDR_STATUS, STATUS_READY);
+    load_instruction(IR_MBIST_STATUS);
+    tap_scan(1'b0, 32, 32'h0, status);
+    if (status !== 32'h0)
+      fail($sformatf("MBIST_STATUS reads 0x%08h after rst_n cut the test, expected 0", status));
+  endtask
+
   // Main
 
   initial begin
@@ -1489,6 +1628,8 @@ module tormentil_tb;
       "silence":       run_silence();
       "bist_traffic":  run_bist_traffic();
       "registers":     run_registers();
+      "large_step":    run_large_step();
+      "test_mode":     run_test_mode();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();

@@ -52,6 +52,11 @@ package tormentil_tb_pkg;
     int silent_blocks;
     int block_count;
 
+    // One tone per reference, at bins of the upper word half
+    int tone_level;
+    int tone_bin[4];
+    longint sample_index;
+
     // Channel from reference j to link i, taps in units of 2^-14
     longint tap_re[4][4][CHANNEL_TAPS];
     longint tap_im[4][4][CHANNEL_TAPS];
@@ -72,6 +77,9 @@ package tormentil_tb_pkg;
       silent_reference = -1;
       silent_blocks = 0;
       block_count = 0;
+      tone_level = 0;
+      tone_bin = '{72, 100, 200, 236};
+      sample_index = 0;
       for (int i = 0; i < 4; i++)
         for (int j = 0; j < 4; j++) begin
           delay = random.range(0, CHANNEL_TAPS - 8);
@@ -97,11 +105,20 @@ package tormentil_tb_pkg;
     // Start from silence, as after a reset
     function void restart();
       block_count = 0;
+      sample_index = 0;
       for (int j = 0; j < 4; j++)
         for (int l = 0; l < CHANNEL_TAPS; l++) begin
           past_re[j][l] = 0;
           past_im[j][l] = 0;
         end
+    endfunction
+
+    function int tone(int reference, bit quadrature);
+      real angle;
+      if (tone_level == 0)
+        return 0;
+      angle = 2.0 * 3.14159265358979323846 * real'(tone_bin[reference]) * real'(sample_index % 256) / 256.0;
+      return int'($rtoi(real'(tone_level) * (quadrature ? $sin(angle) : $cos(angle))));
     endfunction
 
     function void next_block();
@@ -116,8 +133,8 @@ package tormentil_tb_pkg;
             past_re[j][0] = 0;
             past_im[j][0] = 0;
           end else begin
-            past_re[j][0] = random.normal(level);
-            past_im[j][0] = random.normal(level);
+            past_re[j][0] = random.normal(level) + tone(j, 1'b0);
+            past_im[j][0] = random.normal(level) + tone(j, 1'b1);
           end
           reference_words[j][t] = make_word(past_re[j][0], past_im[j][0]);
         end
@@ -133,6 +150,7 @@ package tormentil_tb_pkg;
           sum_im = rnd(sum_im, 14) + random.range(-noise, noise);
           receive_words[i][t] = make_word(sat16(sum_re), sat16(sum_im));
         end
+        sample_index++;
       end
       block_count++;
     endfunction
