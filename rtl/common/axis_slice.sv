@@ -48,7 +48,9 @@ module axis_slice #(
     if (out_free) begin
       out_tdata <= skid_valid ? skid_data : in_tdata;
     end
-    if (!out_free && !skid_valid && in_fire) begin
+    // Load the empty skid entry on every cycle, so that the input's valid
+    // is kept off the 32 enables. The entry is read only once it is valid.
+    if (!skid_valid) begin
       skid_data <= in_tdata;
     end
   end

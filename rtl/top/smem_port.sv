@@ -37,6 +37,8 @@ module smem_port import top_pkg::*; (
   input  logic [1:0][63:0]  mem_rdata
 );
 
+  logic              xf_sel_copy;
+  logic              pwr_sel_copy;
   logic [1:0][3:0] request;
 
   // Give each SRAM to the client of its phase
@@ -70,8 +72,23 @@ module smem_port import top_pkg::*; (
     end
   end
 
-  assign xf_rdata = mem_rdata[xf_sel];
-  assign pwr_rdata = mem_rdata[pwr_sel];
+  // Select read data with local copies of the block's S SRAM choice
+  // The choice comes from the sequencer across the band and fans out to
+  // 64 bits of each mux. It changes only at a block start, when no
+  // transform or power read is in flight, so a copy one cycle late
+  // selects the same SRAM for every read.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      xf_sel_copy <= 1'b0;
+      pwr_sel_copy <= 1'b0;
+    end else begin
+      xf_sel_copy <= xf_sel;
+      pwr_sel_copy <= pwr_sel;
+    end
+  end
+
+  assign xf_rdata = mem_rdata[xf_sel_copy];
+  assign pwr_rdata = mem_rdata[pwr_sel_copy];
   assign bc_rdata = mem_rdata[bc_sel];
 
   // Check that every access comes from the owner and no port is driven twice
