@@ -245,16 +245,17 @@ signoff: gds $(PARTITION_VIEWS_tormentil)
 	$(MAKE) --no-print-directory verify
 
 # Continuous integration
-# The partition goes through detailed routing and its ECO stage, which
-# also gives the top its views. The top goes as far as placement until its
-# band routes.
+# Both levels go through detailed routing and their ECO stage, and the
+# partition's ECO layout gives the top its views.
 ci:
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory bench && \
 	$(MAKE) --no-print-directory equiv && \
-	$(MAKE) --no-print-directory $(BUILD)/rxlink/eco.odb $(BUILD)/tormentil/place.odb && \
-	python3 scripts/check_stage_slack.py rxlink eco $(BUILD)/rxlink/eco.log && \
-	python3 scripts/check_stage_slack.py tormentil place $(BUILD)/tormentil/place.log && \
+	$(MAKE) --no-print-directory $(BUILD)/rxlink/eco.odb $(BUILD)/tormentil/eco.odb && \
+	for level in $(LEVELS); do \
+	  python3 scripts/check_stage_slack.py $$level place $(BUILD)/$$level/place.log && \
+	  python3 scripts/check_stage_slack.py $$level eco $(BUILD)/$$level/eco.log || exit 1; \
+	done && \
 	$(MAKE) --no-print-directory early floorplan-check && \
 	echo "ci: passed in $$(( $$(date +%s) - start )) s"
 
