@@ -366,6 +366,64 @@ cycles that no beat uses. Reference jb of block b is the last reference that
 block b+1 filters, and the link checks by assertion that its correction has
 ended before block b+1 reads those weights.
 
+SRAM ports by phase
+-------------------
+
+The table gives, for each phase of a block, the SRAM ports that it uses.
+Port A of a bank only reads and port B only writes. A phase that shares a
+store with another takes its cycles as the store access rules above say.
+
+==============================  ===============================  ==========================================
+phase                           unit                             ports
+==============================  ===============================  ==========================================
+reference arrival               ``ref_in``                       S SRAM of block b+1 (one write a cycle)
+transform of reference j        ``xform`` (top)                  S SRAM of block b (stage 0 reads, stage 3
+                                                                 writes), top store A and B
+raw pass                        ``bcast``                        none: each beat is the S write of stage 3
+filter                          ``wunit``                        both weight SRAMs (one read each a beat),
+                                                                 link store A and B in region 2
+power update                    ``pwr``                          S SRAM of block b (reads), top store A and
+                                                                 B in region 1
+J1, J2                          ``xform`` (link)                 link store A and B
+normalized pass                 ``bcast``                        S SRAM of block b (reads), top store A in
+                                                                 region 1
+update                          ``wunit``                        both weight SRAMs (a read and a write each
+                                                                 a beat), link store A in region 2, B in
+                                                                 region 0 for reference jb
+J3, J4                          ``xform`` (link)                 link store A and B, between announced
+                                                                 cycles of ``wunit``
+correction                      ``wunit``                        link store A in region 0, weight SRAMs in
+                                                                 cycles that no beat uses
+==============================  ===============================  ==========================================
+
+No S SRAM port is driven twice in a cycle, and the S SRAM of block b is idle
+before block b+2 writes it. Each beat reads one weight from each weight SRAM,
+and every weight of block b is written before block b+1 reads it. Assertions
+in the RTL hold these rules. With LANES = 1 the workload run measures 4,733
+cycles a block, set by the transforms, which take three multiplier cycles a
+butterfly.
+
+Partition port budgets
+----------------------
+
+The top registers every signal that it sends to a link in a flop placed
+above that link, and registers every signal from a link on arrival, so a
+partition port keeps most of a cycle. The budgets outside the partition are:
+
+=====================================  ==================  ===============================================
+ports                                  outside, ns         derivation
+=====================================  ==================  ===============================================
+``bc_*``, ``cfg_*``, ``sts_*``,        2.0 in and out      the top's flop (0.5), its wire and buffer (0.8)
+``mbist_*``                                                and the skew between the trees (0.5), rounded up
+``rx_*``                               3.6                 the top's 3.2 and 0.4 for the south port strip
+``out_*``                              4.0                 the top's 3.6 and 0.4 for the south port strip
+``test_mode``, ``scan_en`` (test)      50% of the period   the top's 40% and its buffer tree across the die
+``scan_in`` (test)                     60% of the period   a chain can enter from the previous link's
+                                                           lockup latch, half a cycle late
+``scan_out`` (test)                    40% of the period   as at the top
+scan ports (``func``, ``bist``)        20% of the period   they carry no data there
+=====================================  ==================  ===============================================
+
 Registers
 =========
 
@@ -375,19 +433,19 @@ holds all four until ``reg_ack`` rises; for a read, ``reg_rdata`` is valid while
 ``reg_ack`` is high. It then lowers ``reg_req`` and waits for ``reg_ack`` to fall
 before the next request. Addresses are byte addresses of 32-bit registers.
 
-=======  ========  ======  =========  ==========================================================
-address  name      access  reset      fields
-=======  ========  ======  =========  ==========================================================
-0x000    ID        RO      0x544F5231 identification
-0x004    CTRL      RW      0x3        bit 0 RUN (start blocks), bit 1 ADAPT (update weights)
-0x008    MU        RW      3          bits 4:0 step shift mu
-0x00C    ALPHA     RW      3          bits 3:0 power smoothing shift a
-0x010    DELTA     RW      256        bits 31:0 regularization delta; 0 is stored as 1
-0x020    STATUS    RO      0          bit 0 READY, bit 1 HOLD (memory BIST requested), bit 2 BIST_DONE
-0x024    BLOCKS    RO      0          blocks started since reset (wraps)
-0x028    STALLS    RO      0          cycles in which a block was due but a stream had not delivered it
-                                      or an output had no room (wraps)
-=======  ========  ======  =========  ==========================================================
+=======  ========  ======  ==========  ==========================================================
+address  name      access  reset       fields
+=======  ========  ======  ==========  ==========================================================
+0x000    ID        RO      0x544F5231  identification
+0x004    CTRL      RW      0x3         bit 0 RUN (start blocks), bit 1 ADAPT (update weights)
+0x008    MU        RW      3           bits 4:0 step shift mu
+0x00C    ALPHA     RW      3           bits 3:0 power smoothing shift a
+0x010    DELTA     RW      256         bits 31:0 regularization delta; 0 is stored as 1
+0x020    STATUS    RO      0           bit 0 READY, bit 1 HOLD (memory BIST requested), bit 2 BIST_DONE
+0x024    BLOCKS    RO      0           blocks started since reset (wraps)
+0x028    STALLS    RO      0           cycles in which a block was due but a stream had not delivered it
+                                       or an output had no room (wraps)
+=======  ========  ======  ==========  ==========================================================
 
 Other addresses read as zero and ignore writes, and unused bits of a
 register read as zero. A block is due in a cycle where RUN and READY are set,
@@ -404,17 +462,17 @@ Test access port
 The TAP follows IEEE 1149.1 with a 4-bit instruction register, which loads
 IDCODE in Test-Logic-Reset.
 
-===========  ======  =========  ================================================================
-instruction  code    DR length  data register
-===========  ======  =========  ================================================================
-IDCODE       0x1     32         0x17AE1001
-MBIST_CTRL   0x8     1          START, loaded at Update-DR, captured as its value, cleared by trst_n
-                                and Test-Logic-Reset
-MBIST_STATUS 0x9     32         bit 0 DONE, bit 1 PASS, bits 7:2 top SRAMs (u_smem0, u_smem1,
-                                u_tmem0 to u_tmem3), bits 13:8 u_link0 (u_wmem0, u_wmem1,
-                                u_tmem0 to u_tmem3), bits 19:14 u_link1, 25:20 u_link2, 31:26 u_link3
-BYPASS       0xF     1          and every other code
-===========  ======  =========  ================================================================
+============  ======  =========  ================================================================
+instruction   code    DR         length  data register
+============  ======  =========  ================================================================
+IDCODE        0x1     32         0x17AE1001
+MBIST_CTRL    0x8     1          START, loaded at Update-DR, captured as its value, cleared by trst_n
+                                 and Test-Logic-Reset
+MBIST_STATUS  0x9     32         bit 0 DONE, bit 1 PASS, bits 7:2 top SRAMs (u_smem0, u_smem1,
+                                 u_tmem0 to u_tmem3), bits 13:8 u_link0 (u_wmem0, u_wmem1,
+                                 u_tmem0 to u_tmem3), bits 19:14 u_link1, 25:20 u_link2, 31:26 u_link3
+BYPASS        0xF     1          and every other code
+============  ======  =========  ================================================================
 
 The instruction register captures binary 0001. PASS is DONE with no fail bit
 set. A rising edge of START while HOLD is already set is ignored.
