@@ -123,3 +123,43 @@ is the die. Each row names the commit whose files made it.
      - 210
      - 0
      - see floorplan
+   * - `Top band routed <top_routed.rst>`_
+     - fe6c725
+     - tormentil, 1
+     - ECO after detailed route
+     - -0.966
+     - -2.0
+     - +0.299
+     - 
+     - 0
+     - 4,625 x 2,725
+   * - `Partition routed <partition_routed.rst>`_
+     - fe6c725
+     - rxlink, 1
+     - ECO after detailed route
+     - +0.521
+     - 0
+     - +0.159
+     - 0
+     - 0
+     - 1,100 x 2,147
+   * - `Own netlist checks <netlist_checks.rst>`_
+     - fc4dd56
+     - both, 1
+     - final netlists
+     - -0.269 flat
+     - -0.701
+     - +0.034 flat
+     - 
+     - 
+     - 
+   * - `Whole sign-off of the partition <signoff_partition.rst>`_
+     - fc4dd56
+     - rxlink, 1
+     - sign-off, 28 checks pass
+     - +0.573
+     - 0
+     - +0.012
+     - 0
+     - 0
+     - 1,100 x 2,147
