@@ -15,26 +15,31 @@ constraint. The design holds 30 SRAMs, six in each level.
 The routed partition (LANES = 1), with its weight SRAMs in the north and the
 four banks of its store in two facing pairs below them.
 
-**Status: not signed off.** The partition is routed with no router or
-antenna violation and met timing at its ECO stage. The top is placed but
-not routed. Figures below come from commit 7adb84a unless a row names
-another; each has its run record in [runs/](runs/README.rst).
+**Status: not signed off.** Both levels are routed with no router or
+antenna violation. The partition passes every sign-off check except the
+block time goal; the top misses setup by about 1 ns. Figures come from
+commit 2583278 unless a row names another run; each has its record in
+[runs/](runs/README.rst).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| partition cells, planned 24,000 | at most 72,000 (sign-off size check) | 33,528 synthesized | [first synthesis](runs/lanes.rst) |
-| top own cells, planned 26,000 | at most 78,000 | 33,388 synthesized | [first synthesis](runs/lanes.rst) |
-| LANES | 1 to 3, set by the count | 1 | [first synthesis](runs/lanes.rst) |
-| block time, `block_cycles` | at most 3,200 cycles | 4,733 (miss, listed) | bench workload run |
-| memory BIST, `mbist_cycles` | under 40,000 cycles | 5,181 | bench mbist run |
-| bench on the RTL, both levels | every run passes | 9 of 9 pass | `make bench` |
-| coverage | 90% of lines and branches | pass | `make bench` |
-| mutants | 26 of 30 and 14 of 20 caught | pass, 5 survivors listed | `make bench` |
-| partition placed setup slack, func, slow | -0.40 ns or better | +0.224 ns | [store wires](runs/partition_store_wires.rst) |
-| partition routed setup / hold | 0 or better | +0.301 / +0.216 ns | [partition routed](runs/partition_routed.rst) |
-| top placed setup slack, func, slow | -0.40 ns or better | -2.038 ns (miss) | [top placement](runs/top_power_paths.rst) |
-| utilization | 62% at every level | partition 59.3% placed | [doc/floorplan.rst](doc/floorplan.rst) |
-| static IR drop | 1.0% partition, 0.6% top | not measured on a routed top | |
+| partition cells, planned 24,000 | at most 72,000 | 33,165 synthesized | [partition sign-off](runs/signoff_partition.rst) |
+| top own cells, planned 26,000 | at most 78,000 | 36,075 synthesized | `make synth` |
+| LANES | 1 to 3, set by the first count | 1 | [first synthesis](runs/lanes.rst) |
+| block time, `block_cycles` | at most 3,200 cycles | 4,733 (miss) | bench workload run |
+| memory BIST, `mbist_cycles` | under 40,000 cycles | 5,256 (RTL), 5,244 (final netlist) | bench mbist run, [netlist checks](runs/netlist_checks.rst) |
+| bench, both levels | every run passes | 11 of 11 | `make bench` |
+| coverage, lines and branches | 90% | 98.9%, 98.1% | [partition sign-off](runs/signoff_partition.rst) |
+| mutants, all and control | 85%, 70% | partition 86.7%, 80.0%; top passes | [partition sign-off](runs/signoff_partition.rst) |
+| partition setup / hold, every mode | 0 or better | +0.573 / +0.012 ns | [partition sign-off](runs/signoff_partition.rst) |
+| top placed setup, func, slow | -0.40 ns or better | -0.798 ns (miss) | [top band](runs/top_routed.rst) |
+| top setup after the ECO stage | 0 or better | -0.966 ns (miss), hold +0.299 ns | [top band](runs/top_routed.rst) |
+| flat timing across the levels | 0 or better | setup -0.269 ns (miss), hold +0.034 ns | [netlist checks](runs/netlist_checks.rst) |
+| utilization | 62% | partition 60.1%, top 61.9% of its counted core | [doc/floorplan.rst](doc/floorplan.rst) |
+| static IR drop, workload | partition 1.0%, top 0.6% | partition 0.051% | [partition sign-off](runs/signoff_partition.rst) |
+| static IR drop, memory BIST | as above | not measured | |
+| scan chains, 16 within 3% | 3% of the mean | 1,838 to 1,843 flops | [netlist checks](runs/netlist_checks.rst) |
+| DRC and LVS | clean | partition clean | [partition sign-off](runs/signoff_partition.rst) |
 | sign-off | SIGNOFF PASS at both levels | not reached | `make signoff` |
 
 ## Using the repository
@@ -74,7 +79,14 @@ KLayout.
 Every miss stands in `signoff/pending` with its figure.
 
 - The block time is 4,733 cycles against the 3,200-cycle limit, because the
-  first synthesis count set LANES to 1 (the plan's rule).
-- The top misses placed timing in its power unit, and its band under the S
-  SRAMs did not route at three lanes.
+  first synthesis count set LANES to 1 by the plan's rule, and one
+  multiplier takes three cycles a butterfly.
+- The top misses setup after placement (-0.798 ns) and after its ECO stage
+  (-0.966 ns), on transform and power-unit paths across its band, and flat
+  timing across both levels misses by 0.269 ns.
+- The static IR drop under memory BIST has not been measured, and the top's
+  drop with the partitions' current included was estimated at 0.85%, over
+  its 0.6% share.
+- CI proves the synthesized netlists equal to the RTL; the routed netlists
+  are proved only inside the sign-off command's own equivalence check.
 - The whole sign-off has not passed at either level.
