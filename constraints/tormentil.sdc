@@ -142,12 +142,6 @@ if {!$test} {
     set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
   }
 }
-if {$mode eq "shift"} {
-  foreach {launch capture} {reg_clk clk clk reg_clk tck clk clk tck} {
-    # Shift takes every flop's scan input, so a functional path into a D pin never carries data, and chains change clock only through lockup latches, whose paths into scan inputs keep their check
-    set_false_path -hold -from [get_clocks $launch] -through [get_pins */D] -to [get_clocks $capture]
-  }
-}
 if {$mode eq "capture"} {
   foreach {launch capture} {reg_clk clk clk reg_clk tck clk clk tck} {
     # A capture pattern pulses one clock and holds the others still, because reg_clk and tck flops feed clk flops directly and two pulses would race, so no hold check spans two clocks
