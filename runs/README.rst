@@ -163,3 +163,13 @@ is the die. Each row names the commit whose files made it.
      - 0
      - 0
      - 1,100 x 2,147
+   * - `Whole sign-off of the top <signoff_top.rst>`_
+     - fe6c725
+     - tormentil, 1
+     - sign-off, 23 checks pass
+     - -0.127
+     - 
+     - +0.015
+     - 
+     - 0
+     - 4,625 x 2,725

@@ -22,8 +22,8 @@ flat timing                 fail        func and bist setup -0.269 ns at the slo
                                         every hold and every test-mode setup met
 ==========================  ==========  ==================================================
 
-The first flat timing run also failed shift hold by 2.624 ns at the slow
-corner (TNS -156.5 ns), on paths like::
+Flat timing also fails shift hold by 2.624 ns at the slow corner (TNS
+-156.5 ns), on paths like::
 
     Startpoint: u_regif.port_req$_DFFE_PP0P_ (reg_clk)
     Endpoint: u_regif.u_req_sync.meta$_DFF_PP0_ (clk)
@@ -32,11 +32,11 @@ corner (TNS -156.5 ns), on paths like::
 These are functional paths from reg_clk and tck flops into the D pins of clk
 flops, where the core tree is about 3 ns deeper than the small trees of the
 register port and TAP. In shift every flop takes its scan input, so these
-paths carry no data, and chains change clock only through lockup latches.
-The shift constraints now cut hold on cross-clock paths through D pins
-alone. The next run met shift hold with +0.149 ns (slow) and +0.034 ns
-(fast), and the hold from each partition's lockup latches into the next
-partition or the top's segment kept 20 ns or more.
+paths carry no data. A shift exception that cut their hold cleared the
+check (+0.149 ns slow, +0.034 ns fast), but it matched no path in the
+sign-off's own reading, which times shift hold clean on the partition
+views, so it was dropped and the miss stays under ``flat_timing``. The hold
+from each partition's lockup latches into the next partition or the top's
+segment kept 20 ns or more.
 
-The remaining miss is the top's own setup in func and bist, listed under
-``flat_timing``.
+The other miss is the top's own setup in func and bist.

@@ -15,11 +15,11 @@ constraint. The design holds 30 SRAMs, six in each level.
 The routed partition (LANES = 1), with its weight SRAMs in the north and the
 four banks of its store in two facing pairs below them.
 
-**Status: not signed off.** Both levels are routed with no router or
-antenna violation. The partition passes every sign-off check except the
-block time goal; the top misses setup by about 1 ns. Figures come from
-commit 2583278 unless a row names another run; each has its record in
-[runs/](runs/README.rst).
+**Status: not signed off.** Both levels are routed, with clean DRC and LVS.
+The partition passes every sign-off check but the block time goal. The top
+passes 23 checks and misses setup by 0.127 ns, IR drop, port buffers and
+three scan-stitch crossings. Figures come from commit 2dc8633 and the runs
+that each row names; each run has its record in [runs/](runs/README.rst).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -33,13 +33,14 @@ commit 2583278 unless a row names another run; each has its record in
 | mutants, all and control | 85%, 70% | partition 86.7%, 80.0%; top passes | [partition sign-off](runs/signoff_partition.rst) |
 | partition setup / hold, every mode | 0 or better | +0.573 / +0.012 ns | [partition sign-off](runs/signoff_partition.rst) |
 | top placed setup, func, slow | -0.40 ns or better | -0.798 ns (miss) | [top band](runs/top_routed.rst) |
-| top setup after the ECO stage | 0 or better | -0.966 ns (miss), hold +0.299 ns | [top band](runs/top_routed.rst) |
+| top setup / hold, sign-off, every mode | 0 or better | -0.127 ns (miss) / +0.015 ns | [top sign-off](runs/signoff_top.rst) |
 | flat timing across the levels | 0 or better | setup -0.269 ns (miss), hold +0.034 ns | [netlist checks](runs/netlist_checks.rst) |
 | utilization | 62% | partition 60.1%, top 61.9% of its counted core | [doc/floorplan.rst](doc/floorplan.rst) |
-| static IR drop, workload | partition 1.0%, top 0.6% | partition 0.051% | [partition sign-off](runs/signoff_partition.rst) |
+| static IR drop, workload | partition 1.0%, top 0.6% | partition 0.051%, top 1.07% (miss) | [top sign-off](runs/signoff_top.rst) |
 | static IR drop, memory BIST | as above | not measured | |
 | scan chains, 16 within 3% | 3% of the mean | 1,838 to 1,843 flops | [netlist checks](runs/netlist_checks.rst) |
-| DRC and LVS | clean | partition clean | [partition sign-off](runs/signoff_partition.rst) |
+| DRC and LVS | clean | clean at both levels | [top sign-off](runs/signoff_top.rst) |
+| power, workload | | partition 52.5 mW, whole block 255.5 mW | [top sign-off](runs/signoff_top.rst) |
 | sign-off | SIGNOFF PASS at both levels | not reached | `make signoff` |
 
 ## Using the repository
@@ -81,12 +82,14 @@ Every miss stands in `signoff/pending` with its figure.
 - The block time is 4,733 cycles against the 3,200-cycle limit, because the
   first synthesis count set LANES to 1 by the plan's rule, and one
   multiplier takes three cycles a butterfly.
-- The top misses setup after placement (-0.798 ns) and after its ECO stage
-  (-0.966 ns), on transform and power-unit paths across its band, and flat
-  timing across both levels misses by 0.269 ns.
-- The static IR drop under memory BIST has not been measured, and the top's
-  drop with the partitions' current included was estimated at 0.85%, over
-  its 0.6% share.
+- The top misses setup after placement (-0.798 ns) and at sign-off
+  (-0.127 ns, in the reciprocal's normalizing shift), and flat timing across
+  both levels misses setup by 0.269 ns and, on functional cross-clock paths
+  that shift does not use, shift hold by 2.6 ns.
+- The top's static IR drop is 1.07% against its 0.6% share, worst over a
+  partition, and the drop under memory BIST has not been measured.
+- Repair removed the buffers of 13 reference data ports, and the scan stitch
+  ends three segments on a synchronizer's first stage.
 - CI proves the synthesized netlists equal to the RTL; the routed netlists
   are proved only inside the sign-off command's own equivalence check.
 - The whole sign-off has not passed at either level.
