@@ -214,10 +214,11 @@ early: $(foreach level,$(LEVELS),$(BUILD)/$(level)/place.def)
 	  $(SIGNOFF) signoff/$$level.toml --early $(BUILD)/$$level/place.def --out $(BUILD)/early/$$level || exit 1; \
 	done
 
-floorplan-check: $(foreach level,$(LEVELS),$(BUILD)/$(level)/place.odb)
+# Judged on the routed layout, since stitching is held to routed wire
+floorplan-check: $(foreach level,$(LEVELS),$(BUILD)/$(level)/eco.odb)
 	@for level in $(LEVELS); do \
 	  echo "floorplan check: $$level"; \
-	  LEVEL=$$level SDC=constraints/$$level.sdc BUILD_DIR=$(BUILD)/$$level INPUT=place $(call layout,flow/check.tcl,$(BUILD)/$$level/check.log) || exit 1; \
+	  LEVEL=$$level SDC=constraints/$$level.sdc BUILD_DIR=$(BUILD)/$$level INPUT=eco $(call layout,flow/check.tcl,$(BUILD)/$$level/check.log) || exit 1; \
 	done
 
 # Own checks on the final netlists
