@@ -1,7 +1,7 @@
 # Synthesis of one level
 
 # Read the words from the make include as a dictionary
-set options [dict create parameters {} blackboxes {} threads 1]
+set options [dict create parameters {} blackboxes {} threads 1 figures {} effort medium]
 foreach {key value} $argv {
   dict set options $key $value
 }
@@ -50,6 +50,15 @@ set_keep_registers
 # Constraints in the functional layout mode
 read_sdc -read_dir /opt/signoff [dict get $options sdc]
 
+# Layout figures that differ from the tool's own
+# At the top the layout estimate called the clock met while the placed
+# paths across the band missed it by a tenth of the period, so the
+# level's settings lengthen the estimate's paths.
+if {[llength [dict get $options figures]]} {
+  set_layout_estimate -figures [dict get $options figures]
+  puts "synthesis: layout figures [dict get $options figures]"
+}
+
 # Keep the instantiated clock gates and lockup latches
 set kept [get_cells -hierarchical -quiet -filter "ref_name == sg13g2_slgcp_1 || ref_name == sg13g2_dllrq_1"]
 puts "synthesis: [llength $kept] clock gates and lockup latches kept"
@@ -59,7 +68,7 @@ if {[llength $kept]} {
 
 # Build, keeping the inner stages for the equivalence checker
 file delete -force [dict get $options stages]
-synthesize -stages [dict get $options stages]
+synthesize -effort [dict get $options effort] -stages [dict get $options stages]
 
 # Results
 report_results

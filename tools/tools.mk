@@ -4,12 +4,19 @@ THREADS ?= 4
 TOOL_VERSIONS := $(shell gatesyn --version; laypnr --version)
 
 # Synthesis
-# $(call synthesize,LEVEL,TOP,FILES,SDC,PARAMETERS,BLACKBOXES)
+# $(call synthesize,LEVEL,TOP,FILES,SDC,PARAMETERS,BLACKBOXES,WORDS)
 synthesize = gatesyn tools/synth.tcl level $(1) top $(2) files "$(3)" sdc $(4) \
-  parameters "$(5)" blackboxes "$(6)" threads $(THREADS) \
+  parameters "$(5)" blackboxes "$(6)" threads $(THREADS) $(7) \
   liberty "$(SLOW_LIBS)" lef "$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" \
   netlist $(BUILD)/$(1)/synth.v stages $(BUILD)/$(1)/stages reference $(BUILD)/$(1)/reference.v \
   2>&1 | tee $(BUILD)/$(1)/synth.log; test $${PIPESTATUS[0]} -eq 0
+
+# Synthesis settings by level
+# The top's layout estimate called the clock met where its placed paths
+# across the band missed it by a tenth of the period, so its paths are
+# lengthened by a tenth in the estimate.
+SYNTH_WORDS_rxlink ?=
+SYNTH_WORDS_tormentil ?= figures "derate 0.10"
 
 # RTL lint, with cell and macro models taken on trust
 # $(call lint,TOP,FILES,MODELS)
