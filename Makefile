@@ -122,7 +122,7 @@ model-test:
 
 # Synthesis
 define synth_rules
-SYNTH_$(1) = $$(call synthesize,$(1),$(1),$$(RTL_$(1)),constraints/$(1).sdc,$$(PARAMETERS),$$(BOXES_$(1)))
+SYNTH_$(1) = $$(call synthesize,$(1),$(1),$$(RTL_$(1)),constraints/$(1).sdc,$$(PARAMETERS),$$(BOXES_$(1)),$$(SYNTH_WORDS_$(1)))
 
 $(BUILD)/$(1)/synth.key: $$(RTL_$(1)) constraints/$(1).sdc tools/synth.tcl tools/tools.mk FORCE
 	$$(call stamp,$$(filter-out FORCE,$$^),$$(SYNTH_$(1)) $$(TOOL_VERSIONS))
