@@ -47,6 +47,46 @@ repair_timing -hold -hold_margin $hold_margin
 
 # Mend the edges that the hold buffers drive
 repair_design -slew_margin $eco_slew_margin -cap_margin $cap_margin
+
+# Put a buffer back between each port and its logic
+# Setup repair takes a port's buffer out where that shortens a path, and
+# sign-off wants a buffer at every port that switches.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in [concat $clock_ports $held_ports]} {
+    continue
+  }
+  set bare {}
+  set driver_bare 0
+  foreach pin [$net getITerms] {
+    set master [[[$pin getInst] getMaster] getName]
+    if {$master eq $diode_cell} {
+      continue
+    }
+    set buffer [expr {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]}]
+    if {[$bterm getIoType] eq "INPUT" && [$pin isInputSignal] && !$buffer} {
+      lappend bare [get_full_name [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]]]
+    }
+    if {[$bterm getIoType] eq "OUTPUT" && [$pin isOutputSignal] && !$buffer} {
+      set driver_bare 1
+    }
+  }
+  if {[llength $bare]} {
+    insert_buffer -buffer_cell $port_buffer_cell -load_pins $bare -buffer_name port_buffer
+    incr port_buffers
+  } elseif {$driver_bare} {
+    insert_buffer -buffer_cell $port_buffer_cell -net [$net getName] -buffer_name port_buffer
+    incr port_buffers
+  }
+}
+puts "eco: $port_buffers port buffers put back"
 detailed_placement
 
 # Find the nets of every cell that was added, removed, resized or moved

@@ -24,6 +24,11 @@ set cap_margin 20
 # flow's extraction found them within the limit.
 set eco_slew_margin 20
 
+# Buffer put back at a bare port by the ECO
+# Ports that every sign-off mode holds constant need none.
+set port_buffer_cell sg13g2_buf_2
+set held_ports {test_mode}
+
 # Antennas
 set diode_cell sg13g2_antennanp
 set antenna_margin 30
