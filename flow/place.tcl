@@ -25,6 +25,9 @@ buffer_ports
 estimate_parasitics -placement
 repair_design
 
+# Setup repair on the placed wires, the clock still ideal
+repair_timing -setup
+
 # Keep the buffers of the scan_en tree at the top
 # Setup repair after the clock tree removed buffers of this tree at the
 # top and left a net with 11 loads against the limit of 8, so its buffers
