@@ -16,7 +16,8 @@
 #   BUILD_DIR    build/<level>
 #   PREVIOUS     the previous stage, empty for the floorplan
 #   RXLINK_LEF   at the top, the partition's abstract
-#   RXLINK_LIB   at the top, the partition's slow timing view
+#   RXLINK_LIB   at the top, the partition's slow timing view, beside
+#                which its fast one stands
 #   PDK_ROOT, FLOW_HOME, THREADS
 #
 # flow/views.tcl writes a level's views from $BUILD_DIR/$INPUT.odb into
@@ -76,7 +77,7 @@ FLOW_COMMON := $(filter-out $(STAGE_SCRIPTS),$(sort $(shell find flow -type f 2>
 
 # Partition views at the top
 PARTITION_VIEWS_rxlink :=
-PARTITION_VIEWS_tormentil := $(BUILD)/rxlink/views/rxlink.lef $(BUILD)/rxlink/views/rxlink_slow.lib
+PARTITION_VIEWS_tormentil := $(BUILD)/rxlink/views/rxlink.lef $(BUILD)/rxlink/views/rxlink_slow.lib $(BUILD)/rxlink/views/rxlink_fast.lib
 
 # Content stamp: the hash of the input files and the command
 stamp = @mkdir -p $(@D); { echo '$(2)'; sha256sum $(1); } | sha256sum > $@.new; \

@@ -27,12 +27,21 @@ if {$level eq "tormentil"} {
   }
 }
 
-# Timing views at the slow corner
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
-read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
-if {$partition_lib ne ""} {
-  read_liberty $partition_lib
+# Timing views at the slow and fast corners
+# Repair at the slow corner alone left hold misses at the fast one, where
+# the clock trees' skews differ. No clock is generated, so the corners'
+# latencies do not mix.
+define_corners slow fast
+foreach {corner cell_corner sram_corner} {
+  slow slow_1p08V_125C slow_1p08V_125C
+  fast fast_1p32V_m40C fast_1p32V_m55C
+} {
+  read_liberty -corner $corner $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
+  read_liberty -corner $corner $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_$sram_corner.lib
+  read_liberty -corner $corner $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_$sram_corner.lib
+  if {$partition_lib ne ""} {
+    read_liberty -corner $corner [string map [list _slow.lib _$corner.lib] $partition_lib]
+  }
 }
 
 # Write a stage's database and DEF
