@@ -41,7 +41,7 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin $eco_slew_margin -cap_margin $cap_margin
-repair_timing -setup
+repair_timing -setup -setup_margin $eco_setup_margin
 set_dont_use {sg13g2_dlygate*}
 repair_timing -hold -hold_margin $hold_margin
 

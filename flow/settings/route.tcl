@@ -24,6 +24,13 @@ set cap_margin 20
 # flow's extraction found them within the limit.
 set eco_slew_margin 20
 
+# Setup margin of the ECO
+# Sign-off times the slow corner with the extraction's maximum wires,
+# about a tenth over the nominal ones that the flow extracts, which cost
+# the top 0.16 ns on a path between the band's SRAM ports and the
+# transform engine.
+set eco_setup_margin 0.20
+
 # Buffer put back at a bare port by the ECO
 # Ports that every sign-off mode holds constant need none.
 set port_buffer_cell sg13g2_buf_2
