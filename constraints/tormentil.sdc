@@ -142,6 +142,18 @@ if {!$test} {
     set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
   }
 }
+if {$mode eq "shift"} {
+  foreach {launch capture} {reg_clk clk clk reg_clk tck clk clk tck} {
+    set functional_inputs {}
+    foreach pin [all_registers -clock $capture -edge_triggered -data_pins] {
+      if {[get_property $pin lib_pin_name] eq "D"} {
+        lappend functional_inputs $pin
+      }
+    }
+    # Shift selects every flop's scan input, so a path from another clock into a functional D input carries no data in this mode, and chains change clock only through lockup latches into scan inputs, which keep their check
+    set_false_path -hold -from [get_clocks $launch] -to $functional_inputs
+  }
+}
 if {$mode eq "capture"} {
   foreach {launch capture} {reg_clk clk clk reg_clk tck clk clk tck} {
     # A capture pattern pulses one clock and holds the others still, because reg_clk and tck flops feed clk flops directly and two pulses would race, so no hold check spans two clocks
