@@ -141,6 +141,12 @@ equiv: synth
 	$(call equivalence,rxlink,$(BUILD)/rxlink/synth.v,$(CLOCKS_rxlink))
 	$(call equivalence,tormentil,$(BUILD)/tormentil/synth.v,$(CLOCKS_tormentil))
 
+# Routed netlists against the RTL, written from the ECO stage with the views
+.PHONY: equiv-routed
+equiv-routed: $(foreach level,$(LEVELS),$(BUILD)/$(level)/views/$(level).lef)
+	$(call equivalence_routed,rxlink,$(BUILD)/rxlink/views/rxlink.v)
+	$(call equivalence_routed,tormentil,$(BUILD)/tormentil/views/tormentil.v)
+
 # Cell counts as sign-off takes them
 size: synth
 	@for level in $(LEVELS); do \
@@ -247,7 +253,8 @@ signoff: gds $(PARTITION_VIEWS_tormentil)
 
 # Continuous integration
 # Both levels go through detailed routing and their ECO stage, and the
-# partition's ECO layout gives the top its views.
+# partition's ECO layout gives the top its views. The routed netlists are
+# then proved against the RTL.
 ci:
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory bench && \
@@ -257,6 +264,7 @@ ci:
 	  python3 scripts/check_stage_slack.py $$level place $(BUILD)/$$level/place.log && \
 	  python3 scripts/check_stage_slack.py $$level eco $(BUILD)/$$level/eco.log || exit 1; \
 	done && \
+	$(MAKE) --no-print-directory equiv-routed && \
 	$(MAKE) --no-print-directory early floorplan-check && \
 	echo "ci: passed in $$(( $$(date +%s) - start )) s"
 
