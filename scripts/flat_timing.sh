@@ -22,16 +22,77 @@ FLAT_PARTITION_SPEF=$(realpath -m "${5:-$build/rxlink/views/rxlink_$corner.spef}
 FLAT_REPORTS=$(realpath -m "$build/verify/flat_timing")
 export FLAT_TOP_NETLIST FLAT_PARTITION_NETLIST FLAT_TOP_SPEF FLAT_PARTITION_SPEF FLAT_REPORTS
 run=${LAYOUT_RUN:-$root/tools/layout_run.sh}
+modes="func shift capture bist"
+corners="slow fast"
+sessions=${THREADS:-2}
+rm -rf "$FLAT_REPORTS"
 mkdir -p "$FLAT_REPORTS"
 echo "flat: $FLAT_TOP_NETLIST with $FLAT_PARTITION_NETLIST"
 echo "flat: parasitics $FLAT_TOP_SPEF and $FLAT_PARTITION_SPEF"
 
-# Time it from the root, where the constraints are
-cd "$root"
-status=0
-"$run" scripts/flat_timing.tcl "$FLAT_REPORTS/flat_timing.log" > "$FLAT_REPORTS/session.log" 2>&1 || status=$?
-grep '^flat: ' "$FLAT_REPORTS/session.log" || true
-if [ "$status" -ne 0 ] || ! grep -q '^flat: PASS' "$FLAT_REPORTS/session.log"; then
-  echo "flat: FAIL (router exit $status), see $FLAT_REPORTS/session.log"
+# Check the inputs before any session starts
+missing=0
+for file in "$FLAT_TOP_NETLIST" "$FLAT_PARTITION_NETLIST" \
+  "${FLAT_TOP_SPEF/$corner/slow}" "${FLAT_TOP_SPEF/$corner/fast}" \
+  "${FLAT_PARTITION_SPEF/$corner/slow}" "${FLAT_PARTITION_SPEF/$corner/fast}"; do
+  if [ ! -r "$file" ]; then
+    echo "flat: $file is missing"
+    missing=1
+  fi
+done
+if [ "$missing" -ne 0 ]; then
+  echo "flat: FAIL, inputs missing"
   exit 1
 fi
+
+# Time one mode at one corner in a session of its own
+time_one() {
+  local mode=$1 corner=$2 status=0
+  FLAT_MODE=$mode FLAT_CORNER=$corner THREADS=1 "$run" scripts/flat_timing.tcl \
+    "$FLAT_REPORTS/${mode}_$corner.log" > "$FLAT_REPORTS/${mode}_$corner.session" 2>&1 || status=$?
+  echo "$status" > "$FLAT_REPORTS/${mode}_$corner.status"
+  grep '^flat: ' "$FLAT_REPORTS/${mode}_$corner.session" || true
+}
+
+# Run the sessions, as many at once as there are threads
+cd "$root"
+start=$(date +%s)
+running=0
+for mode in $modes; do
+  for corner in $corners; do
+    time_one "$mode" "$corner" &
+    running=$((running + 1))
+    if [ "$running" -ge "$sessions" ]; then
+      wait -n || true
+      running=$((running - 1))
+    fi
+  done
+done
+wait
+
+# Judge every session, and a session that did not finish as a miss
+failed=0
+summary=$FLAT_REPORTS/summary.txt
+: > "$summary"
+for mode in $modes; do
+  for corner in $corners; do
+    name=${mode}_$corner
+    status=$(cat "$FLAT_REPORTS/$name.status" 2>/dev/null || echo none)
+    if [ "$status" != 0 ] || ! grep -q ' misses [0-9]*$' "$FLAT_REPORTS/$name.summary" 2>/dev/null; then
+      echo "flat: $mode at $corner did not finish (router exit $status), see $FLAT_REPORTS/$name.session"
+      failed=1
+      continue
+    fi
+    grep -v ' misses [0-9]*$' "$FLAT_REPORTS/$name.summary" >> "$summary"
+    if ! grep -q ' misses 0$' "$FLAT_REPORTS/$name.summary"; then
+      failed=1
+    fi
+  done
+done
+echo "flat: summary in $summary, after $(( $(date +%s) - start )) s"
+sed 's/^/flat: /' "$summary"
+if [ "$failed" -ne 0 ]; then
+  echo "flat: FAIL"
+  exit 1
+fi
+echo "flat: PASS"

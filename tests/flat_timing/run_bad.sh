@@ -1,5 +1,5 @@
 #!/bin/bash
-# Flat timing on bad parasitics
+# Flat timing on bad inputs
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -13,16 +13,16 @@ work=$build/verify/flat_bad
 mkdir -p "$work"
 failed=0
 
-# Run one case, which must fail with the given message
+# Run one case, which must fail with a line that matches the given pattern
 expect_failure() {
-  local name=$1 spef=$2 message=$3
+  local name=$1 netlist=$2 spef=$3 message=$4
   echo "flat_bad: case $name"
-  if BUILD=$work/$name "$root/scripts/flat_timing.sh" tormentil "$top_netlist" "$partition_netlist" \
+  if BUILD=$work/$name "$root/scripts/flat_timing.sh" tormentil "$netlist" "$partition_netlist" \
     "$top_spef" "$spef" > "$work/$name.log" 2>&1; then
     echo "flat_bad: case $name passed, so the check is blind"
     failed=1
-  elif grep -qF "$message" "$work/$name.log"; then
-    grep -F "$message" "$work/$name.log" | head -n 2
+  elif grep -qE "$message" "$work/$name.log"; then
+    grep -E "$message" "$work/$name.log" | head -n 2
     echo "flat_bad: case $name failed as it should"
   else
     echo "flat_bad: case $name failed for another reason, see $work/$name.log"
@@ -33,7 +33,7 @@ expect_failure() {
 # Leave out the partition's fast parasitics
 mkdir -p "$work/missing"
 cp "${partition_spef/$corner/slow}" "$work/missing/rxlink_slow.spef"
-expect_failure missing "$work/missing/rxlink_$corner.spef" "rxlink_fast.spef is missing"
+expect_failure missing "$top_netlist" "$work/missing/rxlink_$corner.spef" "rxlink_fast\.spef is missing"
 
 # Cut the partition's parasitics off halfway
 mkdir -p "$work/cut"
@@ -41,7 +41,24 @@ for name in slow fast; do
   source=${partition_spef/$corner/$name}
   head -c $(( $(stat -c %s "$source") / 2 )) "$source" > "$work/cut/rxlink_$name.spef"
 done
-expect_failure cut "$work/cut/rxlink_$corner.spef" "FAIL (router exit"
+expect_failure cut "$top_netlist" "$work/cut/rxlink_$corner.spef" "did not finish \(router exit [1-9]"
+
+# Tie the scan enable of one synchronizer flop low, so that shift must keep
+# the hold check on its D pin from reg_clk, which the clk tree misses
+flop='u_regif.u_req_sync.meta$_DFF_PP0_'
+python3 - "$top_netlist" "$work/held_low.v" "$flop" <<'PYTHON'
+import re
+import sys
+
+source, target, flop = sys.argv[1:]
+text = open(source).read()
+instance = re.compile(r"(\\%s\s*\([^;]*?\.SCE\()[^)]*(\))" % re.escape(flop), re.S)
+text, count = instance.subn(r"\g<1>1'b0\g<2>", text, count=1)
+if count != 1:
+    sys.exit("flat_bad: no scan enable pin on %s" % flop)
+open(target, "w").write(text)
+PYTHON
+expect_failure held_low "$work/held_low.v" "$partition_spef" "shift +slow +setup WNS +[-0-9.]+ TNS +[-0-9.]+ +hold WNS +-"
 
 if [ "$failed" -ne 0 ]; then
   echo "flat_bad: FAIL"
