@@ -117,6 +117,35 @@ def check_utilization(block, level, stage, check):
     print(f"  cells {cells / dbu / dbu:.0f} um2, SRAMs {srams / dbu / dbu:.0f} um2, counted core {counted / dbu / dbu:.0f} um2")
     print(f"  utilization {100 * utilization:.1f}% (target {100 * UTILIZATION:.0f}%, {stage} window {100 * low:.0f} to {100 * high:.0f}%)")
     check.expect(low <= utilization <= high, f"utilization {100 * utilization:.1f}% outside {100 * low:.0f} to {100 * high:.0f}%")
+    if level == "tormentil":
+        report_band(block, core)
+
+
+def report_band(block, core):
+    """Cell density of the band above the partitions, SRAMs and keep-out left out."""
+    dbu = block.getDbUnitsPerMicron()
+    partitions = [box_of(inst) for inst in block.getInsts() if inst.getMaster().isBlock()
+                  and not inst.getMaster().getName().startswith("RM_IHPSG13_")]
+    if not partitions:
+        return
+    band = odb.Rect(core.xMin(), max(box.yMax() for box in partitions), core.xMax(), core.yMax())
+    cells = 0
+    taken = 0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        box = box_of(inst)
+        if not overlaps(box, band) or master.getName().startswith(NOT_COUNTED):
+            continue
+        if master.getName().startswith("RM_IHPSG13_"):
+            taken += area(box)
+        elif not master.isBlock():
+            cells += master.getWidth() * master.getHeight()
+    keepout = find_keepout(block)
+    if keepout is not None and overlaps(keepout, band):
+        taken += area(keepout)
+    free = area(band) - taken
+    print(f"  band {band.dx() / dbu:.1f} x {band.dy() / dbu:.1f} um, cells {cells / dbu / dbu:.0f} um2 "
+          f"in {free / dbu / dbu:.0f} um2 free of SRAMs and keep-out, density {100 * cells / free:.1f}%")
 
 
 def find_keepout(block):
