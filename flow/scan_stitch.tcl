@@ -157,6 +157,13 @@ proc hop {a b} {
   return [expr {abs([lindex $path_x $a] - [lindex $path_x $b]) + abs([lindex $path_y $a] - [lindex $path_y $b])}]
 }
 
+# Mean place of a list of flops
+proc middle_of {flops} {
+  return [list \
+    [expr {[tcl::mathop::+ {*}[lmap flop $flops {lindex $flop 1}]] / [llength $flops]}] \
+    [expr {[tcl::mathop::+ {*}[lmap flop $flops {lindex $flop 2}]] / [llength $flops]}]]
+}
+
 # Split flops into groups of the given sizes by recursive bisection
 proc split_flops {flops sizes axis} {
   if {[llength $sizes] == 1} {
@@ -217,21 +224,39 @@ proc reached_inputs {net} {
   return $found
 }
 
-# Driver of a net, through buffers and inverters
-proc source_cell {net} {
-  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
-    set driver ""
-    foreach pin [$net getITerms] {
-      if {[$pin isOutputSignal]} {
-        set driver [$pin getInst]
+# Cells and input ports that drive a net, through buffers, inverters and
+# the data inputs of multiplexers
+proc sources_behind {net} {
+  set found {}
+  set seen {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL" || [dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        lappend found $bterm
       }
     }
-    if {$driver eq "" || ![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} {
-      return $driver
+    foreach pin [$net getITerms] {
+      if {![$pin isOutputSignal]} {
+        continue
+      }
+      set inst [$pin getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+        lappend nets [[$inst findITerm A] getNet]
+      } elseif {[regexp {^sg13g2_mux2_} $master]} {
+        lappend nets [[$inst findITerm A0] getNet] [[$inst findITerm A1] getNet]
+      } else {
+        lappend found $inst
+      }
     }
-    set net [[$driver findITerm A] getNet]
   }
-  return ""
+  return $found
 }
 
 # Count the inverters between a clock pin and its clock port
@@ -282,27 +307,38 @@ foreach inst [$block getInsts] {
 }
 
 # Synchronizer first stages and the second stage that each alone feeds
-# A first stage takes a constant (a reset synchronizer) or a register of
-# another clock. It must sit just before its second stage in a chain,
-# so that its output never reaches any other flop.
+# A first stage takes a register of another clock or a constant, alone or
+# beside a port through the reset bypass of test mode, and feeds one flop
+# of its own clock. It must sit just before that flop in a chain, so that
+# its output never reaches any other flop, latch or port. Any constant
+# counts, not only a reset synchronizer's, since keeping a constant flop
+# beside its one load costs no wire.
 set second_stage {}
 foreach flop $flops {
   set inst [lindex $flop 0]
+  set domain [lindex $flop 3]
   set loads [reached_inputs [[$inst findITerm Q] getNet]]
   if {[llength $loads] != 1 || [[[lindex $loads 0] getMTerm] getName] ne "D"} {
     continue
   }
   set next [[lindex $loads 0] getInst]
-  if {![dict exists $domain_of $next]} {
+  if {![dict exists $domain_of $next] || [dict get $domain_of $next] ne $domain} {
     continue
   }
-  set source [source_cell [[$inst findITerm D] getNet]]
-  if {$source eq ""} {
-    continue
+  set foreign 0
+  set local 0
+  foreach source [sources_behind [[$inst findITerm D] getNet]] {
+    if {[string match *dbBTerm* $source]} {
+      continue
+    }
+    if {[string match sg13g2_tie* [[$source getMaster] getName]]
+        || ([dict exists $domain_of $source] && [dict get $domain_of $source] ne $domain)} {
+      set foreign 1
+    } else {
+      set local 1
+    }
   }
-  set master [[$source getMaster] getName]
-  if {[string match sg13g2_tie* $master]
-      || ([dict exists $domain_of $source] && [dict get $domain_of $source] ne [lindex $flop 3])} {
+  if {$foreign && !$local} {
     dict set second_stage $inst $next
   }
 }
@@ -399,9 +435,7 @@ for {set k 0} {$k < $scan_chains} {incr k} {
   lappend free $k
 }
 foreach group $groups {
-  set middle [list \
-    [expr {[tcl::mathop::+ {*}[lmap flop $group {lindex $flop 1}]] / [llength $group]}] \
-    [expr {[tcl::mathop::+ {*}[lmap flop $group {lindex $flop 2}]] / [llength $group]}]]
+  set middle [middle_of $group]
   set best ""
   set best_distance Inf
   foreach k $free {
@@ -425,16 +459,94 @@ foreach group $groups k $chain_of_group {
   set start [lindex $starts $k]
   set finish [lindex $finishes $k]
 
-  # One run a clock, in the order of the settings
-  set runs {}
-  foreach domain [lsort -unique [lmap flop $group {lindex $flop 3}]] {
-    set rank [lsearch $scan_domains $domain]
-    if {$rank < 0} {
+  # Flops of each clock
+  set members_of {}
+  set point_of {}
+  foreach flop $group {
+    lassign $flop inst x y domain
+    if {$domain ni $scan_domains} {
       error "scan stitch: clock $domain is not among the scan domains $scan_domains"
     }
-    lappend runs [list $rank $domain [lsearch -all -inline -exact -index 3 $group $domain]]
+    dict lappend members_of $domain $flop
+    dict set point_of $inst [list $x $y]
   }
-  set runs [lsort -integer -index 0 $runs]
+
+  # End on the last clock of the settings
+  set own_domain [lindex $scan_domains end]
+  if {![dict exists $members_of $own_domain]} {
+    error "scan stitch: chain $k has no $own_domain flop to end on"
+  }
+
+  # Order the chain's own clock from its start to its finish
+  set members [dict get $members_of $own_domain]
+  set order [short_path [lmap flop $members {lrange $flop 1 2}] [lindex $start 2] [lindex $finish 2]]
+  set path [lmap index $order {lindex $members $index 0}]
+  set runs [list [list $own_domain $path]]
+
+  # Take the other clocks in one detour from that path
+  # The detour leaves the path where it adds the least wire, but never
+  # between a first stage and its second stage, and never after the last
+  # flop, so that the chain still ends on its own clock.
+  set others [lmap domain $scan_domains {expr {$domain ne $own_domain && [dict exists $members_of $domain] ? $domain : [continue]}}]
+  if {[llength $others]} {
+    set detour [concat {*}[lmap domain $others {dict get $members_of $domain}]]
+    set middle [middle_of $detour]
+
+    set position_of {}
+    set position 0
+    foreach inst $path {
+      dict set position_of $inst $position
+      incr position
+    }
+    set barred {}
+    dict for {first second} $second_stage {
+      if {[dict exists $position_of $first] && [dict exists $position_of $second]} {
+        set low [expr {min([dict get $position_of $first], [dict get $position_of $second])}]
+        set high [expr {max([dict get $position_of $first], [dict get $position_of $second])}]
+        for {set cut [expr {$low + 1}]} {$cut <= $high} {incr cut} {
+          dict set barred $cut 1
+        }
+      }
+    }
+
+    set best -1
+    set best_length Inf
+    for {set cut 0} {$cut < [llength $path]} {incr cut} {
+      if {[dict exists $barred $cut]} {
+        continue
+      }
+      set before [expr {$cut ? [dict get $point_of [lindex $path [expr {$cut - 1}]]] : [lindex $start 2]}]
+      set after [dict get $point_of [lindex $path $cut]]
+      set length [expr {[distance $before $middle] + [distance $middle $after] - [distance $before $after]}]
+      if {$length < $best_length} {
+        set best $cut
+        set best_length $length
+      }
+    }
+    if {$best < 0} {
+      error "scan stitch: chain $k has no place for its detour"
+    }
+
+    # Order each other clock from where the detour leaves to where it returns
+    set here [expr {$best ? [dict get $point_of [lindex $path [expr {$best - 1}]]] : [lindex $start 2]}]
+    set back [dict get $point_of [lindex $path $best]]
+    set runs {}
+    if {$best > 0} {
+      lappend runs [list $own_domain [lrange $path 0 [expr {$best - 1}]]]
+    }
+    foreach domain $others next [lrange $others 1 end] {
+      set members [dict get $members_of $domain]
+      set target $back
+      if {$next ne ""} {
+        set target [middle_of [dict get $members_of $next]]
+      }
+      set order [short_path [lmap flop $members {lrange $flop 1 2}] $here $target]
+      set chain [lmap index $order {lindex $members $index 0}]
+      lappend runs [list $domain $chain]
+      set here [dict get $point_of [lindex $chain end]]
+    }
+    lappend runs [list $own_domain [lrange $path $best end]]
+  }
 
   set here [lindex $start 2]
   set driver [lindex $start 1]
@@ -442,10 +554,7 @@ foreach group $groups k $chain_of_group {
   set elements [list [$driver getName]]
   set count 0
   foreach run $runs {
-    lassign $run rank domain members
-    set points [lmap flop $members {lrange $flop 1 2}]
-    set order [short_path $points $here [lindex $finish 2]]
-    set chain [lmap index $order {lindex $members $index 0}]
+    lassign $run domain chain
 
     # Put falling-edge flops at the head of the run
     # A falling-edge flop after a rising-edge one of the same clock takes
