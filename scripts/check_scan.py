@@ -75,44 +75,80 @@ def clock_port(iterm):
     return "?"
 
 
-def source_cell(net):
-    """The cell that drives a net, through buffers and inverters."""
-    for _ in range(16):
-        if net is None:
-            return None
-        drivers = [pin.getInst() for pin in net.getITerms() if pin.isOutputSignal()]
-        if not drivers:
-            return None
-        if not drivers[0].getMaster().getName().startswith(BUFFERS):
-            return drivers[0]
-        net = drivers[0].findITerm("A").getNet()
-    return None
+def sources_behind(net):
+    """Cells and input ports that drive a net, through buffers, inverters and
+    the data inputs of multiplexers, each with the parity of the inverters passed."""
+    found = []
+    seen = set()
+    nets = [(net, False)]
+    while nets:
+        net, inverted = nets.pop()
+        if net is None or (net.getId(), inverted) in seen:
+            continue
+        seen.add((net.getId(), inverted))
+        found += [(bterm, inverted) for bterm in net.getBTerms() if bterm.getIoType() == "INPUT"]
+        for pin in net.getITerms():
+            if not pin.isOutputSignal():
+                continue
+            inst = pin.getInst()
+            name = inst.getMaster().getName()
+            if name.startswith(BUFFERS):
+                nets.append((inst.findITerm("A").getNet(), inverted != name.startswith("sg13g2_inv_")))
+            elif name.startswith("sg13g2_mux2_"):
+                nets += [(inst.findITerm("A0").getNet(), inverted), (inst.findITerm("A1").getNet(), inverted)]
+            else:
+                found.append((inst, inverted))
+    return found
+
+
+def functional_loads(net):
+    """Inputs that a net reaches through buffers and inverters, less the scan
+    inputs and lockup latches of the chains."""
+    loads = []
+    seen = set()
+    nets = [net]
+    while nets:
+        net = nets.pop()
+        if net is None or net.getId() in seen:
+            continue
+        seen.add(net.getId())
+        for pin in net.getITerms():
+            if not pin.isInputSignal():
+                continue
+            if pin.getMTerm().getName() == "SCD" or master_name(pin) == LATCH:
+                continue
+            if master_name(pin).startswith(BUFFERS):
+                nets += [out.getNet() for out in pin.getInst().getITerms() if out.isOutputSignal()]
+            else:
+                loads.append(pin)
+    return loads
 
 
 def second_stage(inst):
-    """For a synchronizer's first stage, the flop that it alone feeds; else None.
-    A first stage takes a constant or a register of another clock."""
-    loads = []
-    net = inst.findITerm("Q").getNet()
-    for pin in net.getITerms() if net else []:
-        if not pin.isInputSignal():
-            continue
-        if pin.getMTerm().getName() == "SCD" or master_name(pin) == LATCH:
-            continue
-        if master_name(pin).startswith(BUFFERS):
-            return None
-        loads.append(pin)
+    """For a synchronizer's first stage, the flop of its own clock that it
+    alone feeds; else None. A first stage takes a register of another clock,
+    or a constant against its reset value (a reset synchronizer), alone or
+    beside a port through the reset bypass of test mode."""
+    loads = functional_loads(inst.findITerm("Q").getNet())
     if len(loads) != 1 or loads[0].getMTerm().getName() != "D" or master_name(loads[0]) not in SCAN_FLOPS:
         return None
-    source = source_cell(inst.findITerm("D").getNet())
-    if source is None:
+    clock = clock_port(inst.findITerm("CLK"))
+    if clock_port(loads[0].getInst().findITerm("CLK")) != clock:
         return None
-    name = source.getMaster().getName()
-    if name.startswith("sg13g2_tie"):
-        return loads[0].getInst()
-    if name in SCAN_FLOPS and clock_port(source.findITerm("CLK")) != clock_port(inst.findITerm("CLK")):
-        return loads[0].getInst()
-    return None
+    foreign = False
+    for source, inverted in sources_behind(inst.findITerm("D").getNet()):
+        if isinstance(source, odb.dbBTerm):
+            continue
+        name = source.getMaster().getName()
+        if name.startswith("sg13g2_tie"):
+            # Every scan flop resets to 0, so only a constant 1 marks a reset synchronizer
+            if (name == "sg13g2_tiehi") != inverted:
+                foreign = True
+        elif name in SCAN_FLOPS and clock_port(source.findITerm("CLK")) != clock:
+            foreign = True
+        else:
+            return None
+    return loads[0].getInst() if foreign else None
 
 
 def scan_load(net):
@@ -199,12 +235,12 @@ def lockup_faults(elements, level):
     faults = []
     previous = None
     latch = None
+    stage = None
     steps = [item for item in elements if item[0] in ("flop", "latch", "end")]
     for kind, item in steps:
-        if previous is not None:
-            stage = second_stage(previous)
-            if stage is not None and (kind != "flop" or item.getName() != stage.getName()):
-                faults.append(f"first stage {previous.getName()} is not followed by its second stage")
+        if stage is not None and (kind != "flop" or item.getName() != stage.getName()):
+            faults.append(f"first stage {previous.getName()} is not followed by its second stage")
+        stage = None
         if kind == "latch":
             latch = item
             continue
@@ -221,6 +257,7 @@ def lockup_faults(elements, level):
                 elif clock_port(latch.findITerm("GATE_N")) != before:
                     faults.append(f"lockup {latch.getName()} is not clocked by {before}")
         previous = item
+        stage = second_stage(item)
         latch = None
     return faults
 
