@@ -83,6 +83,17 @@ flushes its pattern through all 16 chains::
     scan: chain 15 passes, 1843 flops, pattern out after 1843 cycles
     scan: tormentil PASS
 
+Sign-off's ``slack`` check (``--only slack``) on the same layout finds every
+scan path in ``shift`` within its limits, with the least hold margin +0.063 ns
+at the fast corner, into a scan input, and +0.33 ns into the new lockup
+latches at the slow corner. Its 77 hold misses in ``shift`` are all on
+functional D pins from ``reg_clk`` and ``tck`` into ``clk``, which shift does
+not use and which the pending list gives under flat timing. The setup miss in
+``func`` is on a transform path::
+
+    fail hold/shift/slow_1p08V_125C: -2.7697 ns (at least 0), u_regif.port_req$_DFFE_PP0P_/Q to u_regif.u_req_sync.meta$_DFF_PP0_/D; 77 of 14434 endpoints miss
+    fail setup/func/slow_1p08V_125C: -0.14648 ns (at least 0), u_smem0.rdata[13]$_DFF_P_/Q to u_xform.u_bfly.sum_even_re[16]$_DFF_P_/D; 7 of 14447 endpoints miss
+
 The rows ``tormentil_scan_wire``, ``tormentil_scan_lockups`` and
 ``tormentil:crossings`` of the pending list now cover nothing, so the scan
 check and ``crossings`` fail on them until they are removed.
@@ -91,7 +102,7 @@ Not checked:
 
 - The partition was not rebuilt. Its stitch, replayed on its global
   placement with the new script, gives the same ``scan_chains.txt``.
-- Timing in ``shift`` and ``capture`` through the added lockup latches was
-  not run, in sign-off or in flat timing. The ECO stage's own hold figure
-  above covers the top alone.
+- Flat timing across both levels was not run, so the hold of the hops
+  between the partitions' lockup latches and the top's first flops rests on
+  the partition's timing view.
 - The scan shift simulation of the partition was not run again.
