@@ -292,6 +292,32 @@ proc clock_inverted {iterm} {
   return $inverted
 }
 
+# Clock net ahead of the first inverter behind a clock pin
+proc clock_before_inverter {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver $pin
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      break
+    }
+    if {[string match "sg13g2_inv_*" [[$inst getMaster] getName]]} {
+      return [$input getNet]
+    }
+    set net [$input getNet]
+  }
+  error "scan stitch: no inverter behind [[$iterm getInst] getName]/CLK"
+}
+
 # Scan flops, each with its place and its clock
 set scan_masters [dict values $scan_twin]
 set flops {}
@@ -582,7 +608,15 @@ foreach group $groups k $chain_of_group {
       $tie setLocation {*}[lrange [$previous getLocation] 0 1]
       $tie setPlacementStatus PLACED
       join_pins [$previous findITerm Q] [$latch findITerm D] "${name}_d"
-      [$latch findITerm GATE_N] connect [[$previous findITerm CLK] getNet]
+      # Open the latch behind a falling-edge flop while the clock is low
+      # That flop already hands its bit over half a cycle ahead of the next
+      # run's edge. Clocked through the flop's inverter, the latch would
+      # open on the rising edge and race the next run's later clock tree.
+      if {[clock_inverted [$previous findITerm CLK]]} {
+        [$latch findITerm GATE_N] connect [clock_before_inverter [$previous findITerm CLK]]
+      } else {
+        [$latch findITerm GATE_N] connect [[$previous findITerm CLK] getNet]
+      }
       join_pins [$tie findITerm L_HI] [$latch findITerm RESET_B] "${name}_high"
       set driver [$latch findITerm Q]
       lappend elements [$latch getName]

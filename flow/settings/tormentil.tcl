@@ -53,8 +53,9 @@ set keepout_strap_margin 2.0
 # Scan
 set scan_chains 16
 set scan_split y
-# A chain runs the register port and TAP flops first and ends on clk, so
-# that every scan_out is timed against clk with its hold check.
+# Each segment starts and ends on the last clock named, so that every
+# scan_out is timed against clk with its hold check. The others go in one
+# detour, in this order.
 set scan_domains {reg_clk tck clk}
 
 # Placement
