@@ -43,9 +43,13 @@ set ring_width 20.0
 set ring_spacing 5.0
 set ring_offset 4.0
 set strap_width 15.0
-set strap_spacing 5.0
+set channel_strap_width 12.0
 set top_strap_width 30.0
+set top_strap_spacing 5.0
 set top_strap_pitch 80.0
+# Upright TopMetal2 straps over the partitions, and their reach into the band
+set upright_strap_width 24.0
+set upright_strap_reach 20.0
 set macro_strap_width 4.0
 set macro_strap_pitch 24.0
 set keepout_strap_margin 2.0
