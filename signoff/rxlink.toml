@@ -103,6 +103,3 @@ reason = "rst_n asserts asynchronously and is released through rst_sync"
 top = "rxlink_ports_tb"
 files = ["tests/rxlink_ports/rxlink_ports_tb.sv"]
 plusargs = ["+seed=1"]
-
-[power]
-workload = "test=workload,seed=1"

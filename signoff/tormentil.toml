@@ -108,9 +108,8 @@ from = ["u_rst_sync.u_sync.q", "u_regif.u_port_rst.u_sync.q"]
 reason = "the core and port resets, once synchronized, also clear the handshake through a two-flop synchronizer in the other domain"
 
 [power]
-workload = "test=workload,seed=1"
 # Chip supply taps on the TopMetal2 rings, at 1/6, 1/2 and 5/6 of the die width
 sources.VDD = [["TopMetal2", 770.88, 13.92], ["TopMetal2", 2312.64, 13.92], ["TopMetal2", 3854.40, 13.92],
-               ["TopMetal2", 770.88, 2711.46], ["TopMetal2", 2312.64, 2711.46], ["TopMetal2", 3854.40, 2711.46]]
+               ["TopMetal2", 770.88, 2707.68], ["TopMetal2", 2312.64, 2707.68], ["TopMetal2", 3854.40, 2707.68]]
 sources.VSS = [["TopMetal2", 770.88, 38.92], ["TopMetal2", 2312.64, 38.92], ["TopMetal2", 3854.40, 38.92],
-               ["TopMetal2", 770.88, 2686.46], ["TopMetal2", 2312.64, 2686.46], ["TopMetal2", 3854.40, 2686.46]]
+               ["TopMetal2", 770.88, 2682.68], ["TopMetal2", 2312.64, 2682.68], ["TopMetal2", 3854.40, 2682.68]]
