@@ -1,0 +1,95 @@
+==================================
+Run: static IR drop at both levels
+==================================
+
+The whole sign-off of the top failed ``ir`` at 1.07% on VDD and 0.65% on VSS
+against the top's 0.6%, worst over the middle of ``u_link2``. The cause was
+not the partitions' own TopMetal1 alone. Every TopMetal2 strap of the top ran
+east to west, and the top's TopMetal1 straps stopped short of the partition
+pins at both ends of the partition row, so a partition's pins met the rings
+only through the TopMetal2 straps that cross them and the one strap pair in
+each channel. The voltage map showed it: cells in the channels read the same
+12 mV 100 um from the south ring as at mid-height, and the strip beside them
+read 1 to 2 mV. VSS fared better because one VSS strap happened to cover the
+ends of both the strip's straps and the pins along the south edge.
+
+The top grid now follows the partitions' pins. The top's TopMetal1 straps are
+spaced like the pins (37.8 um between VSS and VDD) at a pitch of 76.0 um,
+which divides the partition pitch, and the middle strap lies on the middle
+pin, so every strap is within 2.8 um of its pin. Upright TopMetal2 straps,
+24 um wide, lie over these straps and the pins from the strip to 20 um above
+the partitions, and join both through TopVia2 along their whole length. The
+horizontal TopMetal2 straps remain in the band only. Each channel keeps a VDD
+strap of the set and gets a 12 um VSS strap of its own.
+
+Results
+=======
+
+Layout of commit 42bcfd6 at the ECO stage, rebuilt with ``make BUILD=build
+THREADS=4 -o build/rxlink/views/rxlink.lef -o build/rxlink/views/rxlink_slow.lib
+build/tormentil/eco.odb`` (the partition's views held, so that the final
+partition stands). Routing stayed clean::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    eco: 0 routing rule violations, 0 antenna violations
+    worst slack max -0.950
+
+Sign-off figures come from ``signoff run CONFIG -D build=build --only
+power,ir``, with ``signoff/rxlink.toml`` and ``signoff/tormentil.toml`` for
+the workload, and ``signoff/rxlink_bist.toml`` and
+``signoff/tormentil_bist.toml`` for memory BIST::
+
+    workload  0.27058 % (at most 0.6), 3.25 mV at u_link1 (1751.6, 1166.34)
+              0.23908 % (at most 0.6), 2.87 mV at u_link2 (2891.6, 1165.92)
+    BIST      0.17117 % (at most 0.6), 2.05 mV at u_link2 (2891.6, 1166.34)
+              0.15142 % (at most 0.6), 1.82 mV at u_link2 (2891.6, 1165.92)
+    note: activity is counted from 72700 to 113600 ns of the run's 223183
+
+A partial run of the partition does not give the top its partition power,
+so the top's workload figure comes from a copy of ``signoff/tormentil.toml``
+outside the project with ``power.macro_mw.rxlink = 52.54``, the partition's
+own workload power. The plain configuration drew 45.9 mW without the
+partitions and read 0.10%, which does not count. A whole run of the
+partition first gives the top its power without that setting.
+
+=========================  ===========  ===========  ===========  ======
+case                       power, mW    VDD          VSS          limit
+=========================  ===========  ===========  ===========  ======
+top, workload, before      255.5        1.07%        0.65%        0.6%
+top, workload, after       256.1        0.271%       0.239%       0.6%
+top, memory BIST, after    162.5        0.171%       0.151%       0.6%
+partition, workload        52.54        0.035%       0.051%       1.0%
+partition, memory BIST     31.57        0.023%       0.041%       1.0%
+=========================  ===========  ===========  ===========  ======
+
+The flow's own estimate with the same six sources and the instance powers of
+the earlier sign-off (236 mW) gave 1.05% and 0.60% for the old grid and 0.25%
+and 0.22% for the new one.
+
+BIST workload
+=============
+
+The BIST run of the bench (``test=mbist,seed=2``) also checks the TAP, runs
+traffic after a reset and starts a second test, so its power over the whole
+run understates the test. The BIST configurations count activity only from
+72.7 to 113.6 us, inside the first test, whose engines' ``run`` rises at
+72.63 us and whose DONE rises at 113.67 us in an RTL run of the bench. The
+top counts each partition with the 31.57 mW of the partition's own BIST run
+(``power.macro_mw``). The partition's run is that of ``u_link0`` in the
+top's bench, and every link runs the same test in the same cycles.
+
+Open points
+===========
+
+- The window is given in nanoseconds from an RTL run. The gate-level run
+  that sign-off times ended 500 ns sooner than the RTL run (223,183 against
+  223,683 ns), after the window, and the window must move if the bench
+  changes before the test. A bench figure for the test's start and end time
+  would remove both.
+- ``signoff run --only drc`` was not run on this layout, nor the rest of the
+  sign-off. The router's own check and antenna check are clean.
+- The top's ``ir`` check now fails only on the row ``tormentil:ir`` of
+  ``signoff/pending``, under which nothing fails. The row ``ir_bist`` can go
+  with the figures above.
+- The north sources in ``signoff/tormentil.toml`` now lie on the rings of the
+  present die (y = 2,707.68 and 2,682.68 um), 3.78 um lower than before.
