@@ -6,6 +6,11 @@ import sys
 from pathlib import Path
 
 
+# Placed setup may miss by 5% of the 8 ns period, since the clock tree and
+# the repairs after it still follow.
+PLACED_SETUP_FLOOR = -0.40
+
+
 def pending_keys(path):
     keys = set()
     for line in Path(path).read_text().splitlines():
@@ -30,15 +35,16 @@ def main():
     if "max" not in figures:
         sys.exit(f"stage slack: {log} states no setup slack")
 
-    # Fail on a negative figure that the pending list does not name
+    # Fail on a figure under the stage's floor that the pending list does not name
     key = f"{level}_{stage}_slack"
     listed = key in pending_keys("signoff/pending")
     failed = False
     for kind, value in figures.items():
         name = "setup" if kind == "max" else "hold"
-        print(f"stage slack: {level} {stage} {name} {value:+.3f} ns")
-        if value < 0 and not listed:
-            print(f"stage slack: {level} {stage} {name} is negative and {key} is not in signoff/pending")
+        floor = PLACED_SETUP_FLOOR if (stage == "place" and kind == "max") else 0.0
+        print(f"stage slack: {level} {stage} {name} {value:+.3f} ns (floor {floor:+.3f} ns)")
+        if value < floor and not listed:
+            print(f"stage slack: {level} {stage} {name} is under its floor and {key} is not in signoff/pending")
             failed = True
     sys.exit(1 if failed else 0)
 
