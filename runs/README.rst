@@ -173,3 +173,63 @@ is the die. Each row names the commit whose files made it.
      - 
      - 0
      - 4,625 x 2,725
+   * - `Top timing closure <top_closure.rst>`_
+     - 77d2b63
+     - tormentil, 1
+     - sign-off slack and electrical
+     - +0.093
+     - 
+     - -2.228
+     - 
+     - 0
+     - 4,625 x 2,722
+   * - `Top scan stitch <top_scan.rst>`_
+     - 0dd8517
+     - tormentil, 1
+     - ECO, scan check
+     - -0.752
+     - 
+     - +0.262
+     - 
+     - 0
+     - 4,625 x 2,722
+   * - `Top timing closure <top_closure.rst>`_
+     - 9200b3a
+     - tormentil, 1
+     - sign-off slack and crossings
+     - +0.112
+     - 
+     - +0.166
+     - 
+     - 0
+     - 4,625 x 2,722
+   * - `IR drop <ir_drop.rst>`_
+     - 42bcfd6
+     - both, 1
+     - ECO, sign-off power and ir
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 4,625 x 2,722
+   * - `Flat timing <flat_timing.rst>`_
+     - 2cd50a5
+     - both, 1
+     - final netlists
+     - -0.147 flat
+     - 
+     - +0.029 flat
+     - 
+     - 
+     - 
+   * - `Routed equivalence <equivalence.rst>`_
+     - 2cd50a5
+     - both, 1
+     - final netlists
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
