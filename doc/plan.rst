@@ -527,3 +527,28 @@ rst_n         80 ns (ten clk cycles, four reg_clk cycles)
 reg_rst_n     80 ns (four reg_clk cycles, ten clk cycles)
 trst_n        200 ns (two tck cycles)
 ============  =================================================================
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 28388f8, the last commit that changed ``rtl/``.
+Later changes went to synthesis settings, the layout flow, constraints and
+checks only, and a change to ``rtl/`` after this point needs a new whole
+sign-off of both levels. The levels' sizes on the layouts of commit
+98472a0, as the floorplan check gives them:
+
+===========================================  ===================  ===================
+figure                                       ``rxlink``           ``tormentil``
+===========================================  ===================  ===================
+die, um                                      1,100.16 x 2,143.26  4,625.28 x 2,721.60
+synthesized cells                            33,171               36,134
+standard cells, um2                          706,925              812,242
+SRAMs, um2                                   685,271              685,271
+counted core, um2                            2,290,226            2,353,194
+cells and SRAMs over the counted core        60.8%                63.6%
+band above the partitions, cell density                           65.8%
+===========================================  ===================  ===================
+
+The counted core is the core less the partitions and the keep-out at the
+top. The band's density counts the cells in the band over its area less the
+SRAMs and the keep-out.

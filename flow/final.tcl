@@ -27,13 +27,13 @@ if {$markers > 0 || $antennas > 0} {
   error "final: $markers routing rule violations in $build/final_drc.rpt, $antennas antenna violations in $build/final_antenna.rpt"
 }
 
-# Time the functional mode at the slow corner on extracted wires
+# Time the functional mode at both corners on extracted wires
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/final.spef
 read_spef $build/final.spef
 set ::SIGNOFF_MODE func
 read_sdc $::env(SDC)
-puts "final: func mode, slow corner, extracted"
+puts "final: func mode, slow and fast corners, extracted"
 report_clock_skew -digits 3
 report_worst_slack -max -digits 3
 report_tns -max -digits 3

@@ -20,10 +20,10 @@ set small_clock_buffer sg13g2_buf_4
 
 # Repair margins
 # Setup is repaired past zero, because the partition lost about 0.1 ns of
-# it from the tree to the global routes. The flow times hold at the slow
-# corner alone. With 0.1 ns in hand there, sign-off's fast corner left 26
-# input port paths of the partition short by up to 6 ps, so hold keeps
-# 0.15 ns.
+# it from the tree to the global routes. Hold keeps 0.15 ns at both
+# corners. With 0.1 ns in hand at the slow corner alone, sign-off's fast
+# corner had left 26 input port paths of the partition short by up to
+# 6 ps.
 set setup_margin 0.10
 set hold_margin 0.15
 
