@@ -22,37 +22,39 @@ the size of its scan twin (the swap adds 14.5 um2 a flop), and multiplies the
 result by the growth from the clock tree and the repairs between synthesis
 and the final layout: 1.175 in a partition (15 to 20% on IHP) and 1.12 at the
 top, as measured on its routed layout. The height follows from a fixed width
-and is rounded up to whole rows of 3.78 um.
+and is rounded up to whole rows of 3.78 um. The figures below are those of
+the layouts of commit 9f3adc4, and the utilization is measured on the placed
+layout and on the ECO's layout.
 
 ===============================  ==============  ==============
 figure                           ``rxlink``      ``tormentil``
 ===============================  ==============  ==============
-synthesized cells                33,264          36,147
-scan flops                       5,752           6,431
-cell area with scan, um2         625,821         686,513
+synthesized cells                33,171          36,134
+scan flops                       5,752           6,440
+cell area with scan, um2         624,460         686,671
 growth                           1.175           1.12
-after growth, um2                735,340         768,894
+after growth, um2                733,741         769,071
 SRAMs (2 x 1P, 4 x 2P), um2      685,271         685,271
-counted core at 62%, um2         2,291,308       2,345,428
+counted core at 62%, um2         2,288,729       2,345,713
 core, um                         1,080.00 x      4,520.64 x
-                                 2,124.36        2,619.54
+                                 2,120.58        2,615.76
 die, um                          1,100.16 x      4,625.28 x
-                                 2,147.04        2,725.38
-placed utilization               58.9%           60.9%
-final utilization                59.9%           61.9%
+                                 2,143.26        2,721.60
+placed utilization               58.8%           60.1%
+final utilization                60.8%           63.6%
 ===============================  ==============  ==============
 
 At the top the width is that of the partition row, and the height is the
 strip (40 um), the partitions and the band above them. The band takes the
 larger of two heights. By area it is (counted core + partitions + keep-out)
-/ core width - strip - partition height, 430.7 um. By contents it is the
+/ core width - strip - partition height, 430.8 um. By contents it is the
 stack of a 2P pair, two SRAMs (2 x 136.97 um) around a transform band of
 at least 120 um, with a halo of 20 um above the partitions, 413.9 um. The
-band is therefore set by area, and the transform band gets the 16.8 um to
-spare (134.1 um). The band is denser than the level as a whole, because the
-strip and the channels count in the core but hold only buffers. Its own
-cells and SRAMs cover 76.9% of it (1,453,497 of 1,889,952 um2, the keep-out
-left out), and the strip and channels hold 3,788 um2 of cells.
+band is therefore set by area, and the transform band takes the rest of its
+height (134.1 um). The band is denser than the level as a whole, because the
+strip and the channels count in the core but hold only buffers. Outside the
+SRAMs and the keep-out, its cells cover 59.5% of it when placed and 65.8%
+on the ECO's layout (804,369 of 1,222,763 um2).
 
 The band cannot be made taller for its wires without leaving the level's
 window. A band of 443.9 um, with a transform band of 150 um, left 703 tracks
@@ -75,7 +77,7 @@ weight unit, where the broadcast enters, then ``u_tmem0`` over ``u_tmem1`` and
 where the streams enter and leave. The weight band is 120 um and the two
 transform bands 110 um. The height that the macros and bands leave is shared
 equally among four gaps (north strip, between the weight and transform pairs,
-between the transform pairs, south strip), 261.6 um each at present. The
+between the transform pairs, south strip), 212.5 um each at present. The
 column leaves about 148 um beside the weight SRAMs and 189 um beside the 2P
 SRAMs on each side, halos included. These columns carry every north to south
 route, since an SRAM blocks Metal1 to Metal4 and only Metal5 crosses it.
@@ -185,14 +187,23 @@ straps, 4 um wide at a pitch of 24 um, across its Metal4 supply pins
 the TopMetal1 straps above.
 
 The top has a ring on TopMetal1 (east and west) and TopMetal2 (north and
-south), 20 um wide with 5 um between the rails, VDD outside. Horizontal
-TopMetal2 straps, 30 um wide at a pitch of 80 um per pair, cross the whole
-core and land by vias on the partitions' TopMetal1 pins. Vertical TopMetal1
-straps, 15 um wide, run at the partition pitch divided by 15 (76.0 um), with
-an offset that puts one VDD and VSS pair in the middle of every channel. Over
-the partitions the blocks' own obstructions cut them, so they remain in the
-band, the strip and the channels. The top's SRAMs get the same Metal5 grid as
-in a partition.
+south), 20 um wide with 5 um between the rails, VDD outside. Its grid follows
+the partitions' supply pins, so that every pin is fed at both ends:
+
+- Vertical TopMetal1 straps, 15 um wide, lie over the pins, with VSS and VDD
+  37.8 um apart as in the pins. Their pitch is the partition pitch divided
+  by 15 (76.0 um), a little over the pins' 75.6 um, and the middle strap lies
+  on the middle pin, so no strap is more than 2.8 um off its pin. They stop
+  at the partitions and remain in the strip and the band.
+- Over the partitions, upright TopMetal2 straps, 24 um wide, lie over the
+  same pins from the strip to 20 um above the partitions. They join the pins
+  through TopVia2 along their whole length, and the TopMetal1 straps of the
+  strip and the band at their ends.
+- Horizontal TopMetal2 straps, 30 um wide at a pitch of 80 um per pair, cross
+  the band only.
+- Each channel holds a VDD strap of the set and a 12 um VSS strap of its own.
+
+The top's SRAMs get the same Metal5 grid as in a partition.
 
 Two details of the top grid keep it clean under the router's check:
 
@@ -217,9 +228,9 @@ rail    edge       y, um                                   x, um
 ======  =========  ======================================  ===================
 VDD     south      13.92                                   770.88, 2,312.64,
                                                            3,854.40
-VDD     north      2,711.46                                  same
+VDD     north      2,707.68                                  same
 VSS     south      38.92                                   same
-VSS     north      2,686.46                                  same
+VSS     north      2,682.68                                  same
 ======  =========  ======================================  ===================
 
 The north figures follow the die height, so they move when synthesis changes
@@ -228,27 +239,25 @@ them.
 
 The static IR budget is 2% at 1.25 times the measured power, that is 1.6% at
 the measured power, shared as 0.6% in the top grid and 1.0% in a partition.
-Sign-off counts only the top's own cells and SRAMs, because it has no power
-figure for the partitions. The router's estimate below adds each partition
-as 60 mW, which the analysis draws at the partition's centre.
+At the top, sign-off draws each partition at its own power: that of the
+partition's own sign-off run for the workload, and 31.57 mW under memory
+BIST. The BIST figures count activity over the first test of the bench's BIST
+run alone (72.7 to 113.6 us), so that the TAP set-up, the traffic and the
+second test do not dilute it. The table gives sign-off's figures on the
+layouts of commit 42bcfd6, from the run record "Static IR drop at both
+levels".
 
-===========================================  ==========  ==========  ======
-case                                         worst VDD   worst VSS   budget
-===========================================  ==========  ==========  ======
-sign-off, workload activity, typical corner  0.10%       0.10%       0.6%
-estimate, top cells, activity 0.2, slow      0.54%       0.53%       0.6%
-corner
-estimate, with 4 x 60 mW partitions          0.85%       0.76%       0.6%
-===========================================  ==========  ==========  ======
+===========================  ==========  ==========  ==========  ======
+case                         power, mW   worst VDD   worst VSS   limit
+===========================  ==========  ==========  ==========  ======
+``tormentil``, workload      256.1       0.271%      0.239%      0.6%
+``tormentil``, memory BIST   162.5       0.171%      0.151%      0.6%
+``rxlink``, workload         52.54       0.035%      0.051%      1.0%
+``rxlink``, memory BIST      31.57       0.023%      0.041%      1.0%
+===========================  ==========  ==========  ==========  ======
 
-Sign-off reports the worst of both rails (1.15 mV at 46.7 mW), which is
-entered for each.
-
-With the partitions included, the drop is set by the way down to the middle
-of the die, where the partitions' own TopMetal1 straps are the only vertical
-metal. Wider TopMetal2 straps (36 um) did not change it. The worst cells of
-the top alone are the flops of the broadcast's reciprocal divider at the
-east end of the band, whose place moves from run to run.
+The top's worst drop lies over the middle partitions, 3.25 mV on VDD over
+``u_link1`` and 2.87 mV on VSS over ``u_link2`` for the workload.
 
 Scan
 ====
@@ -260,13 +269,23 @@ the top's segment k to ``scan_out[k]``.
 
 In a partition, chain k runs from ``scan_in[k]`` through its flops into the
 lockup latch ``u_lockup<k>``, whose output drives ``scan_out[k]``. The 16
-chains hold 363 or 364 flops. At the top, the segments hold 330 or 331 flops
-and start after ``u_link3``'s ``scan_out[k]``, so a full chain holds 1,782 to
-1,787 flops, within 0.3% of the mean. A segment that changes clock (``clk``,
-``reg_clk``, ``tck``) gets a lockup latch at each change, clocked by the
-clock before it. The segments are ordered ``clk`` first, so that they take
-the partition's clock through its own lockup latch. The top has 20 such
-latches at present.
+chains hold 359 or 360 flops. At the top, the segments hold 402 or 403 flops
+and start after ``u_link3``'s ``scan_out[k]``, so a full chain holds 1,838 to
+1,843 flops, within 0.14% of the mean.
+
+A top segment can hold flops of three clocks (``clk``, ``reg_clk``,
+``tck``). Every segment starts and ends on ``clk``, so that it needs no
+latch behind the partition's own lockup latch, and its ``scan_out[k]`` is
+timed against ``clk`` with its hold check. The ``reg_clk`` and ``tck``
+flops, which sit in the west end, are taken in one detour from the ``clk``
+path. A lockup latch is added at each change of clock. It is open while the
+launching clock is low, so the last bit of a run reaches the next run half a
+cycle after its launching edge. Behind a falling-edge flop (the TAP's
+``tdo``) the latch takes the clock ahead of that flop's inverter, because
+through the inverter it would open on the rising edge and race the later
+clock tree of the next run. A segment with all three clocks gets three
+latches and one with ``clk`` alone none. The top has 37 such latches at
+present.
 
 The stages build the chains as follows:
 
@@ -275,33 +294,46 @@ The stages build the chains as follows:
    enable joined and the scan input left open.
 2. After the first global placement, the flops are split into 16 groups of
    equal size by recursive bisection: along the longer side in a partition,
-   in horizontal stripes at the top, where every segment must cross the die
-   from ``u_link3`` in the east to the scan ports in the west.
-3. Each group is ordered from its chain's start to its end by nearest
-   neighbour, then 2-opt and Or-opt moves, one clock after the other.
-4. A synchronizer's first stage (a flop that takes a constant or a register
-   of another clock, and alone feeds the next flop) is moved into the group
-   of its second stage and placed just before it, so that its output reaches
-   no other flop and no chain ends on it.
+   in horizontal stripes at the top, where every segment crosses the band
+   once, from ``u_link3`` in the east to the scan ports in the west.
+3. A synchronizer's first stage (a flop that takes a constant or a register
+   of another clock, through buffers, inverters or the reset bypass of test
+   mode, and feeds one flop of its own clock) is moved into the group of its
+   second stage, in exchange for the nearest free flop there. Each group
+   then goes to the chain whose ends lie nearest its middle.
+4. The ``clk`` flops of a group are ordered along one path from the chain's
+   start to its end by nearest neighbour, then 2-opt and Or-opt moves. At
+   the top the ``reg_clk`` and then the ``tck`` flops are ordered the same
+   way into the detour, which leaves the path where it adds the least wire,
+   but never after its last flop and never between the two stages of a
+   synchronizer.
+5. Within each run of one clock, the falling-edge flops go first, because
+   one behind a rising-edge flop of the same clock would take that flop's
+   new bit in the same cycle. Each first stage goes just before its second
+   stage, so that its output reaches no other flop and no chain ends on it.
 
 The order is written to ``build/<level>/scan_chains.txt``.
-``scripts/check_scan.py`` traces the chains from the layout itself and
-measures them:
+``scripts/check_scan.py`` traces the chains from the layout itself. It
+fails an open chain, a length more than 3% from the mean, a change of clock
+without a lockup latch clocked by the clock before it, a first stage not
+followed by its second stage, and stitching of 5% of the routed wire or
+more. The figures below come from the ECO's layouts of commit 9f3adc4
+(``make floorplan-check``):
 
 ==========================================  ============  ===============
 figure                                      ``rxlink``    ``tormentil``
 ==========================================  ============  ===============
 chains                                      16            16
-largest departure from the mean length      0.22%         0.22%
-stitching wire, mm                          116.5         145.3
-share of the placed half-perimeter wire     4.86%         3.23%
+flops in a full chain                       359 or 360    1,838 to 1,843
+largest departure from the mean length      0.14%         0.14%
+lockup latches                              16            37
+stitching wire, mm                          118.0         147.5
+share of the routed wire                    4.01%         3.96%
 ==========================================  ============  ===============
 
-The limit is 5% of the routed wire. At placement the check compares with
-the half-perimeter wire, which is the harder measure: on the partition the
-global router's wire was 1.46 times the half-perimeter wire. The top's
-stitching includes the 16 crossings of about 4.3 mm from ``u_link3`` to the
-west edge that the chain order makes necessary.
+On a placed layout the check compares with the half-perimeter wire, which is
+the harder measure: on the partition the global router's wire was 1.46 times
+the half-perimeter wire.
 
 Placement
 =========
@@ -313,27 +345,32 @@ denser than the level. At the top it is also routability driven, so that it
 swells cells where the global routes crowd, because the band's wires rather
 than its cells set the room it needs. The chains are stitched after global
 placement. The ports are then buffered, the design is repaired for slew,
-capacitance and fanout (this builds the ``scan_en`` tree), and detailed
-placement legalizes it. At the top the buffers of the ``scan_en`` tree are
-then kept from later repair, because setup repair after the clock tree
-removed some of them and left a net with 11 loads against the limit of 8.
+capacitance and fanout (this builds the ``scan_en`` tree), and setup is
+repaired on the placed wires with the clock still ideal. At the top the
+buffers of the ``scan_en`` tree are then kept from later repair, because
+setup repair after the clock tree removed some of them and left a net with
+11 loads against the limit of 8. Detailed placement legalizes the result.
 
-The worst setup slack is read in the functional mode at the slow corner, with
-5% derates and 3% uncertainty, against a target of -0.40 ns. The top was
-placed against the partition's views from its ECO stage.
+Every stage times the slow and the fast corner, because repair at the slow
+corner alone left hold misses at the fast one, where the clock trees' skews
+differ. The worst setup slack is read in the functional mode at the slow
+corner, with 5% derates and 3% uncertainty. The stage slack check
+(``scripts/check_stage_slack.py``) holds placed setup to -0.40 ns, 5% of the
+8 ns period, since the clock tree and the later repairs still follow, and
+the ECO's setup and hold to 0. The top was placed against the partition's
+views from its ECO stage.
 
 =============  ===========  ==========  =============================================
 level          WNS, ns      TNS, ns     worst paths
 =============  ===========  ==========  =============================================
-``rxlink``     -0.135       -1.99       transform multiplier products, weight write
-                                        data
-``tormentil``  -0.950       -61.4       transform to S SRAM write data, transform
-                                        multiplier products
+``rxlink``     +0.143       0           weight unit operand sums
+                                        (``u_wunit.operand_sum_b``)
+``tormentil``  -0.217       -0.974      transform butterfly's odd inputs
+                                        (``u_xform.u_bfly.diff_odd_im``)
 =============  ===========  ==========  =============================================
 
-With the transform logic between the 2P pairs and the S SRAMs, the top's
-placed slack went from -2.04 to about -1.0 ns, and the routed layout below
-misses by 0.58 ns after the ECO.
+After the ECO the partition has +0.584 ns of setup slack and +0.162 ns of
+hold slack, and the top +0.124 ns and +0.165 ns.
 
 Routing
 =======
@@ -370,13 +407,16 @@ pairs at the north edge, transform band 150 um         443.9      887
 transform band 128 um                                  421.9      1,398      58.9%
 transform band 120 um                                  413.9      2,631      60.0%
 S SRAMs at the north edge, keep-out on a strap gap     413.9      3,107      60.0%
-present netlist, band set by area                      430.7      210        61.9%
+band set by area, commit aca6611                       430.7      210        61.9%
+band set by area, commit 9f3adc4                       430.8      874        63.6%
 =====================================================  =========  =========  ===========
 
-The rows up to the last one were routed with an earlier, smaller netlist,
-and show the trade between the band's height and its wires. In the last one
-the band is set by area, and its 134.1 um transform band leaves 210 tracks of
-overflow, in the eastern pair's transform band and under the S SRAMs.
+The rows up to the seventh were routed with an earlier, smaller netlist,
+and show the trade between the band's height and its wires. In the last two
+the band is set by area. At commit aca6611 its 134.1 um transform band left
+210 tracks of overflow, in the eastern pair's transform band and under the
+S SRAMs. The present layout, with the grid over the partitions' pins and the
+later netlist, leaves 874 tracks.
 Detailed routing clears the overflow in every run (0 violations after 8 to
 11 iterations, about half a minute), and the finishing and ECO stages find
 no routing rule or antenna violation.
@@ -417,21 +457,33 @@ stage). You can also run them alone::
         --partition build/rxlink/place.def
     openroad -python scripts/picture.py build/rxlink/place.def doc/images/rxlink_placed.png
 
+``make floorplan-check`` runs both on the ECO's layouts of both levels.
+
 Each check exits 1 on a miss. A miss whose key (such as
 ``rxlink_scan_wire``) stands in the pending list of sign-off is reported as
-open, and a key listed there with nothing under it fails. The cases in
-``tests/cases/floorplan_pin_side`` and ``tests/cases/scan_open_chain`` show
-each check refusing a bad layout.
+open, and a key listed there with nothing under it fails. These cases show
+the checks refusing a bad input:
+
+==================================  ========================================
+case                                bad input
+==================================  ========================================
+``tests/cases/floorplan_pin_side``  ``rx_tvalid`` moved to the north edge
+``tests/cases/scan_open_chain``     a scan input cut, which opens one chain
+``tests/cases/scan_sync_order``     a synchronizer's two stages swapped, so
+                                    that the first stage drives the scan
+                                    input of another flop
+``tests/cases/stage_slack``         a setup slack of -0.050 ns, and a placed
+                                    one of -0.450 ns
+==================================  ========================================
 
 Not yet checked
 ===============
 
-- Global routing at the top still overflows by 210 tracks, which detailed
+- Global routing at the top still overflows by 874 tracks, which detailed
   routing clears. A netlist that grows the top's cells makes the band taller
   by area and lowers it, and one that shrinks them raises it.
-- The top misses setup by 0.58 ns after the ECO, on the transform engine's
-  paths to the S SRAM write data and its multiplier products.
-- The IR figures for the partitions rest on an assumed 60 mW each, drawn at
-  the partition's centre, and they exceed the top's share of 0.6%. Sign-off
-  leaves the partitions' power out.
-- The scan figures above come from an earlier netlist.
+- The router's own routing and antenna checks are clean, but sign-off's DRC,
+  LVS and other checks have not run on the layouts since the grid change.
+- The window of the memory BIST IR figures is given in nanoseconds from an
+  RTL run of the bench, and must move if the bench changes ahead of the
+  test.
