@@ -246,10 +246,13 @@ verify: scan-shift xcheck netlist-bist flat-timing
 verify-bad: $(VIEWS_ALL)
 	$(verify_bad)
 
-# Sign-off, partition first, since the top's run reads its verdict
+# Sign-off, partition first, since the top's run reads its verdict, then
+# the static IR drop of both levels under memory BIST
 signoff: gds $(PARTITION_VIEWS_tormentil)
 	$(SIGNOFF) signoff/rxlink.toml --out $(BUILD)/signoff/rxlink
 	$(SIGNOFF) signoff/tormentil.toml --out $(BUILD)/signoff/tormentil
+	$(SIGNOFF) signoff/rxlink_bist.toml --only power,ir --out $(BUILD)/signoff/rxlink_bist
+	$(SIGNOFF) signoff/tormentil_bist.toml --only power,ir --out $(BUILD)/signoff/tormentil_bist
 	$(MAKE) --no-print-directory verify
 
 # Continuous integration
