@@ -1,0 +1,87 @@
+==================================
+Run: surviving mutants of the link
+==================================
+
+``signoff run signoff/rxlink.toml --only design,bench,coverage,mutants -j 4``
+on the frozen RTL of commit b42fc67 passes with the same six survivors as the
+whole sign-off of the partition. The bench runs and their figures are
+unchanged (``bench_block_cycles=4733``, ``bench_mbist_cycles=5256``)::
+
+    PASS  bench        14 of 14 items passed, 208 s
+    PASS  coverage     3 of 3 items passed, 212 s
+    PASS  mutants      2 of 2 items passed, 489 s
+            note: all: 86.7% by the design's own bench alone, which is what binds at a release
+            note: control: 80.0% by the design's own bench alone, which is what binds at a release
+
+Each survivor was traced to what it changes, and to whether a test can see
+that at the bench's view. The bench may not reach inside the design (the
+``bench/inside`` rule forbids ``dut.`` paths and ``bind``), and the SRAM
+models in the bench are the kit's, so no bench run can place a defect in an
+array.
+
+Survivors
+=========
+
+======  ===================================  ==============================================  =====================
+mutant  place                                effect                                          caught by
+======  ===================================  ==============================================  =====================
+5       ``link_seq.sv:239``, J2 end          ``jobs_finished`` rises at the start of J2       none, not observable
+                                             instead of its end, with adaptation off
+22      ``sram_sp512x64.sv:23``, ``A_REN``   weight SRAM 0 writes through to ``A_DOUT``       none, not observable
+25      ``mbist.sv:177``, ``tp_busy``        the two-port test stops after its first step     ``mbist_fault`` case
+28      ``wunit_correction.sv:137``          ``wr_word`` is not cleared at a row's start      none, not observable
+102     ``mbist.sv:160``, ``tp_read``        the two-port test reads only in element 5        ``mbist_fault`` case
+106     ``rxlink.sv:348``, ``xform_tail``    the engine's clock tail is 7 cycles, not 15      none, not observable
+======  ===================================  ==============================================  =====================
+
+Mutants 25 and 102 weaken the March C- test of the four two-port SRAMs. On
+fault-free models both still end with ``fail = 000000`` after the same number
+of cycles, because the single-port sequence (5,120 steps) sets the test's
+length and the two-port one has the same length. A stuck cell is what shows
+them, which is what the defect case ``tests/cases/mbist_fault`` injects. It
+was run by hand on copies of ``mbist.sv`` with each mutation applied (the copy
+and the case under the build folder, not in the repository)::
+
+    mutant 25:  tp0_bit0_low, tp1_bit31_high, tp2_bit7_high, tp3_bit20_low,
+                tp1_port_a_read, tp2_port_b_read  FAILED   mbist_fault: FAIL
+    mutant 102: tp0_bit0_low, tp3_bit20_low, tp2_port_b_read  FAILED
+                                                           mbist_fault: FAIL
+    unmutated:  all ten cases pass, done after 5125 cycles  mbist_fault: PASS
+
+Under mutant 102 the stuck-at-1 cells are still found by the final read
+element, and only the stuck-at-0 cells escape, as expected from March C-.
+The sign-off count does not include this case, because it is not a bench of
+the design.
+
+Mutant 5 sets ``jobs_finished`` early, but that flag only feeds
+``block_finish`` together with ``norm_finished``. The normalized pass of a
+block starts only after ``sts_e_ready``, which rises in the cycle that J2 ends
+(see the Block schedule section of the plan), so ``norm_finished`` is still
+low in every cycle that the two designs differ.
+
+Mutant 22 raises the read enable of weight SRAM 0 during writes, so
+``A_DOUT`` shows the written word in the cycle after each write. The weight
+unit samples ``wmem0_rdata`` only in the cycle after a read, and a weight read
+one slot early is held in ``w_hold`` before the write lands. During memory
+BIST the functional pins are not selected. No logic reads the changed value.
+
+Mutant 28 drops the clear of ``wr_word`` at a correction's start. The counter
+is 7 bits wide and the row ends when it wraps from 127 to 0, and a row only
+starts from J4 after the previous row has reported done, so the counter is
+already zero in every cycle that the clear would act.
+
+Mutant 106 makes the clock tail of the transform engine run 15, 10, 9, 8, 7,
+2, 1, 0 instead of counting down one at a time. The engine's done flag
+requires every own store write to have ended, and the clock enable also
+holds for ``job_start``, ``xf_busy`` and ``xf_done``. What the shorter tail
+leaves behind is the state of the data pipeline registers, which carry no
+valid bit past done. No port shows them, and the store port's write enable
+is low while they are frozen.
+
+Not run
+=======
+
+No proof was made that mutants 5, 22, 28 and 106 change no output, and the
+arguments above rest on the RTL and the specification. The defect case
+for mutants 25 and 102 was run outside sign-off. No bench file was
+changed, so the block time and BIST figures stay those recorded.
