@@ -233,3 +233,23 @@ is the die. Each row names the commit whose files made it.
      - 
      - 
      - 
+   * - `Whole sign-off of the partition <signoff_partition.rst>`_
+     - 98472a0
+     - rxlink, 1
+     - sign-off, 28 checks pass
+     - +0.641
+     - 0
+     - +0.165
+     - 
+     - 0
+     - 1,100 x 2,143
+   * - `Whole sign-off of the top <signoff_top.rst>`_
+     - 98472a0
+     - tormentil, 1
+     - sign-off, 28 checks pass
+     - +0.144
+     - 0
+     - +0.169
+     - 
+     - 0
+     - 4,625 x 2,722

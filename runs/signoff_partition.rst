@@ -3,8 +3,8 @@ Run: whole sign-off of the partition
 ====================================
 
 ``signoff run signoff/rxlink.toml -j 8 --record`` ran every check on the
-partition's ECO layout (layouts and files of commit 0cf2bab, RTL of the
-freeze at 28388f8), in 26 minutes. Its figures are recorded in
+partition's ECO layout (layouts of commit 98472a0, files of commit 0cf2bab,
+RTL of the freeze at 28388f8), in 26 minutes. Its figures are recorded in
 ``runs/signoff.csv``. Lines from the report::
 
     PASS  drc          3 of 3 items passed, 1568 s
