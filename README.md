@@ -15,45 +15,54 @@ constraint. The design holds 30 SRAMs, six in each level.
 The routed partition (LANES = 1), with its weight SRAMs in the north and the
 four banks of its store in two facing pairs below them.
 
-**Status: not signed off.** Both levels are routed, with clean DRC and LVS.
-The partition passes every sign-off check but the block time goal. The top
-passes 23 checks and misses setup by 0.127 ns, IR drop, port buffers and
-three scan-stitch crossings. Figures come from commit 2dc8633 and the runs
-that each row names; each run has its record in [runs/](runs/README.rst).
+**Status: not signed off, SIGNOFF OPEN at both levels.** Both levels are
+routed, with clean DRC and LVS, and the RTL is frozen at commit 28388f8.
+The whole sign-off passes 28 checks at each level and stays open only on
+the block time goal, which the top's `levels` check inherits from the
+partition. Layouts come from commit 98472a0, and CI rebuilt them
+identically from a clean checkout at commit 200c9d2. The figures come from
+the runs that each row names; each run has its record in
+[runs/](runs/README.rst).
+
+<img src="doc/images/tormentil_routed.png" width="600" alt="routed tormentil top level">
 
 | target | limit | measured | run |
 |---|---|---|---|
-| partition cells, planned 24,000 | at most 72,000 | 33,165 synthesized | [partition sign-off](runs/signoff_partition.rst) |
-| top own cells, planned 26,000 | at most 78,000 | 36,075 synthesized | `make synth` |
+| partition cells, planned 24,000 | at most 72,000 | 33,171 synthesized | [partition sign-off](runs/signoff_partition.rst) |
+| top own cells, planned 26,000 | at most 78,000 | 36,134 synthesized | [top sign-off](runs/signoff_top.rst) |
 | LANES | 1 to 3, set by the first count | 1 | [first synthesis](runs/lanes.rst) |
 | block time, `block_cycles` | at most 3,200 cycles | 4,733 (miss) | bench workload run |
 | memory BIST, `mbist_cycles` | under 40,000 cycles | 5,256 (RTL), 5,244 (final netlist) | bench mbist run, [netlist checks](runs/netlist_checks.rst) |
-| bench, both levels | every run passes | 11 of 11 | `make bench` |
-| coverage, lines and branches | 90% | 98.9%, 98.1% | [partition sign-off](runs/signoff_partition.rst) |
-| mutants, all and control | 85%, 70% | partition 86.7%, 80.0%; top passes | [partition sign-off](runs/signoff_partition.rst) |
-| partition setup / hold, every mode | 0 or better | +0.573 / +0.012 ns | [partition sign-off](runs/signoff_partition.rst) |
-| top placed setup, func, slow | -0.40 ns or better | -0.798 ns (miss) | [top band](runs/top_routed.rst) |
-| top setup / hold, sign-off, every mode | 0 or better | -0.127 ns (miss) / +0.015 ns | [top sign-off](runs/signoff_top.rst) |
-| flat timing across the levels | 0 or better | setup -0.269 ns (miss), hold +0.034 ns | [netlist checks](runs/netlist_checks.rst) |
-| utilization | 62% | partition 60.1%, top 61.9% of its counted core | [doc/floorplan.rst](doc/floorplan.rst) |
-| static IR drop, workload | partition 1.0%, top 0.6% | partition 0.051%, top 1.07% (miss) | [top sign-off](runs/signoff_top.rst) |
-| static IR drop, memory BIST | as above | not measured | |
-| scan chains, 16 within 3% | 3% of the mean | 1,838 to 1,843 flops | [netlist checks](runs/netlist_checks.rst) |
+| bench, both levels | every run passes | 11 of 11 | [top sign-off](runs/signoff_top.rst) |
+| coverage, lines and branches | 90% | partition 99.2%, 98.4%; top 99.3%, 98.3% | [top sign-off](runs/signoff_top.rst) |
+| mutants, all and control | 85%, 70% | 86.7%, 90.0% at each level | [mutants](runs/mutants.rst) |
+| placed setup, func, slow | -0.40 ns or better | partition +0.143 ns, top -0.217 ns | [top timing closure](runs/top_closure.rst) |
+| setup / hold, sign-off, every mode | 0 or better | partition +0.641 / +0.165 ns, top +0.144 / +0.169 ns | [top sign-off](runs/signoff_top.rst) |
+| flat timing across the levels | 0 or better | setup +0.128 ns, hold +0.135 ns, shift hold +0.162 ns | [netlist checks](runs/netlist_checks.rst) |
+| utilization of the counted core | 62% | partition 60.8%, top 63.6% (band 65.8%) | [floorplan check](doc/floorplan.rst) |
+| static IR drop, workload | partition 1.0%, top 0.6% | partition 0.042%, top 0.265% | [top sign-off](runs/signoff_top.rst) |
+| static IR drop, memory BIST | as above | partition 0.041%, top 0.171% | [IR drop](runs/ir_drop.rst) |
+| scan chains, 16 within 3% | 3% of the mean | 1,838 to 1,843 flops, 0.14% | [netlist checks](runs/netlist_checks.rst) |
+| scan stitching wire | under 5% of routed wire | partition 4.01%, top 3.96% | [top scan stitch](runs/top_scan.rst) |
+| equivalence, routed netlists | proved | both levels | [equivalence](runs/equivalence.rst) |
 | DRC and LVS | clean | clean at both levels | [top sign-off](runs/signoff_top.rst) |
-| power, workload | | partition 52.5 mW, whole block 255.5 mW | [top sign-off](runs/signoff_top.rst) |
-| sign-off | SIGNOFF PASS at both levels | not reached | `make signoff` |
+| power, workload | | partition 51.0 mW, whole block 251.6 mW | [top sign-off](runs/signoff_top.rst) |
+| sign-off | SIGNOFF PASS at both levels | SIGNOFF OPEN at both (block time) | `make signoff` |
 
 ## Using the repository
 
 `make ci` is the test command. It runs the sign-off command's lock, design,
 bench, coverage and mutant checks at both levels, proves the synthesized
-netlists equal to the RTL, builds both levels through placement, runs the
-early sign-off on each placed layout and holds the placed design to the
-floorplan and scan targets. `make signoff` rebuilds every level from a clean
-checkout to GDS and runs the sign-off command and the project's own netlist
-checks (scan shift, control outputs after reset, netlist memory BIST and flat
-timing). `make views` collects the hand-off views (GDS, LEF, Liberty per
-corner, netlist, SPEF, SDC) in `build/handoff/`.
+netlists equal to the RTL, builds both levels through detailed routing and
+the ECO stage, holds each level's placed and final slack to its floor,
+proves the routed netlists equal to the RTL, runs the early sign-off on
+each placed layout and holds the routed layouts to the floorplan and scan
+targets. From a clean checkout it took 31 minutes. `make signoff` rebuilds
+every level from a clean checkout to GDS and runs the sign-off command at
+both levels, the IR drop under memory BIST, and the project's own netlist
+checks (scan shift, control outputs after reset, netlist memory BIST and
+flat timing). `make views` collects the hand-off views (GDS, LEF, Liberty
+per corner, netlist, SPEF, SDC) in `build/handoff/`.
 
 Make `build/` a link to a folder outside the checkout before a long run. A
 stage runs again only when the content of one of its inputs changes.
@@ -81,15 +90,16 @@ Every miss stands in `signoff/pending` with its figure.
 
 - The block time is 4,733 cycles against the 3,200-cycle limit, because the
   first synthesis count set LANES to 1 by the plan's rule, and one
-  multiplier takes three cycles a butterfly.
-- The top misses setup after placement (-0.798 ns) and at sign-off
-  (-0.127 ns, in the reciprocal's normalizing shift), and flat timing across
-  both levels misses setup by 0.269 ns and, on functional cross-clock paths
-  that shift does not use, shift hold by 2.6 ns.
-- The top's static IR drop is 1.07% against its 0.6% share, worst over a
-  partition, and the drop under memory BIST has not been measured.
-- Repair removed the buffers of 13 reference data ports, and the scan stitch
-  ends three segments on a synchronizer's first stage.
-- CI proves the synthesized netlists equal to the RTL; the routed netlists
-  are proved only inside the sign-off command's own equivalence check.
-- The whole sign-off has not passed at either level.
+  multiplier takes three cycles a butterfly. It keeps both levels' sign-off
+  open, the top's through its `levels` check.
+- The top's placed setup (-0.217 ns) is within the placement allowance but
+  still negative, on the transform butterfly's inputs from the link store
+  banks. The ECO closes it (+0.124 ns in the flow, +0.144 ns at sign-off).
+- A lockup latch behind a falling-edge flop borrows time, so flat timing and
+  the flow can read a setup of 0 ns on it.
+- The IR drop under memory BIST is judged over a window of the bench's BIST
+  run given in nanoseconds, with the partition's BIST power entered by hand
+  at the top.
+- Six mutants survive at each level. Two of the partition's are caught by
+  the BIST defect case outside the sign-off's count; the others change
+  nothing that the specification defines, by reading, without a proof.
