@@ -240,24 +240,24 @@ them.
 The static IR budget is 2% at 1.25 times the measured power, that is 1.6% at
 the measured power, shared as 0.6% in the top grid and 1.0% in a partition.
 At the top, sign-off draws each partition at its own power: that of the
-partition's own sign-off run for the workload, and 31.57 mW under memory
+partition's own sign-off run for the workload, and 30.55 mW under memory
 BIST. The BIST figures count activity over the first test of the bench's BIST
 run alone (72.7 to 113.6 us), so that the TAP set-up, the traffic and the
 second test do not dilute it. The table gives sign-off's figures on the
-layouts of commit 42bcfd6, from the run record "Static IR drop at both
+layouts of commit 98472a0, from the run record "Static IR drop at both
 levels".
 
 ===========================  ==========  ==========  ==========  ======
 case                         power, mW   worst VDD   worst VSS   limit
 ===========================  ==========  ==========  ==========  ======
-``tormentil``, workload      256.1       0.271%      0.239%      0.6%
-``tormentil``, memory BIST   162.5       0.171%      0.151%      0.6%
-``rxlink``, workload         52.54       0.035%      0.051%      1.0%
-``rxlink``, memory BIST      31.57       0.023%      0.041%      1.0%
+``tormentil``, workload      251.6       0.265%      0.234%      0.6%
+``tormentil``, memory BIST   159.2       0.167%      0.148%      0.6%
+``rxlink``, workload         51.0        0.042%      0.021%      1.0%
+``rxlink``, memory BIST      30.55       0.035%      0.020%      1.0%
 ===========================  ==========  ==========  ==========  ======
 
-The top's worst drop lies over the middle partitions, 3.25 mV on VDD over
-``u_link1`` and 2.87 mV on VSS over ``u_link2`` for the workload.
+The top's worst drop lies over the middle partitions, 3.18 mV on VDD over
+``u_link1`` and 2.81 mV on VSS over ``u_link2`` for the workload.
 
 Scan
 ====

@@ -74,9 +74,35 @@ traffic after a reset and starts a second test, so its power over the whole
 run understates the test. The BIST configurations count activity only from
 72.7 to 113.6 us, inside the first test, whose engines' ``run`` rises at
 72.63 us and whose DONE rises at 113.67 us in an RTL run of the bench. The
-top counts each partition with the 31.57 mW of the partition's own BIST run
-(``power.macro_mw``). The partition's run is that of ``u_link0`` in the
+top counts each partition with the partition's own BIST power
+(``power.macro_mw``), 31.57 mW on the layout of commit 42bcfd6 and 30.55 mW
+on that of commit 98472a0. The partition's run is that of ``u_link0`` in the
 top's bench, and every link runs the same test in the same cycles.
+
+Final layouts
+=============
+
+On the layouts of commit 98472a0, which the whole sign-off of both levels
+judged, the workload figures come from those whole runs and the BIST figures
+from ``--only power,ir`` runs of the BIST configurations, with the top
+drawing each partition at 30.55 mW, the partition's own BIST power on that
+layout::
+
+    tormentil, workload   0.26542 % (at most 0.6), 3.18 mV at u_link1 (1751.6, 1166.34)
+                          0.23375 % (at most 0.6), 2.81 mV at u_link2 (2891.6, 1165.92)
+    tormentil, BIST       0.16667 % (at most 0.6), 2 mV at u_link2 (2891.6, 1166.34)
+                          0.1475 % (at most 0.6), 1.77 mV at u_link2 (2891.6, 1165.92)
+    rxlink, BIST          0.03475 % (at most 1), 0.417 mV at clkbuf_7_0_0_clk (924.917, 522.092)
+                          0.020167 % (at most 1), 0.242 mV at clkbuf_8_15__f_clk (358.32, 1939.53)
+
+=========================  ===========  ===========  ===========  ======
+case                       power, mW    VDD          VSS          limit
+=========================  ===========  ===========  ===========  ======
+top, workload              251.6        0.265%       0.234%       0.6%
+top, memory BIST           159.2        0.167%       0.148%       0.6%
+partition, workload        51.0         0.042%       0.021%       1.0%
+partition, memory BIST     30.55        0.035%       0.020%       1.0%
+=========================  ===========  ===========  ===========  ======
 
 Open points
 ===========
@@ -86,10 +112,8 @@ Open points
   223,683 ns), after the window, and the window must move if the bench
   changes before the test. A bench figure for the test's start and end time
   would remove both.
-- ``signoff run --only drc`` was not run on this layout, nor the rest of the
-  sign-off. The router's own check and antenna check are clean.
-- The top's ``ir`` check now fails only on the row ``tormentil:ir`` of
-  ``signoff/pending``, under which nothing fails. The row ``ir_bist`` can go
-  with the figures above.
-- The north sources in ``signoff/tormentil.toml`` now lie on the rings of the
-  present die (y = 2,707.68 and 2,682.68 um), 3.78 um lower than before.
+- DRC was not run on the layout of commit 42bcfd6. The whole sign-off of
+  both levels later ran it on the layouts of commit 98472a0, with the same
+  grid, and passed.
+- The partition's BIST power at the top is entered by hand
+  (``power.macro_mw``) and must follow the partition's own BIST run.

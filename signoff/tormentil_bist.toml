@@ -9,4 +9,4 @@ include = "signoff/tormentil.toml"
 workload = "test=mbist,seed=2"
 from_ns = 72700
 to_ns = 113600
-macro_mw.rxlink = 31.57
+macro_mw.rxlink = 30.55

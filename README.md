@@ -41,7 +41,7 @@ the runs that each row names; each run has its record in
 | flat timing across the levels | 0 or better | setup +0.128 ns, hold +0.135 ns, shift hold +0.162 ns | [netlist checks](runs/netlist_checks.rst) |
 | utilization of the counted core | 62% | partition 60.8%, top 63.6% (band 65.8%) | [floorplan check](doc/floorplan.rst) |
 | static IR drop, workload | partition 1.0%, top 0.6% | partition 0.042%, top 0.265% | [top sign-off](runs/signoff_top.rst) |
-| static IR drop, memory BIST | as above | partition 0.041%, top 0.171% | [IR drop](runs/ir_drop.rst) |
+| static IR drop, memory BIST | as above | partition 0.035%, top 0.167% | [IR drop](runs/ir_drop.rst) |
 | scan chains, 16 within 3% | 3% of the mean | 1,838 to 1,843 flops, 0.14% | [netlist checks](runs/netlist_checks.rst) |
 | scan stitching wire | under 5% of routed wire | partition 4.01%, top 3.96% | [top scan stitch](runs/top_scan.rst) |
 | equivalence, routed netlists | proved | both levels | [equivalence](runs/equivalence.rst) |
