@@ -85,3 +85,90 @@ No proof was made that mutants 5, 22, 28 and 106 change no output, and the
 arguments above rest on the RTL and the specification. The defect case
 for mutants 25 and 102 was run outside sign-off. No bench file was
 changed, so the block time and BIST figures stay those recorded.
+
+Survivors at the top
+====================
+
+The whole sign-off of the top caught 26 of 30 mutants over all modules and
+18 of 20 in control logic. Its six survivors were traced in the same way. To
+see whether the states that each one needs are ever reached, a copy of the
+testbench with probes on the design's internal signals was built under the
+build folder (outside the repository, since sign-off forbids ``dut.`` paths)
+and run on the unmutated RTL with four of the bench's runs.
+
+======  ====================================  ==============================================  =====================
+mutant  place                                 effect                                          caught by
+======  ====================================  ==============================================  =====================
+7       ``top_seq.sv:110``, ``count_up``      BLOCKS skips a carry at 127 blocks or later     none, beyond the runs
+18      ``rxlink.sv:346``, ``xform_tail``     link 2's engine clock has no tail               none, not observable
+19      ``smem_port.sv:47``, ``request``      a power read enables both S SRAMs               none, not reached
+27      ``ref_in.sv:124``, ``last_ref``       the round robin restarts at an odd reference    none, order is free
+93      ``link_seq.sv:185``, ``sum_pending``  the flag has no reset                           none, not observable
+106     ``top_seq.sv:259``, ``idle``          BIST may start while the broadcast drains       none, not reached
+======  ====================================  ==============================================  =====================
+
+The probe counts, per run of ``tb/tormentil_tb.sv`` at commit aee803f:
+
+==============================  ========  ============  =======  =========
+cycles in which                 workload  bist_traffic  resets   random
+==============================  ========  ============  =======  =========
+idle holds but for the          0         0             0        0
+broadcast (mutant 106)
+an S SRAM in its power phase    0         0             0        0
+sees the other one's read (19)
+no grant, ``last_ref[0]`` = 0   41825     29623         38111    576
+(27)
+link 2 ``sum_pending`` high     10        5             9        6
+(93), longest stretch 1
+==============================  ========  ============  =======  =========
+
+Mutant 7 sticks one term of the prefix carry of the 16-bit block counter at
+1. Every placement of that fault was evaluated exhaustively against the
+correct function. Those that act below 127 blocks are caught by the runs
+that read BLOCKS. The rest first change the count at the step from 127, 511,
+2047 or 8191 blocks. No run starts more than about ten blocks after a reset, and 128 blocks
+take over 600,000 ``clk`` cycles at 4,733 a block, far past the time that
+the bench may take. BLOCKS cannot be preset, so no short test reaches the
+fault.
+
+Mutant 18 keeps the tail counter of link 2's engine clock at zero, so the
+gated clock stops in the cycle after ``xf_done`` falls. The enable already
+holds for ``job_start``, ``xf_busy`` and ``xf_done``, and the engine's done
+flag waits for its last store write, as noted for the partition's mutant 106
+above. Only pipeline registers without a valid bit are frozen early.
+
+Mutant 19 makes a power read raise the enable of both S SRAMs, which matters
+only when both are in their power phase, or when the SRAM not read is. The
+block schedule gives the power phase to one SRAM at a time, and the probe
+never saw an S SRAM in that phase while the read went to the other one.
+
+Mutant 27 changes where the round robin of the reference write port resumes
+after a cycle without a grant. The port still grants one sample a cycle,
+every reference is served within four grants, and each sample goes to its
+own reference's address. The order of service is left free by the
+specification, so a test that fixed it would check more than is stated.
+
+Mutant 93 drops the reset of ``sum_pending``. The flag is high for exactly
+one cycle a block in every run. Its register is clocked by the ungated
+``clk``, and while ``rst_n`` is asserted the sequencer's state is reset to
+idle and ``sum_done`` to 0, so the flag takes 0 at the first clock edge of
+the reset. The shortest reset allowed is ten ``clk`` cycles with the clock
+running, so no stated use of ``rst_n`` leaves a stale flag behind.
+
+Mutant 106 lets BIST start while the broadcast is still active. The other
+terms of ``idle`` (sequencer idle, no normalized pass, no reference input
+busy, every link idle) never held while the broadcast was active, in traffic
+or after a BIST request, so the changed term was never the deciding one.
+The BIST during traffic test starts the test in mid-block and passes on the
+mutant as on the design, as the interface specification requires.
+
+Not changed or not run at the top
+=================================
+
+No stimulus was added to the bench, because none of the six survivors
+showed a stated behaviour that a test at the ports, the register port or
+the TAP could check within the bench's time. The run count and the figures
+stay as recorded (``block_cycles 4733``, ``mbist_cycles 5256``). No proof was
+made that mutants 18, 19, 93 and 106 change no output. The probes cover four
+of the eleven runs, and the statements on mutants 7 and 27 rest on the RTL
+and the specification.
