@@ -90,7 +90,16 @@ Survivors at the top
 ====================
 
 The whole sign-off of the top caught 26 of 30 mutants over all modules and
-18 of 20 in control logic. Its six survivors were traced in the same way. To
+18 of 20 in control logic. A repeat of its function checks on commit
+aee803f, ``signoff run signoff/tormentil.toml --only
+design,bench,coverage,mutants -j 4``, kept the same six survivors::
+
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  bench        16 of 16 items passed, 135 s
+    PASS  coverage     3 of 3 items passed, 200 s
+    PASS  mutants      2 of 2 items passed, 792 s
+    figures: bench_block_cycles=4733 bench_mbist_cycles=5256
+ Its six survivors were traced in the same way. To
 see whether the states that each one needs are ever reached, a copy of the
 testbench with probes on the design's internal signals was built under the
 build folder (outside the repository, since sign-off forbids ``dut.`` paths)
