@@ -100,6 +100,10 @@ Every miss stands in `signoff/pending` with its figure.
 - The IR drop under memory BIST is judged over a window of the bench's BIST
   run given in nanoseconds, with the partition's BIST power entered by hand
   at the top.
-- Six mutants survive at each level. Two of the partition's are caught by
-  the BIST defect case outside the sign-off's count; the others change
-  nothing that the specification defines, by reading, without a proof.
+- Six mutants survive at each level, above both bars. Two of the
+  partition's are caught by the BIST defect case outside the sign-off's
+  count. At the top, one changes only the reference service order, which the
+  specification leaves free, and one only the block count after 127 blocks,
+  beyond any run's length. The others showed no reachable effect in reading
+  and in probe runs, without a proof; [runs/mutants.rst](runs/mutants.rst)
+  gives each case.
