@@ -33,7 +33,7 @@ the runs that each row names; each run has its record in
 | LANES | 1 to 3, set by the first count | 1 | [first synthesis](runs/lanes.rst) |
 | block time, `block_cycles` | at most 3,200 cycles | 4,733 (miss) | bench workload run |
 | memory BIST, `mbist_cycles` | under 40,000 cycles | 5,256 (RTL), 5,244 (final netlist) | bench mbist run, [netlist checks](runs/netlist_checks.rst) |
-| bench, both levels | every run passes | 11 of 11 | [top sign-off](runs/signoff_top.rst) |
+| bench, both levels | every run passes | 11 of 11 runs | [top sign-off](runs/signoff_top.rst) |
 | coverage, lines and branches | 90% | partition 99.2%, 98.4%; top 99.3%, 98.3% | [top sign-off](runs/signoff_top.rst) |
 | mutants, all and control | 85%, 70% | 86.7%, 90.0% at each level | [mutants](runs/mutants.rst) |
 | placed setup, func, slow | -0.40 ns or better | partition +0.143 ns, top -0.217 ns | [top timing closure](runs/top_closure.rst) |
@@ -43,7 +43,7 @@ the runs that each row names; each run has its record in
 | static IR drop, workload | partition 1.0%, top 0.6% | partition 0.042%, top 0.265% | [top sign-off](runs/signoff_top.rst) |
 | static IR drop, memory BIST | as above | partition 0.035%, top 0.167% | [IR drop](runs/ir_drop.rst) |
 | scan chains, 16 within 3% | 3% of the mean | 1,838 to 1,843 flops, 0.14% | [netlist checks](runs/netlist_checks.rst) |
-| scan stitching wire | under 5% of routed wire | partition 4.01%, top 3.96% | [top scan stitch](runs/top_scan.rst) |
+| scan stitching wire | under 5% of routed wire | partition 4.01%, top 3.96% | `make floorplan-check`, [top scan stitch](runs/top_scan.rst) |
 | equivalence, routed netlists | proved | both levels | [equivalence](runs/equivalence.rst) |
 | DRC and LVS | clean | clean at both levels | [top sign-off](runs/signoff_top.rst) |
 | power, workload | | partition 51.0 mW, whole block 251.6 mW | [top sign-off](runs/signoff_top.rst) |
