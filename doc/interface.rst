@@ -79,8 +79,8 @@ A block starts when all of the following hold:
 - every link has a free half of its output buffer
 - the clear after reset has ended and no memory BIST is requested
 - CTRL.RUN is set
-- the top's transform engine is idle, and the normalized pass of the previous
-  block has at most ``START_LEAD`` cycles left
+- the top has transformed the block's references, and the normalized pass of
+  the previous block has ended
 
 One stalled stream therefore stalls every link. STALLS counts the cycles in
 which a block was due but a stream had not delivered it or an output had no

@@ -312,6 +312,7 @@ sts_rx_full         out    1          the receive half of the next block is full
 sts_out_room        out    1          an output half is free for the next block
 sts_e_ready         out    1          E(k) of the current block is ready
 sts_idle            out    1          no work of any block is left
+sts_w_ready         out    1          no correction of weights is pending
 mbist_hold          in     1          stop streams for memory BIST
 mbist_run           in     1          run March C- on the six SRAMs
 mbist_done          out    1          the test has finished
@@ -332,39 +333,127 @@ Broadcast
 ---------
 
 The top sends ``bc_start`` for one cycle at the start of every block, with
-``bc_ref`` = jb and ``bc_valid`` low. The raw pass follows. It sends the four
-references in the order jb, jb+1, jb+2, jb+3, and the 128 words of each in
-the order in which stage 3 produces them (a = kq, then a = 64 + kq, for
-q = 0 to 63), at up to one beat a cycle. When every link shows
-``sts_e_ready`` and the power update is done, the top sends the normalized
-pass: the same references in the same order, words a = 0 to 127 in order, at
-most one beat every two cycles, with bc_data = Xn and the exponents in
-``bc_exp0`` and ``bc_exp1``.
+``bc_ref`` = jb and ``bc_valid`` low. The raw pass follows, read from the
+block's S SRAM, at up to one beat a cycle, in two parts.
 
-The broadcast takes the same number of cycles, at most 6, from the S SRAM
-access (the write of a raw beat, the read of a normalized one) to every
-link's input register. The last normalized beat of a block reaches the links
-before the first raw beat of the next.
+- Part 1 carries references jb, jb+1 and jb+2 word by word: for a = 0 to
+  127 the beats (jb, a), (jb+1, a) and (jb+2, a), in that order.
+- Part 2 carries reference jb+3, the constrained reference of the block
+  before. The top sends it only once every link shows ``sts_w_ready``, in
+  pair order: words a = 0, 64, 1, 65, ... 63, 127 (beat c carries word
+  ``{c[0], c[6:1]}``).
+
+When every link shows ``sts_e_ready`` and the power update is done, the top
+sends the normalized pass: the four references in the order jb, jb+1, jb+2,
+jb+3, each in pair order, at most one beat every two cycles, with bc_data = Xn
+and the exponents in ``bc_exp0`` and ``bc_exp1``.
+
+The broadcast takes the same number of cycles, at most 6, from the S SRAM read
+of a beat to every link's input register. The first raw beat of a block
+reaches the links at least ``XF_LAT`` + 1 cycles after the last normalized
+beat of the block before.
 
 Block schedule
 ==============
 
-The top starts block b when every reference has delivered block b into its S
-SRAM, every link shows ``sts_ready``, ``sts_rx_full`` and ``sts_out_room``, the
-top's transform engine is idle, no memory BIST is pending, CTRL.RUN is set and
-the normalized pass of block b-1 has at most ``START_LEAD`` cycles left. Stage 3
-of the first reference of block b does not start before that pass has ended.
+The top runs two sequences, one a block ahead of the other.
 
-In a link, the filter accumulates Y in region 2 as the raw beats arrive. After
-the last raw beat, J1 and J2 run and the link raises ``sts_e_ready``. During
-the normalized pass every beat updates both weights of its word, a read and a
-write on each weight SRAM, so a beat takes two cycles. The beats of reference
-jb (the first 128) also write v16 into region 0. J3 and J4 start after beat 128
-and may run on into the raw pass of block b+1, between the weight unit's
-announced store cycles. The correction of W_jb then runs on the weight SRAMs in
-cycles that no beat uses. Reference jb of block b is the last reference that
-block b+1 filters, and the link checks by assertion that its correction has
-ended before block b+1 reads those weights.
+- Transforms. The top transforms block b (references jb to jb+3 in turn, each
+  into its S words) once every reference has delivered block b into its S
+  SRAM, the engine is idle, CTRL.RUN and READY are set and no memory BIST is
+  requested. It needs no link status, so the transforms of block b+1 run
+  while the links work on block b.
+- Passes. The top starts block b (``bc_start``, then the raw pass) when its
+  spectra are complete, the normalized pass of block b-1 has ended, every
+  link shows ``sts_ready``, ``sts_rx_full`` and ``sts_out_room``, CTRL.RUN is
+  set and no memory BIST is requested. After the raw pass it runs the power
+  update of block b on that S SRAM. The normalized pass of block b follows
+  the power update and ``sts_e_ready``. The S SRAM is free for block b+2
+  when the normalized pass ends.
+
+The power update of block b+1 reads P(k) and writes it back after the
+normalized pass of block b has read every P(k), because it starts after the
+raw pass of block b+1, which starts after that normalized pass has ended.
+The normalized pass of block b therefore sends the reciprocal of the power
+that block b's update left, as the specification requires.
+
+In a link, the filter accumulates Y in region 2 as the raw beats arrive. The
+three beats of one word in part 1 meet in a holding register, and only the
+third writes Y, so part 1 reads nothing from the store. Each beat of part 2
+reads Y and writes the final sum. J1 starts with the first beat of part 2 and
+issues its stage 0 butterfly n only after the sums of words n and n+64 are
+written, which the pair order delivers in turn. J2 follows, and the link
+raises ``sts_e_ready``.
+
+During the normalized pass every beat updates both weights of its word, a read
+and a write on each weight SRAM, so a beat takes two cycles. The beats of
+reference jb (the first 128) also write v16 into region 0. When adaptation is
+enabled, J3 starts with the first normalized beat and issues its stage 0
+butterfly n only after the v16 words n and n+64 are written. J4 follows, and
+then the correction of W_jb runs on the weight SRAMs in cycles that no beat
+uses. ``sts_w_ready`` is low from the end of J2 until the correction has
+written its last word (it stays high when adaptation is disabled), so that
+part 2 of block b+1, which filters reference jb, reads corrected weights.
+The link checks by assertion that no raw beat reads a row that the correction
+has not finished.
+
+Cycle budget
+------------
+
+With LANES = 1 the first full pass measured 4,733 cycles a block in the
+workload run, at commit 28388f8. The top started block b, transformed its
+four references one after another (965 cycles for the first, whose last
+stage waited for the normalized pass of block b-1, then 711 each, 3,106 in
+all) and sent each raw beat as the transform wrote it. The links ended the
+filter 27 cycles after the last transform and ran J1 (711) and J2 (648). The
+normalized pass took 1,064 cycles, and the next block started 233 cycles
+into it, when the pass was within ``START_LEAD`` of its end. Every phase of
+that chain waited for the one before it:
+
+=====================================  ===========  =================================
+phase                                  cycles       resource
+=====================================  ===========  =================================
+four top transforms, raw pass          3,106        top engine
+end of the filter                      27           link pipeline
+J1, J2                                 1,364        link engine
+normalized pass, up to the next start  236          broadcast, weight SRAMs
+block time                             4,733
+=====================================  ===========  =================================
+
+Busy cycles per block in that run: the top engine 2,844, the link engine
+3,101 (J3 took 964 because the normalized beats held its issue slots), the
+weight SRAMs 1,792 (raw pass 512, normalized pass 1,024, correction 256) and
+each S SRAM 512 for the arrival plus the transforms, the power update and
+the normalized pass.
+
+The revised schedule takes the top's transforms out of the links' chain and
+starts J3 and J1 on their first input words. Counted with a transform of
+about 600 cycles (three multiplier cycles for each non-trivial twiddle
+factor, one for a butterfly without), the chain of one block in a link, from
+the start of the normalized pass of block b-1, is:
+
+=====================================  ===========  =================================
+phase                                  cycles       resource
+=====================================  ===========  =================================
+normalized beats of jb, J3 stage 0     256          weight SRAMs, link engine
+rest of J3                             about 420    link engine
+J4                                     about 600    link engine
+correction of W_jb                     256          weight SRAMs
+part 2 of the raw pass, J1 stage 0     about 200    weight SRAMs, link engine
+rest of J1, J2                         about 1,050  link engine
+pipeline latencies and handshakes      about 150
+block time                             about 2,950
+=====================================  ===========  =================================
+
+The other phases run beside that chain: the normalized beats of the other
+three references (768 cycles) during J3 and J4, part 1 of the raw pass of
+block b (384 cycles) during J4, and the power update (about 530 cycles)
+during J1 and J2. The top's own chain is the arrival of a block (512 S
+writes), its four transforms (about 2,400) and the part of the raw pass that
+precedes the normalized pass of the block before's end, about 2,950 cycles
+in all at back-to-back input, so the top keeps pace. The workload run's
+``block_cycles`` is the measured figure, and runs/ records it for each
+attempt.
 
 SRAM ports by phase
 -------------------
@@ -376,16 +465,17 @@ store with another takes its cycles as the store access rules above say.
 ==============================  ===============================  ==========================================
 phase                           unit                             ports
 ==============================  ===============================  ==========================================
-reference arrival               ``ref_in``                       S SRAM of block b+1 (one write a cycle)
-transform of reference j        ``xform`` (top)                  S SRAM of block b (stage 0 reads, stage 3
+reference arrival               ``ref_in``                       S SRAM of the block (one write a cycle)
+transform of reference j        ``xform`` (top)                  S SRAM of the block (stage 0 reads, stage 3
                                                                  writes), top store A and B
-raw pass                        ``bcast``                        none: each beat is the S write of stage 3
+raw pass                        ``bcast``                        S SRAM of the block (reads)
 filter                          ``wunit``                        both weight SRAMs (one read each a beat),
-                                                                 link store A and B in region 2
-power update                    ``pwr``                          S SRAM of block b (reads), top store A and
+                                                                 link store B in region 2 (part 1, once a
+                                                                 word), A and B in region 2 (part 2)
+power update                    ``pwr``                          S SRAM of the block (reads), top store A and
                                                                  B in region 1
 J1, J2                          ``xform`` (link)                 link store A and B
-normalized pass                 ``bcast``                        S SRAM of block b (reads), top store A in
+normalized pass                 ``bcast``                        S SRAM of the block (reads), top store A in
                                                                  region 1
 update                          ``wunit``                        both weight SRAMs (a read and a write each
                                                                  a beat), link store A in region 2, B in
@@ -399,9 +489,7 @@ correction                      ``wunit``                        link store A in
 No S SRAM port is driven twice in a cycle, and the S SRAM of block b is idle
 before block b+2 writes it. Each beat reads one weight from each weight SRAM,
 and every weight of block b is written before block b+1 reads it. Assertions
-in the RTL hold these rules. With LANES = 1 the workload run measures 4,733
-cycles a block, set by the transforms, which take three multiplier cycles a
-butterfly.
+in the RTL hold these rules.
 
 Partition port budgets
 ----------------------
@@ -449,8 +537,10 @@ address  name      access  reset       fields
 
 Other addresses read as zero and ignore writes, and unused bits of a
 register read as zero. A block is due in a cycle where RUN and READY are set,
-no memory BIST is requested, the top's engine is idle and the previous
-normalized pass is within ``START_LEAD`` of its end. Once ``reg_ack`` has risen
+no memory BIST is requested and the normalized pass of the block before has
+ended. STALLS counts a due cycle in which a reference or receive stream has
+not delivered the block or an output has no room, not one in which only the
+transforms are still running. Once ``reg_ack`` has risen
 it stays high until ``reg_req`` falls, whatever the core's reset does, and the
 request is not served again. CTRL, MU, ALPHA and DELTA are
 sampled at the start of each block, so a write during a block takes effect in
