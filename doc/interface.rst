@@ -101,6 +101,11 @@ When both are present the input lowers ``tready`` until the older block frees
 its half. The cycle in which that happens depends on the block schedule, so a
 source must follow ``tready`` and must not expect a fixed pattern.
 
+The block time of 3,200 cycles holds for sources that deliver a block at up
+to one sample a cycle once ``tready`` rises. A source fixed at the carrier
+rate (one sample every 25 cycles) sees ``tready`` low for part of every
+block and needs an upstream buffer of about 95 samples to keep its rate.
+
 An output raises ``tvalid`` once samples of a block are ready and holds each
 sample until it is transferred. It withdraws a presented sample only when
 ``rst_n`` asserts. Each output buffers two blocks, and a sink that takes

@@ -268,8 +268,8 @@ Transform jobs
 =====  ======  =====================  ===========================================  ==============================================
 level  job     direction, scaling     stage 0 input                                stage 3 output
 =====  ======  =====================  ===========================================  ==============================================
-top    FFT j   forward, scaled        history j (positions 0 to 127) and S words   S words ``{j, a}``, each also a raw beat;
-                                      ``{j, 0, n}``; writes the new samples to      two words a butterfly
+top    FFT j   forward, scaled        history j (positions 0 to 127) and S words   S words ``{j, a}``, two words a butterfly,
+                                      ``{j, 0, n}``; writes the new samples to      which the raw pass reads later
                                       history j
 link   J1      inverse, unscaled      region 2 (Y) at p                            e(t) = sat16(d(t) - y(128+t)) into output half
                                                                                    b mod 2; d from receive half b mod 2
@@ -448,12 +448,50 @@ block time                             about 2,950
 The other phases run beside that chain: the normalized beats of the other
 three references (768 cycles) during J3 and J4, part 1 of the raw pass of
 block b (384 cycles) during J4, and the power update (about 530 cycles)
-during J1 and J2. The top's own chain is the arrival of a block (512 S
-writes), its four transforms (about 2,400) and the part of the raw pass that
-precedes the normalized pass of the block before's end, about 2,950 cycles
-in all at back-to-back input, so the top keeps pace. The workload run's
-``block_cycles`` is the measured figure, and runs/ records it for each
-attempt.
+during J1 and J2. The normalized beats take store port A in every other
+cycle, and a butterfly reads all four banks in its issue cycle, so J3 and J4
+lose issue slots while they run beside the pass. The chain has little
+margin for that, and the workload run's ``block_cycles`` is the figure that
+counts. runs/ records it for each attempt.
+
+The top's own limit is its S SRAMs. One S SRAM holds block b from the end of
+the normalized pass of block b-2 to the end of that of block b, that is over
+two block times, for the arrival (512 writes at back-to-back input), the
+four transforms (at least 662 cycles each by count, since stage 3 writes two
+S words a butterfly through the single port, and 711 measured) and the time
+from the start of the raw pass to the end of the normalized pass (about
+2,730). Two block times must hold all three, so the top allows a block time
+of about 2,950 cycles with 662-cycle transforms and 3,050 with 711, close to
+the links' chain.
+
+The block time holds for inputs that deliver a block at up to one sample a
+cycle once ``tready`` rises, as the workload run's inputs do. A source at
+exactly the carrier rate (a sample every 25 cycles) takes 3,175 cycles to
+deliver a block into its S SRAM, and the S SRAM is then held through the
+transforms and both passes, about 8,300 cycles in all at one lane. Two S
+SRAMs then carry one block in about 4,150 cycles, so each input needs an
+upstream buffer of about 95 samples to run at the carrier rate without
+loss, and the integration notes state it.
+
+Configuration travels with the work of its block. The top samples ALPHA
+for the power update and DELTA for the normalized pass of block b at that
+block's start, and holds them until the pass has ended. Each link keeps
+two copies of ADAPT and mu: one for the block being filtered, and one for
+the block whose update, J3, J4 and correction are still running, released
+when its correction ends. ``sts_w_ready`` is high after reset.
+
+The first raw beat of a block reaches the links at least
+``W_WRITE`` - ``W_RAW`` + 1 cycles (8) after the last normalized beat, so
+that the weight unit has written that beat's weights before any raw beat
+reads them. A receive half is released when J4 of its block ends, or when
+J1 ends if adaptation was disabled for the block, because J3 writes c(t)
+into it.
+
+Memory BIST needs the top idle: no transform, no pass and no arrival write
+in progress. HOLD lets a running transform sequence finish its four
+references and a started block finish its passes, and then starts nothing
+more. Spectra transformed for a block that has not started are discarded
+with the rest of the SRAM contents.
 
 SRAM ports by phase
 -------------------
