@@ -34,3 +34,11 @@ max = 3200
 [[goal]]
 figure = "bench_mbist_cycles"
 max = 39999
+
+# The outline is set by 62% utilization (standard cells and SRAMs over the core).
+# The frozen RTL of commit 28388f8 (706,925 um2 of cells and 685,271 um2 of
+# SRAMs on its final layout) gives a die of 2,312,000 um2 at 62%. One point of
+# utilization is allowed for row rounding and late repairs.
+[[goal]]
+figure = "die_area_um2"
+max = 2350000

@@ -88,3 +88,11 @@ max = 3200
 [[goal]]
 figure = "bench_mbist_cycles"
 max = 39999
+
+# The outline is set by 62% utilization of the core less the four partitions
+# and the keep-out. The frozen RTL of commit 28388f8 (812,242 um2 of cells and
+# 685,271 um2 of SRAMs on the top's final layout, partitions at 62%) gives a
+# die of 12,465,000 um2. One point of utilization is allowed at both levels.
+[[goal]]
+figure = "die_area_um2"
+max = 12660000
