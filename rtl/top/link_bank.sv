@@ -35,6 +35,7 @@ module link_bank (
   input  logic        sts_out_room_in,
   input  logic        sts_e_ready_in,
   input  logic        sts_idle_in,
+  input  logic        sts_w_ready_in,
   input  logic        mbist_done_in,
   input  logic [5:0]  mbist_fail_in,
 
@@ -43,6 +44,7 @@ module link_bank (
   output logic        sts_out_room,
   output logic        sts_e_ready,
   output logic        sts_idle,
+  output logic        sts_w_ready,
   output logic        mbist_done,
   output logic [5:0]  mbist_fail
 );
@@ -84,6 +86,7 @@ module link_bank (
       sts_out_room <= 1'b0;
       sts_e_ready <= 1'b0;
       sts_idle <= 1'b0;
+      sts_w_ready <= 1'b0;
       mbist_done <= 1'b0;
       mbist_fail <= '0;
     end else begin
@@ -92,6 +95,7 @@ module link_bank (
       sts_out_room <= sts_out_room_in;
       sts_e_ready <= sts_e_ready_in;
       sts_idle <= sts_idle_in;
+      sts_w_ready <= sts_w_ready_in;
       mbist_done <= mbist_done_in;
       mbist_fail <= mbist_fail_in;
     end

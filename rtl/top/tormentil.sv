@@ -235,6 +235,7 @@ module tormentil import xform_pkg::*; import top_pkg::*; #(
   logic [3:0]         link_sts_out_room;
   logic [3:0]         link_sts_e_ready;
   logic [3:0]         link_sts_idle;
+  logic [3:0]         link_sts_w_ready;
   logic [3:0]         link_mbist_done;
   logic [3:0][5:0]    link_mbist_fail;
   logic [3:0]         sts_ready;
@@ -242,6 +243,7 @@ module tormentil import xform_pkg::*; import top_pkg::*; #(
   logic [3:0]         sts_out_room;
   logic [3:0]         sts_e_ready;
   logic [3:0]         sts_idle;
+  logic [3:0]         sts_w_ready;
   logic [3:0]         mbist_done;
   logic [3:0][5:0]    mbist_fail;
   logic [2:0][15:0]   scan_link;
@@ -754,6 +756,7 @@ module tormentil import xform_pkg::*; import top_pkg::*; #(
     .sts_out_room_in(link_sts_out_room[0]),
     .sts_e_ready_in (link_sts_e_ready[0]),
     .sts_idle_in    (link_sts_idle[0]),
+    .sts_w_ready_in (link_sts_w_ready[0]),
     .mbist_done_in  (link_mbist_done[0]),
     .mbist_fail_in  (link_mbist_fail[0]),
     .sts_ready      (sts_ready[0]),
@@ -761,6 +764,7 @@ module tormentil import xform_pkg::*; import top_pkg::*; #(
     .sts_out_room   (sts_out_room[0]),
     .sts_e_ready    (sts_e_ready[0]),
     .sts_idle       (sts_idle[0]),
+    .sts_w_ready    (sts_w_ready[0]),
     .mbist_done     (mbist_done[0]),
     .mbist_fail     (mbist_fail[0])
   );
@@ -797,6 +801,7 @@ module tormentil import xform_pkg::*; import top_pkg::*; #(
     .sts_out_room_in(link_sts_out_room[1]),
     .sts_e_ready_in (link_sts_e_ready[1]),
     .sts_idle_in    (link_sts_idle[1]),
+    .sts_w_ready_in (link_sts_w_ready[1]),
     .mbist_done_in  (link_mbist_done[1]),
     .mbist_fail_in  (link_mbist_fail[1]),
     .sts_ready      (sts_ready[1]),
@@ -804,6 +809,7 @@ module tormentil import xform_pkg::*; import top_pkg::*; #(
     .sts_out_room   (sts_out_room[1]),
     .sts_e_ready    (sts_e_ready[1]),
     .sts_idle       (sts_idle[1]),
+    .sts_w_ready    (sts_w_ready[1]),
     .mbist_done     (mbist_done[1]),
     .mbist_fail     (mbist_fail[1])
   );
@@ -840,6 +846,7 @@ module tormentil import xform_pkg::*; import top_pkg::*; #(
     .sts_out_room_in(link_sts_out_room[2]),
     .sts_e_ready_in (link_sts_e_ready[2]),
     .sts_idle_in    (link_sts_idle[2]),
+    .sts_w_ready_in (link_sts_w_ready[2]),
     .mbist_done_in  (link_mbist_done[2]),
     .mbist_fail_in  (link_mbist_fail[2]),
     .sts_ready      (sts_ready[2]),
@@ -847,6 +854,7 @@ module tormentil import xform_pkg::*; import top_pkg::*; #(
     .sts_out_room   (sts_out_room[2]),
     .sts_e_ready    (sts_e_ready[2]),
     .sts_idle       (sts_idle[2]),
+    .sts_w_ready    (sts_w_ready[2]),
     .mbist_done     (mbist_done[2]),
     .mbist_fail     (mbist_fail[2])
   );
@@ -883,6 +891,7 @@ module tormentil import xform_pkg::*; import top_pkg::*; #(
     .sts_out_room_in(link_sts_out_room[3]),
     .sts_e_ready_in (link_sts_e_ready[3]),
     .sts_idle_in    (link_sts_idle[3]),
+    .sts_w_ready_in (link_sts_w_ready[3]),
     .mbist_done_in  (link_mbist_done[3]),
     .mbist_fail_in  (link_mbist_fail[3]),
     .sts_ready      (sts_ready[3]),
@@ -890,6 +899,7 @@ module tormentil import xform_pkg::*; import top_pkg::*; #(
     .sts_out_room   (sts_out_room[3]),
     .sts_e_ready    (sts_e_ready[3]),
     .sts_idle       (sts_idle[3]),
+    .sts_w_ready    (sts_w_ready[3]),
     .mbist_done     (mbist_done[3]),
     .mbist_fail     (mbist_fail[3])
   );
@@ -914,6 +924,7 @@ module tormentil import xform_pkg::*; import top_pkg::*; #(
     .sts_out_room(link_sts_out_room[0]),
     .sts_e_ready (link_sts_e_ready[0]),
     .sts_idle    (link_sts_idle[0]),
+    .sts_w_ready (link_sts_w_ready[0]),
     .mbist_hold  (link_mbist_hold[0]),
     .mbist_run   (link_mbist_run[0]),
     .mbist_done  (link_mbist_done[0]),
@@ -948,6 +959,7 @@ module tormentil import xform_pkg::*; import top_pkg::*; #(
     .sts_out_room(link_sts_out_room[1]),
     .sts_e_ready (link_sts_e_ready[1]),
     .sts_idle    (link_sts_idle[1]),
+    .sts_w_ready (link_sts_w_ready[1]),
     .mbist_hold  (link_mbist_hold[1]),
     .mbist_run   (link_mbist_run[1]),
     .mbist_done  (link_mbist_done[1]),
@@ -982,6 +994,7 @@ module tormentil import xform_pkg::*; import top_pkg::*; #(
     .sts_out_room(link_sts_out_room[2]),
     .sts_e_ready (link_sts_e_ready[2]),
     .sts_idle    (link_sts_idle[2]),
+    .sts_w_ready (link_sts_w_ready[2]),
     .mbist_hold  (link_mbist_hold[2]),
     .mbist_run   (link_mbist_run[2]),
     .mbist_done  (link_mbist_done[2]),
@@ -1016,6 +1029,7 @@ module tormentil import xform_pkg::*; import top_pkg::*; #(
     .sts_out_room(link_sts_out_room[3]),
     .sts_e_ready (link_sts_e_ready[3]),
     .sts_idle    (link_sts_idle[3]),
+    .sts_w_ready (link_sts_w_ready[3]),
     .mbist_hold  (link_mbist_hold[3]),
     .mbist_run   (link_mbist_run[3]),
     .mbist_done  (link_mbist_done[3]),
