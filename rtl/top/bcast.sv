@@ -6,18 +6,14 @@ module bcast import xform_pkg::*; (
 
   input  logic               blk_start,
   input  logic [1:0]         blk_ref,
+  output logic               raw_paused,
+  input  logic               raw_resume,
+  output logic               raw_done,
   input  logic               norm_start,
-  input  logic [1:0]         norm_ref,
   input  logic [31:0]        delta,
   output logic               norm_busy,
   output logic               norm_done,
-  output logic [9:0]         norm_left,
   output logic               active,
-
-  input  logic               beat_valid,
-  input  logic [1:0]         beat_ref,
-  input  logic [6:0]         beat_addr,
-  input  logic [63:0]        beat_data,
 
   output logic [XF_RESV-1:0] resv_a,
   output logic [3:0]         p_en,
@@ -51,16 +47,30 @@ module bcast import xform_pkg::*; (
     return result;
   endfunction
 
+  // Word of beat c in pair order
+  function automatic logic [6:0] pair_word(input logic [6:0] beat);
+    return {beat[0], beat[6:1]};
+  endfunction
+
+  logic [2:0]  raw_go;
+  logic [1:0]  jb;
+  logic        raw_first;
+  logic        raw_second;
+  logic [1:0]  raw_offset;
+  logic [6:0]  raw_beat;
+  logic        raw_read;
+  logic [8:0]  raw_addr;
+
   logic [9:0]  front_left;
   logic        front_phase;
   logic        reserve;
   logic [XF_RESV-1:0] resv_q;
 
   logic [3:0]  norm_go;
-  logic [1:0]  jb;
   logic [31:0] delta_q;
 
   logic        p_read;
+  logic [6:0]  p_beat;
   logic [6:0]  p_word;
   logic [7:0]  p_k0;
   logic [7:0]  p_k1;
@@ -87,24 +97,24 @@ module bcast import xform_pkg::*; (
   logic [S_LEAD-1:0] sched;
   logic        s_go;
   logic [8:0]  s_count;
+  logic [9:0]  norm_left;
+  logic        s_norm;
+  logic        s_start;
   logic        s1_valid;
+  logic        s1_norm;
+  logic        s1_start;
   logic [1:0]  s1_ref;
   logic [6:0]  s1_addr;
   logic        s2_valid;
+  logic        s2_norm;
+  logic        s2_start;
   logic [1:0]  s2_ref;
   logic [6:0]  s2_addr;
-
-  logic        r1_valid;
-  logic [1:0]  r1_ref;
-  logic [6:0]  r1_addr;
-  logic [63:0] r1_data;
-  logic        r2_valid;
-  logic [1:0]  r2_ref;
-  logic [6:0]  r2_addr;
-  logic [63:0] r2_data;
+  logic [XF_LAT-1:0] norm_recent;
 
   logic        mul_valid;
   logic        mul_norm;
+  logic        mul_start;
   logic [1:0]  mul_ref;
   logic [6:0]  mul_addr;
   logic [5:0]  mul_exp0;
@@ -113,13 +123,66 @@ module bcast import xform_pkg::*; (
   logic [3:0][30:0] mul_carry;
   logic [63:0] mul_raw;
 
-  logic        start_pend;
-  logic [1:0]  start_ref;
-  logic        start_send;
+  // Latch jb at the block start. Each group of registers below takes its
+  // own copy of the start, since they lie apart.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      raw_go <= '0;
+    end else begin
+      raw_go <= {3{blk_start}};
+    end
+  end
 
-  // Start the pass a cycle after norm_start and latch its settings, which
-  // hold until the next block starts. Each group of registers below takes
-  // its own copy of the start, since they lie apart.
+  always_ff @(posedge clk) begin
+    if (blk_start) begin
+      jb <= blk_ref;
+    end
+  end
+
+  // Step through the raw pass. Part 1 sends words a = 0 to 127 of
+  // references jb, jb+1 and jb+2 in turn, and part 2 sends reference jb+3
+  // in pair order once the sequencer resumes it.
+  assign raw_read = raw_first || raw_second;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      raw_first <= 1'b0;
+      raw_second <= 1'b0;
+      raw_paused <= 1'b0;
+      raw_done <= 1'b0;
+      raw_offset <= '0;
+      raw_beat <= '0;
+    end else begin
+      raw_done <= 1'b0;
+      if (raw_go[0]) begin
+        raw_first <= 1'b1;
+        raw_offset <= '0;
+        raw_beat <= '0;
+      end else if (raw_first) begin
+        raw_offset <= raw_offset == 2'd2 ? 2'd0 : raw_offset + 2'd1;
+        if (raw_offset == 2'd2) begin
+          raw_beat <= raw_beat + 7'd1;
+          if (raw_beat == 7'd127) begin
+            raw_first <= 1'b0;
+            raw_paused <= 1'b1;
+          end
+        end
+      end else if (raw_resume) begin
+        raw_second <= 1'b1;
+        raw_paused <= 1'b0;
+      end else if (raw_second) begin
+        raw_beat <= raw_beat + 7'd1;
+        if (raw_beat == 7'd127) begin
+          raw_second <= 1'b0;
+          raw_done <= 1'b1;
+        end
+      end
+    end
+  end
+
+  assign raw_addr = raw_first ? {jb + raw_offset, raw_beat} : {jb + 2'd3, pair_word(raw_beat)};
+
+  // Start the normalized pass a cycle after norm_start and latch delta
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       norm_go <= '0;
@@ -131,9 +194,6 @@ module bcast import xform_pkg::*; (
   always_ff @(posedge clk) begin
     if (norm_go[0]) begin
       delta_q <= delta;
-    end
-    if (norm_go[3]) begin
-      jb <= norm_ref;
     end
   end
 
@@ -161,8 +221,9 @@ module bcast import xform_pkg::*; (
 
   assign resv_a = resv_q;
 
-  // Read P(k0) and P(k1) in the announced cycle
+  // Read P(k0) and P(k1) in the announced cycle, in the beats' pair order
   assign p_read = resv_q[0];
+  assign p_word = pair_word(p_beat);
   assign p_k0 = {p_word[6], 1'b0, p_word[5:0]};
   assign p_k1 = {p_word[6], 1'b1, p_word[5:0]};
 
@@ -177,15 +238,15 @@ module bcast import xform_pkg::*; (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      p_word <= '0;
+      p_beat <= '0;
       p1_valid <= 1'b0;
       p2_valid <= 1'b0;
       p3_valid <= 1'b0;
     end else begin
       if (norm_go[1]) begin
-        p_word <= '0;
+        p_beat <= '0;
       end else if (p_read) begin
-        p_word <= p_word + 7'd1;
+        p_beat <= p_beat + 7'd1;
       end
       p1_valid <= p_read;
       p2_valid <= p1_valid;
@@ -237,7 +298,8 @@ module bcast import xform_pkg::*; (
     end
   end
 
-  // Read the S word so that it arrives a cycle after the second reciprocal
+  // Schedule the normalized S read so that it arrives a cycle after the
+  // second reciprocal
   assign s_go = sched[S_LEAD-1];
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -246,9 +308,6 @@ module bcast import xform_pkg::*; (
       s_count <= '0;
       norm_left <= '0;
       norm_done <= 1'b0;
-      s_en <= 1'b0;
-      s1_valid <= 1'b0;
-      s2_valid <= 1'b0;
     end else begin
       sched <= {sched[S_LEAD-2:0], p_read};
       if (norm_go[2]) begin
@@ -259,40 +318,51 @@ module bcast import xform_pkg::*; (
         norm_left <= norm_left - 10'd1;
       end
       norm_done <= s_go && norm_left == 10'd1;
-      s_en <= s_go;
-      s1_valid <= s_en;
-      s2_valid <= s1_valid;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    s_addr <= {jb + s_count[8:7], s_count[6:0]};
-    s1_ref <= s_addr[8:7];
-    s1_addr <= s_addr[6:0];
-    s2_ref <= s1_ref;
-    s2_addr <= s1_addr;
   end
 
   assign norm_busy = norm_left != 10'd0;
 
-  // Delay raw beats to the read latency of the S SRAM
+  // Read the S SRAM for both passes. The start of a block takes a slot of
+  // its own ahead of the first raw read, so that bc_start leads the beats.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      r1_valid <= 1'b0;
-      r2_valid <= 1'b0;
+      s_en <= 1'b0;
+      s_norm <= 1'b0;
+      s_start <= 1'b0;
+      s1_valid <= 1'b0;
+      s1_norm <= 1'b0;
+      s1_start <= 1'b0;
+      s2_valid <= 1'b0;
+      s2_norm <= 1'b0;
+      s2_start <= 1'b0;
+      norm_recent <= '0;
     end else begin
-      r1_valid <= beat_valid;
-      r2_valid <= r1_valid;
+      s_en <= s_go || raw_read;
+      s_norm <= s_go;
+      s_start <= raw_go[1];
+      s1_valid <= s_en;
+      s1_norm <= s_norm;
+      s1_start <= s_start;
+      s2_valid <= s1_valid;
+      s2_norm <= s1_norm;
+      s2_start <= s1_start;
+      norm_recent <= {norm_recent[XF_LAT-2:0], s_en && s_norm};
     end
   end
 
   always_ff @(posedge clk) begin
-    r1_ref <= beat_ref;
-    r1_addr <= beat_addr;
-    r1_data <= beat_data;
-    r2_ref <= r1_ref;
-    r2_addr <= r1_addr;
-    r2_data <= r1_data;
+    if (s_go) begin
+      s_addr <= {jb + s_count[8:7], pair_word(s_count[6:0])};
+    end else if (raw_go[2]) begin
+      s_addr <= {jb, 7'd0};
+    end else if (raw_read) begin
+      s_addr <= raw_addr;
+    end
+    s1_ref <= s_addr[8:7];
+    s1_addr <= s_addr[6:0];
+    s2_ref <= s1_ref;
+    s2_addr <= s1_addr;
   end
 
   // Scale the S word by m, leaving the product as a sum and a carry word.
@@ -303,8 +373,10 @@ module bcast import xform_pkg::*; (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mul_valid <= 1'b0;
+      mul_start <= 1'b0;
     end else begin
-      mul_valid <= s2_valid | r2_valid;
+      mul_valid <= s2_valid;
+      mul_start <= s2_start;
     end
   end
 
@@ -317,11 +389,11 @@ module bcast import xform_pkg::*; (
     logic [3:0][30:0]  level4;
     logic [2:0][30:0]  level5;
     logic [1:0][30:0]  level6;
-    mul_norm <= s2_valid;
-    mul_ref <= s2_valid ? s2_ref : r2_ref;
-    mul_addr <= s2_valid ? s2_addr : r2_addr;
-    mul_exp0 <= s2_valid ? expo[0] : 6'd0;
-    mul_exp1 <= s2_valid ? expo[1] : 6'd0;
+    mul_norm <= s2_norm;
+    mul_ref <= s2_ref;
+    mul_addr <= s2_addr;
+    mul_exp0 <= s2_norm ? expo[0] : 6'd0;
+    mul_exp1 <= s2_norm ? expo[1] : 6'd0;
     for (int part = 0; part < 4; part++) begin
       offset = s_rdata[16*part +: 16] ^ 16'h8000;
       for (int row = 0; row < 16; row++) begin
@@ -351,27 +423,16 @@ module bcast import xform_pkg::*; (
       mul_sum[part] <= level6[0];
       mul_carry[part] <= level6[1];
     end
-    mul_raw <= r2_data;
+    mul_raw <= s_rdata;
   end
-
-  // Send bc_start in the first cycle without a beat
-  assign start_send = start_pend && !mul_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      start_pend <= 1'b0;
       bc_start <= 1'b0;
       bc_valid <= 1'b0;
     end else begin
-      start_pend <= blk_start || (start_pend && !start_send);
-      bc_start <= start_send;
+      bc_start <= mul_start;
       bc_valid <= mul_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (blk_start) begin
-      start_ref <= blk_ref;
     end
   end
 
@@ -380,7 +441,7 @@ module bcast import xform_pkg::*; (
   always_ff @(posedge clk) begin
     logic [30:0] product;
     bc_norm <= mul_norm;
-    bc_ref <= mul_valid ? mul_ref : start_ref;
+    bc_ref <= mul_ref;
     bc_addr <= mul_addr;
     bc_exp0 <= mul_exp0;
     bc_exp1 <= mul_exp1;
@@ -390,18 +451,27 @@ module bcast import xform_pkg::*; (
     end
   end
 
-  assign active = |norm_go || front_left != 10'd0 || resv_q != '0 || p1_valid || p2_valid || p3_valid
-                  || sched != '0 || s_en || s1_valid || s2_valid || norm_done
-                  || r1_valid || r2_valid || mul_valid || bc_valid || bc_start || start_pend;
+  assign active = |raw_go || raw_read || raw_done || |norm_go || front_left != 10'd0 || resv_q != '0
+                  || p1_valid || p2_valid || p3_valid || sched != '0 || norm_done
+                  || s_en || s_start || s1_valid || s1_start || s2_valid || s2_start
+                  || mul_valid || mul_start || bc_valid || bc_start || norm_recent != '0;
 
-  // Check the fixed schedule of the normalized pass
+  // Check the fixed schedule of both passes
   mant_with_data: assert property (@(posedge clk) disable iff (!rst_n)
-    s2_valid == pair_ready);
+    (s2_valid && s2_norm) == pair_ready);
   mant_in_range: assert property (@(posedge clk) disable iff (!rst_n)
-    s2_valid |-> mant[0] <= UNITY && mant[1] <= UNITY);
+    (s2_valid && s2_norm) |-> mant[0] <= UNITY && mant[1] <= UNITY);
   raw_apart_from_norm: assert property (@(posedge clk) disable iff (!rst_n)
-    !(s2_valid && r2_valid));
+    !(s_go && raw_read));
+  raw_after_gap: assert property (@(posedge clk) disable iff (!rst_n)
+    (s_en && !s_norm) |-> norm_recent == '0);
+  start_alone: assert property (@(posedge clk) disable iff (!rst_n)
+    s_start |-> !s_en);
+  raw_when_idle: assert property (@(posedge clk) disable iff (!rst_n)
+    blk_start |-> !raw_read && !raw_paused && !norm_busy && front_left == 10'd0);
+  resume_when_paused: assert property (@(posedge clk) disable iff (!rst_n)
+    raw_resume |-> raw_paused);
   norm_when_idle: assert property (@(posedge clk) disable iff (!rst_n)
-    norm_go[1] |-> !norm_busy && front_left == 10'd0);
+    norm_go[1] |-> !norm_busy && front_left == 10'd0 && !raw_read && !raw_paused);
 
 endmodule

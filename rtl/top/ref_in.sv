@@ -11,8 +11,8 @@ module ref_in import top_pkg::*; (
   input  logic              ready,
   input  logic              hold,
   input  smem_phase_t [1:0] smem_phase,
-  input  logic              blk_start,
-  input  logic              blk_par,
+  input  logic              xf_start,
+  input  logic              xf_par,
   output logic [1:0]        ref_full,
   output logic              busy,
 
@@ -41,9 +41,10 @@ module ref_in import top_pkg::*; (
   logic             pick_valid;
   logic [1:0]       pick;
 
-  // Note which S SRAMs are filling, and which block started. Both copies lag
-  // by a cycle. That is safe, because an S SRAM leaves SM_FILL only with
-  // blk_start, when it is already delivered, and delivered clears after it.
+  // Note which S SRAMs are filling, and which block the transforms took.
+  // Both copies lag by a cycle. That is safe, because an S SRAM leaves
+  // SM_FILL only with xf_start, when it is already delivered, and delivered
+  // clears after it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       filling <= '1;
@@ -52,12 +53,12 @@ module ref_in import top_pkg::*; (
       for (int mem = 0; mem < 2; mem++) begin
         filling[mem] <= smem_phase[mem] == SM_FILL;
       end
-      start_seen <= blk_start;
+      start_seen <= xf_start;
     end
   end
 
   always_ff @(posedge clk) begin
-    start_half <= blk_par;
+    start_half <= xf_par;
   end
 
   // Receive each reference through a register slice
@@ -153,6 +154,6 @@ module ref_in import top_pkg::*; (
   write_to_filling: assert property (@(posedge clk) disable iff (!rst_n)
     |grant |-> smem_phase[out_count[pick][7]] == SM_FILL && !delivered[out_count[pick][7]][pick]);
   clear_when_full: assert property (@(posedge clk) disable iff (!rst_n)
-    blk_start |-> ref_full[blk_par]);
+    xf_start |-> ref_full[xf_par]);
 
 endmodule

@@ -46,27 +46,33 @@ module smem_port import top_pkg::*; (
     for (int mem = 0; mem < 2; mem++) begin
       request[mem] = {bc_en && bc_sel == mem[0], pwr_en && pwr_sel == mem[0],
                       xf_en && xf_sel == mem[0], ref_en && ref_sel == mem[0]};
-      mem_en[mem] = request[mem][phase[mem]];
+      mem_en[mem] = 1'b0;
+      mem_we[mem] = 1'b0;
+      mem_addr[mem] = bc_addr;
       mem_wdata[mem] = xf_wdata;
       mem_wmask[mem] = xf_wmask;
       case (phase[mem])
         SM_FILL: begin
+          mem_en[mem] = request[mem][0];
           mem_we[mem] = 1'b1;
           mem_addr[mem] = ref_addr;
           mem_wdata[mem] = ref_wdata;
           mem_wmask[mem] = ref_wmask;
         end
         SM_XFORM: begin
+          mem_en[mem] = request[mem][1];
           mem_we[mem] = xf_we;
           mem_addr[mem] = xf_addr;
         end
         SM_POWER: begin
-          mem_we[mem] = 1'b0;
+          mem_en[mem] = request[mem][2];
           mem_addr[mem] = pwr_addr;
         end
+        SM_RAW, SM_NORM: begin
+          mem_en[mem] = request[mem][3];
+        end
         default: begin
-          mem_we[mem] = 1'b0;
-          mem_addr[mem] = bc_addr;
+          // Spectra wait for their passes
         end
       endcase
     end
@@ -74,9 +80,9 @@ module smem_port import top_pkg::*; (
 
   // Select read data with local copies of the block's S SRAM choice
   // The choice comes from the sequencer across the band and fans out to
-  // 64 bits of each mux. It changes only at a block start, when no
-  // transform or power read is in flight, so a copy one cycle late
-  // selects the same SRAM for every read.
+  // 64 bits of each mux. It changes only between blocks, when no transform
+  // or power read is in flight, so a copy one cycle late selects the same
+  // SRAM for every read.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       xf_sel_copy <= 1'b0;
@@ -99,7 +105,7 @@ module smem_port import top_pkg::*; (
   power_owns: assert property (@(posedge clk) disable iff (!rst_n)
     pwr_en |-> phase[pwr_sel] == SM_POWER);
   bcast_owns: assert property (@(posedge clk) disable iff (!rst_n)
-    bc_en |-> phase[bc_sel] == SM_NORM);
+    bc_en |-> phase[bc_sel] inside {SM_RAW, SM_NORM});
   port0_single: assert property (@(posedge clk) disable iff (!rst_n)
     $onehot0(request[0]));
   port1_single: assert property (@(posedge clk) disable iff (!rst_n)

@@ -1,8 +1,6 @@
 // Top block sequencer
 
-module top_seq import top_pkg::*; #(
-  parameter int START_LEAD = 448
-) (
+module top_seq import top_pkg::*; import xform_pkg::*; (
   input  logic              clk,
   input  logic              rst_n,
 
@@ -18,9 +16,12 @@ module top_seq import top_pkg::*; #(
   input  logic              links_rx_full,
   input  logic              links_out_room,
   input  logic              links_e_ready,
+  input  logic              links_w_ready,
   input  logic              links_idle,
   input  logic              hold,
 
+  output logic              xf_start,
+  output logic              xf_par,
   output logic              job_start,
   output logic [1:0]        job_ref,
   input  logic              xf_busy,
@@ -33,16 +34,17 @@ module top_seq import top_pkg::*; #(
 
   output logic              blk_start,
   output logic [1:0]        blk_ref,
+  input  logic              raw_paused,
+  output logic              raw_resume,
+  input  logic              raw_done,
   output logic              norm_start,
   output logic [31:0]       norm_delta,
   input  logic              norm_busy,
   input  logic              norm_done,
-  input  logic [9:0]        norm_left,
   input  logic              bc_active,
 
   output smem_phase_t [1:0] smem_phase,
   output logic              blk_par,
-  output logic              norm_par,
 
   output logic [3:0]        clr_req,
   output logic [3:0][7:0]   clr_addr,
@@ -57,29 +59,44 @@ module top_seq import top_pkg::*; #(
   output logic [31:0]       stalls
 );
 
-  typedef enum logic [1:0] {
-    BLK_IDLE = 2'd0,
-    BLK_XFORM = 2'd1,
-    BLK_POWER = 2'd2,
-    BLK_EWAIT = 2'd3
-  } blk_state_t;
+  // Wait this many cycles after the last normalized read before a block may
+  // start. The start takes five more cycles to its first raw read, so the
+  // links see XF_LAT + 1 cycles or more between the two passes.
+  localparam int NORM_GAP = XF_LAT - 4;
 
-  blk_state_t state;
-  logic       clearing;
-  logic [7:0] clr_count;
-  logic       run_ready;
-  logic       inputs_ready;
-  logic       lead_near;
-  logic [1:0] norm_recent;
-  logic       stalled;
-  logic       blk_sample;
-  logic       norm_half;
-  logic       lead_ok;
-  logic       due;
-  logic       go;
-  logic [1:0] job_count;
-  logic       job_wait;
-  logic [3:0] xf_tail;
+  typedef enum logic [2:0] {
+    PASS_IDLE = 3'd0,
+    PASS_RAW1 = 3'd1,
+    PASS_RAW2 = 3'd2,
+    PASS_POWER = 3'd3,
+    PASS_EWAIT = 3'd4,
+    PASS_NORM = 3'd5,
+    PASS_GAP = 3'd6
+  } pass_state_t;
+
+  logic        clearing;
+  logic [7:0]  clr_count;
+  logic        run_ready;
+  logic [1:0]  ref_full_q;
+  logic        links_go;
+  logic        links_w_go;
+
+  logic        xf_running;
+  logic [1:0]  xf_block;
+  logic [1:0]  job_count;
+  logic        job_wait;
+  logic        xf_go;
+  logic        xf_finish;
+  logic [3:0]  xf_tail;
+
+  pass_state_t pass_state;
+  logic [3:0]  gap_count;
+  logic        next_par;
+  logic        delivered;
+  logic        due;
+  logic        go;
+  logic        stalled;
+  logic        blk_sample;
 
   // Clear the power and history regions after reset
   always_ff @(posedge clk or negedge rst_n) begin
@@ -118,23 +135,62 @@ module top_seq import top_pkg::*; #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       run_ready <= 1'b0;
-      inputs_ready <= 1'b0;
-      lead_near <= 1'b0;
-      norm_recent <= '0;
+      ref_full_q <= '0;
+      links_go <= 1'b0;
+      links_w_go <= 1'b0;
     end else begin
       run_ready <= ready && cfg_run;
-      inputs_ready <= ref_full[blocks[0]] && links_rx_full && links_out_room;
-      lead_near <= !norm_busy || {norm_left, 1'b0} <= 11'(START_LEAD);
-      norm_recent <= {norm_recent[0], norm_start};
+      ref_full_q <= ref_full;
+      links_go <= links_rx_full && links_out_room;
+      links_w_go <= links_w_ready;
     end
   end
 
-  // Start a block when its inputs are in and the previous pass is nearly done.
-  // norm_busy rises two cycles after norm_start and lead_near lags it by one
-  // more, so mask the first three cycles of a pass.
-  assign lead_ok = !norm_start && norm_recent == 2'b00 && lead_near;
-  assign due = state == BLK_IDLE && run_ready && lead_ok;
-  assign go = due && inputs_ready;
+  // Transform a block once its references are in and the engine is free
+  assign xf_par = xf_block[0];
+  assign xf_go = !xf_running && !xf_busy && run_ready && smem_phase[xf_par] == SM_FILL && ref_full_q[xf_par];
+  assign xf_finish = xf_running && xf_done && job_count == 2'd3;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      xf_running <= 1'b0;
+      xf_block <= '0;
+      xf_start <= 1'b0;
+      job_start <= 1'b0;
+      job_count <= '0;
+      job_wait <= 1'b0;
+    end else begin
+      xf_start <= xf_go;
+      job_start <= 1'b0;
+      if (xf_go) begin
+        xf_running <= 1'b1;
+        job_count <= '0;
+        job_wait <= 1'b0;
+      end
+      if (xf_running) begin
+        if (!job_wait && !job_start && !xf_busy) begin
+          job_start <= 1'b1;
+          job_wait <= 1'b1;
+        end
+        if (xf_done) begin
+          job_wait <= 1'b0;
+          job_count <= job_count + 2'd1;
+        end
+      end
+      if (xf_finish) begin
+        xf_running <= 1'b0;
+        xf_block <= xf_block + 2'd1;
+      end
+    end
+  end
+
+  assign job_ref = xf_block + job_count;
+
+  // Start a block's passes once its spectra are complete and the links have room
+  assign next_par = blocks[0];
+  assign delivered = smem_phase[next_par] != SM_FILL || ref_full_q[next_par];
+  assign due = pass_state == PASS_IDLE && run_ready;
+  assign go = due && smem_phase[next_par] == SM_SPEC && links_go;
 
   // Register the events that the counters and the block settings take
   always_ff @(posedge clk or negedge rst_n) begin
@@ -142,30 +198,26 @@ module top_seq import top_pkg::*; #(
       stalled <= 1'b0;
       blk_sample <= 1'b0;
     end else begin
-      stalled <= due && !inputs_ready;
+      stalled <= due && !(delivered && links_go);
       blk_sample <= go;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state <= BLK_IDLE;
+      pass_state <= PASS_IDLE;
+      gap_count <= '0;
       blocks <= '0;
       stalls <= '0;
       blk_start <= 1'b0;
-      job_start <= 1'b0;
-      job_count <= '0;
-      job_wait <= 1'b0;
+      blk_ref <= '0;
+      blk_par <= 1'b0;
+      raw_resume <= 1'b0;
       pwr_start <= 1'b0;
       norm_start <= 1'b0;
-      smem_phase <= {SM_FILL, SM_FILL};
-      blk_par <= 1'b0;
-      norm_par <= 1'b0;
-      norm_half <= 1'b0;
-      blk_ref <= '0;
     end else begin
       blk_start <= 1'b0;
-      job_start <= 1'b0;
+      raw_resume <= 1'b0;
       pwr_start <= 1'b0;
       norm_start <= 1'b0;
       // Count in two halves to keep the carries short
@@ -173,55 +225,79 @@ module top_seq import top_pkg::*; #(
       blocks[31:16] <= count_up(blocks[31:16], blk_sample && &blocks[15:0]);
       stalls[15:0] <= count_up(stalls[15:0], stalled);
       stalls[31:16] <= count_up(stalls[31:16], stalled && &stalls[15:0]);
-      case (state)
-        BLK_IDLE: begin
+      case (pass_state)
+        PASS_IDLE: begin
           if (go) begin
-            state <= BLK_XFORM;
+            pass_state <= PASS_RAW1;
             blk_start <= 1'b1;
             blk_ref <= blocks[1:0];
-            blk_par <= blocks[0];
-            smem_phase[blocks[0]] <= SM_XFORM;
-            job_count <= '0;
-            job_wait <= 1'b0;
+            blk_par <= next_par;
           end
         end
-        BLK_XFORM: begin
-          if (!job_wait && !job_start && !xf_busy) begin
-            job_start <= 1'b1;
-            job_wait <= 1'b1;
-          end
-          if (xf_done) begin
-            job_wait <= 1'b0;
-            job_count <= job_count + 2'd1;
-            if (job_count == 2'd3) begin
-              state <= BLK_POWER;
-              pwr_start <= 1'b1;
-              smem_phase[blk_par] <= SM_POWER;
-            end
+        PASS_RAW1: begin
+          if (raw_paused && links_w_go) begin
+            pass_state <= PASS_RAW2;
+            raw_resume <= 1'b1;
           end
         end
-        BLK_POWER: begin
+        PASS_RAW2: begin
+          if (raw_done) begin
+            pass_state <= PASS_POWER;
+            pwr_start <= 1'b1;
+          end
+        end
+        PASS_POWER: begin
           if (pwr_done) begin
-            state <= BLK_EWAIT;
+            pass_state <= PASS_EWAIT;
+          end
+        end
+        PASS_EWAIT: begin
+          if (links_e_ready) begin
+            pass_state <= PASS_NORM;
+            norm_start <= 1'b1;
+          end
+        end
+        PASS_NORM: begin
+          if (norm_done) begin
+            pass_state <= PASS_GAP;
+            gap_count <= 4'(NORM_GAP - 1);
           end
         end
         default: begin
-          if (links_e_ready) begin
-            state <= BLK_IDLE;
-            norm_start <= 1'b1;
-            norm_par <= blk_par;
-            norm_half <= blk_par;
-            smem_phase[blk_par] <= SM_NORM;
+          gap_count <= gap_count - 4'd1;
+          if (gap_count == 4'd0) begin
+            pass_state <= PASS_IDLE;
           end
         end
       endcase
-      if (norm_done) begin
-        smem_phase[norm_half] <= SM_FILL;
-      end
     end
   end
 
-  assign job_ref = blk_ref + job_count;
+  // Move each S SRAM through its phases
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      smem_phase <= {SM_FILL, SM_FILL};
+    end else begin
+      if (xf_go) begin
+        smem_phase[xf_par] <= SM_XFORM;
+      end
+      if (xf_finish) begin
+        smem_phase[xf_par] <= SM_SPEC;
+      end
+      if (go) begin
+        smem_phase[next_par] <= SM_RAW;
+      end
+      if (pass_state == PASS_RAW2 && raw_done) begin
+        smem_phase[blk_par] <= SM_POWER;
+      end
+      if (pass_state == PASS_EWAIT && links_e_ready) begin
+        smem_phase[blk_par] <= SM_NORM;
+      end
+      if (norm_done) begin
+        smem_phase[blk_par] <= SM_FILL;
+      end
+    end
+  end
 
   // Sample the block's settings a cycle after its start, from a copy of
   // blk_start that stays in the sequencer. The links take adapt and mu only
@@ -256,16 +332,22 @@ module top_seq import top_pkg::*; #(
 
   assign xf_clk_en = job_start || xf_busy || xf_tail != 4'h0;
 
-  assign idle = state == BLK_IDLE && !norm_busy && !bc_active && !ref_busy && links_idle && !clearing;
+  // A transformed block that has not started is dropped by memory BIST
+  assign idle = !xf_running && !xf_busy && pass_state == PASS_IDLE && !norm_busy && !bc_active
+                && !ref_busy && links_idle && !clearing;
 
   // Check the order of the phases of each S SRAM
-  fill_after_norm: assert property (@(posedge clk) disable iff (!rst_n)
-    norm_done |-> smem_phase[norm_half] == SM_NORM);
-  start_on_filled: assert property (@(posedge clk) disable iff (!rst_n)
-    go |-> smem_phase[blocks[0]] == SM_FILL);
+  xform_on_filled: assert property (@(posedge clk) disable iff (!rst_n)
+    xf_go |-> 2'(xf_block - blocks[1:0]) inside {2'd0, 2'd1});
+  start_on_spectra: assert property (@(posedge clk) disable iff (!rst_n)
+    go |-> 2'(xf_block - blocks[1:0]) inside {2'd1, 2'd2});
   done_while_xform: assert property (@(posedge clk) disable iff (!rst_n)
-    xf_done |-> state == BLK_XFORM && job_wait);
+    xf_done |-> xf_running && job_wait && smem_phase[xf_par] == SM_XFORM);
+  raw_in_order: assert property (@(posedge clk) disable iff (!rst_n)
+    raw_done |-> pass_state == PASS_RAW2 && smem_phase[blk_par] == SM_RAW);
   pwr_in_order: assert property (@(posedge clk) disable iff (!rst_n)
-    pwr_done |-> state == BLK_POWER);
+    pwr_done |-> pass_state == PASS_POWER && smem_phase[blk_par] == SM_POWER);
+  fill_after_norm: assert property (@(posedge clk) disable iff (!rst_n)
+    norm_done |-> pass_state == PASS_NORM && smem_phase[blk_par] == SM_NORM);
 
 endmodule

@@ -41,8 +41,8 @@ module top_store (
   logic [3:0] wr_free;
 
   // Grant stream clients the ports that the engine does not use. The power
-  // unit runs between the transforms and the normalized pass, never beside
-  // the fixed client, so its grant leaves out the fixed reads.
+  // unit runs between the raw and the normalized pass of its block, never
+  // beside the fixed client, so its grant leaves out the fixed reads.
   assign rd_free = ~xf_rd_en;
   assign wr_free = ~xf_wr_en;
   assign clr_wr_gnt = clr_wr_req & wr_free;

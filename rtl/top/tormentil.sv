@@ -66,11 +66,6 @@ module tormentil import xform_pkg::*; import top_pkg::*; #(
   output logic [15:0] scan_out
 );
 
-  // Cycles that stages 0 to 2 of a block's first transform take while the
-  // normalized pass of the previous block reserves every other port A cycle
-  // (385 with two or three lanes, 767 with one), plus margin
-  localparam int START_LEAD = (LANES == 1) ? 832 : 448;
-
   logic               rst_core_n;
 
   // Configuration and status
@@ -121,17 +116,21 @@ module tormentil import xform_pkg::*; import top_pkg::*; #(
   logic               bc_clk_en;
 
   // Sequencer
+  logic               xf_start;
+  logic               xf_par;
   logic               job_start;
   logic [1:0]         job_ref;
   logic               pwr_start;
   logic [3:0]         pwr_alpha;
   logic               blk_start;
   logic [1:0]         blk_ref;
+  logic               raw_paused;
+  logic               raw_resume;
+  logic               raw_done;
   logic               norm_start;
   logic [31:0]        norm_delta;
   smem_phase_t [1:0]  smem_phase;
   logic               blk_par;
-  logic               norm_par;
   logic               blk_adapt;
   logic [4:0]         blk_mu;
   logic [3:0]         clr_req;
@@ -164,10 +163,6 @@ module tormentil import xform_pkg::*; import top_pkg::*; #(
   logic [63:0]        xf_sm_wdata;
   logic [63:0]        xf_sm_wmask;
   logic [63:0]        xf_sm_rdata;
-  logic               beat_valid;
-  logic [1:0]         beat_ref;
-  logic [6:0]         beat_addr;
-  logic [63:0]        beat_data;
 
   // Power update
   logic               pwr_active;
@@ -186,7 +181,6 @@ module tormentil import xform_pkg::*; import top_pkg::*; #(
   // Broadcast
   logic               norm_busy;
   logic               norm_done;
-  logic [9:0]         norm_left;
   logic               bc_active;
   logic [XF_RESV-1:0] resv_a;
   logic [3:0]         bc_p_en;
@@ -345,9 +339,7 @@ module tormentil import xform_pkg::*; import top_pkg::*; #(
   );
 
   // Block sequencer
-  top_seq #(
-    .START_LEAD(START_LEAD)
-  ) u_seq (
+  top_seq u_seq (
     .clk           (clk),
     .rst_n         (rst_core_n),
     .cfg_run       (cfg_run),
@@ -361,8 +353,11 @@ module tormentil import xform_pkg::*; import top_pkg::*; #(
     .links_rx_full (&sts_rx_full),
     .links_out_room(&sts_out_room),
     .links_e_ready (&sts_e_ready),
+    .links_w_ready (&sts_w_ready),
     .links_idle    (&sts_idle),
     .hold          (mbist_hold),
+    .xf_start      (xf_start),
+    .xf_par        (xf_par),
     .job_start     (job_start),
     .job_ref       (job_ref),
     .xf_busy       (xf_busy),
@@ -373,15 +368,16 @@ module tormentil import xform_pkg::*; import top_pkg::*; #(
     .pwr_done      (pwr_done),
     .blk_start     (blk_start),
     .blk_ref       (blk_ref),
+    .raw_paused    (raw_paused),
+    .raw_resume    (raw_resume),
+    .raw_done      (raw_done),
     .norm_start    (norm_start),
     .norm_delta    (norm_delta),
     .norm_busy     (norm_busy),
     .norm_done     (norm_done),
-    .norm_left     (norm_left),
     .bc_active     (bc_active),
     .smem_phase    (smem_phase),
     .blk_par       (blk_par),
-    .norm_par      (norm_par),
     .clr_req       (clr_req),
     .clr_addr      (clr_addr),
     .clr_gnt       (clr_gnt),
@@ -410,8 +406,8 @@ module tormentil import xform_pkg::*; import top_pkg::*; #(
     .ready     (ready),
     .hold      (mbist_hold),
     .smem_phase(smem_phase),
-    .blk_start (blk_start),
-    .blk_par   (blk_par),
+    .xf_start  (xf_start),
+    .xf_par    (xf_par),
     .ref_full  (ref_full),
     .busy      (ref_busy),
     .wr_en     (ref_wr_en),
@@ -447,7 +443,7 @@ module tormentil import xform_pkg::*; import top_pkg::*; #(
     .job_ref       (job_ref),
     .busy          (xf_busy),
     .done          (xf_done),
-    .hold_last     (norm_busy),
+    .hold_last     (1'b0),
     .resv_a        (resv_a),
     .resv_b        ('0),
     .st_rd_en      (xf_rd_en),
@@ -462,10 +458,10 @@ module tormentil import xform_pkg::*; import top_pkg::*; #(
     .sm_wdata      (xf_sm_wdata),
     .sm_wmask      (xf_sm_wmask),
     .sm_rdata      (xf_sm_rdata),
-    .beat_valid    (beat_valid),
-    .beat_ref      (beat_ref),
-    .beat_addr     (beat_addr),
-    .beat_data     (beat_data)
+    .beat_valid    (),
+    .beat_ref      (),
+    .beat_addr     (),
+    .beat_data     ()
   );
 
   // Power update
@@ -499,7 +495,7 @@ module tormentil import xform_pkg::*; import top_pkg::*; #(
   );
 
   // Broadcast
-  assign bc_clk_en = blk_start | norm_start | beat_valid | bc_active | !rst_core_n;
+  assign bc_clk_en = blk_start | raw_resume | norm_start | bc_active | !rst_core_n;
 
   cgate u_cg_bcast (
     .clk    (clk),
@@ -513,17 +509,14 @@ module tormentil import xform_pkg::*; import top_pkg::*; #(
     .rst_n     (rst_core_n),
     .blk_start (blk_start),
     .blk_ref   (blk_ref),
+    .raw_paused(raw_paused),
+    .raw_resume(raw_resume),
+    .raw_done  (raw_done),
     .norm_start(norm_start),
-    .norm_ref  (blk_ref),
     .delta     (norm_delta),
     .norm_busy (norm_busy),
     .norm_done (norm_done),
-    .norm_left (norm_left),
     .active    (bc_active),
-    .beat_valid(beat_valid),
-    .beat_ref  (beat_ref),
-    .beat_addr (beat_addr),
-    .beat_data (beat_data),
     .resv_a    (resv_a),
     .p_en      (bc_p_en),
     .p_addr    (bc_p_addr),
@@ -551,7 +544,7 @@ module tormentil import xform_pkg::*; import top_pkg::*; #(
     .ref_addr (ref_wr_addr),
     .ref_wdata(ref_wr_data),
     .ref_wmask(ref_wr_mask),
-    .xf_sel   (blk_par),
+    .xf_sel   (xf_par),
     .xf_en    (xf_sm_en),
     .xf_we    (xf_sm_we),
     .xf_addr  (xf_sm_addr),
@@ -562,7 +555,7 @@ module tormentil import xform_pkg::*; import top_pkg::*; #(
     .pwr_en   (pwr_s_en),
     .pwr_addr (pwr_s_addr),
     .pwr_rdata(pwr_s_rdata),
-    .bc_sel   (norm_par),
+    .bc_sel   (blk_par),
     .bc_en    (bc_s_en),
     .bc_addr  (bc_s_addr),
     .bc_rdata (bc_s_rdata),
@@ -1046,30 +1039,16 @@ module tormentil import xform_pkg::*; import top_pkg::*; #(
     .out_tready  (out3_tready)
   );
 
-  // Check the broadcast latency. Every beat leaves the S SRAM access (a raw
-  // write or a normalized read) and reaches each bank output 5 cycles later,
-  // so the link's own edge register is the sixth.
-  logic beat_access;
-
-  assign beat_access = beat_valid | bc_s_en;
-
-  raw_beat_is_write: assert property (@(posedge clk) disable iff (!rst_core_n)
-    beat_valid |-> xf_sm_en && xf_sm_we);
-  bank0_latency: assert property (@(posedge clk) disable iff (!rst_core_n)
-    link_bc_valid[0] == $past(beat_access, 5));
-  bank0_raw_data: assert property (@(posedge clk) disable iff (!rst_core_n)
-    $past(beat_valid, 5) |-> link_bc_data[0] == $past(beat_data, 5));
-  bank1_latency: assert property (@(posedge clk) disable iff (!rst_core_n)
-    link_bc_valid[1] == $past(beat_access, 5));
-  bank1_raw_data: assert property (@(posedge clk) disable iff (!rst_core_n)
-    $past(beat_valid, 5) |-> link_bc_data[1] == $past(beat_data, 5));
-  bank2_latency: assert property (@(posedge clk) disable iff (!rst_core_n)
-    link_bc_valid[2] == $past(beat_access, 5));
-  bank2_raw_data: assert property (@(posedge clk) disable iff (!rst_core_n)
-    $past(beat_valid, 5) |-> link_bc_data[2] == $past(beat_data, 5));
-  bank3_latency: assert property (@(posedge clk) disable iff (!rst_core_n)
-    link_bc_valid[3] == $past(beat_access, 5));
-  bank3_raw_data: assert property (@(posedge clk) disable iff (!rst_core_n)
-    $past(beat_valid, 5) |-> link_bc_data[3] == $past(beat_data, 5));
+  // Check the broadcast latency. Every beat leaves its S SRAM read and
+  // reaches each bank output 5 cycles later, so the link's own edge
+  // register is the sixth. A raw beat carries the word that was read.
+  for (genvar link = 0; link < 4; link++) begin : g_latency
+    bank_latency: assert property (@(posedge clk) disable iff (!rst_core_n)
+      link_bc_valid[link] == $past(bc_s_en, 5));
+    bank_beat: assert property (@(posedge clk) disable iff (!rst_core_n)
+      link_bc_valid[link] |-> {link_bc_ref[link], link_bc_addr[link]} == $past(bc_s_addr, 5));
+    bank_raw_data: assert property (@(posedge clk) disable iff (!rst_core_n)
+      link_bc_valid[link] && !link_bc_norm[link] |-> link_bc_data[link] == $past(bc_s_rdata, 3));
+  end
 
 endmodule
