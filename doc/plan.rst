@@ -268,8 +268,8 @@ Transform jobs
 =====  ======  =====================  ===========================================  ==============================================
 level  job     direction, scaling     stage 0 input                                stage 3 output
 =====  ======  =====================  ===========================================  ==============================================
-top    FFT j   forward, scaled        history j (positions 0 to 127) and S words   S words ``{j, a}``, each also a raw beat;
-                                      ``{j, 0, n}``; writes the new samples to      two words a butterfly
+top    FFT j   forward, scaled        history j (positions 0 to 127) and S words   S words ``{j, a}``, two words a butterfly
+                                      ``{j, 0, n}``; writes the new samples to
                                       history j
 link   J1      inverse, unscaled      region 2 (Y) at p                            e(t) = sat16(d(t) - y(128+t)) into output half
                                                                                    b mod 2; d from receive half b mod 2
@@ -334,7 +334,8 @@ Broadcast
 
 The top sends ``bc_start`` for one cycle at the start of every block, with
 ``bc_ref`` = jb and ``bc_valid`` low. The raw pass follows, read from the
-block's S SRAM, at up to one beat a cycle, in two parts.
+block's S SRAM, at up to one beat a cycle, in two parts. Its first beat can
+come in the cycle after ``bc_start``.
 
 - Part 1 carries references jb, jb+1 and jb+2 word by word: for a = 0 to
   127 the beats (jb, a), (jb+1, a) and (jb+2, a), in that order.
@@ -574,9 +575,10 @@ A rising edge of START, seen in the ``clk`` domain, requests the test. The
 synchronizer and the edge detector of START reset to 1, so that a START left
 high through a reset of ``clk`` does not start the test again. The request
 raises HOLD: every input stream lowers ``tready``, the top starts no further
-block, and each output stream sends only the samples already read from its
-SRAM and then keeps ``tvalid`` low until ``rst_n``. The samples of the output
-buffer that were not sent are discarded. When the top and every link are idle,
+transform or block, and each output stream sends only the samples already read
+from its SRAM and then keeps ``tvalid`` low until ``rst_n``. The samples of the
+output buffer that were not sent are discarded, and so is a block that the top
+has transformed but not started. When the top and every link are idle,
 the engines of all five levels run March C- at once on their six SRAMs, each
 2P SRAM once through port A and once through port B. Each engine keeps MEN and
 BIST_MEN low for one cycle on each side of every change of BIST_EN. DONE and
