@@ -334,7 +334,8 @@ Broadcast
 
 The top sends ``bc_start`` for one cycle at the start of every block, with
 ``bc_ref`` = jb and ``bc_valid`` low. The raw pass follows, read from the
-block's S SRAM, at up to one beat a cycle, in two parts.
+block's S SRAM, at up to one beat a cycle, in two parts. Its first beat can
+come in the cycle after ``bc_start``.
 
 - Part 1 carries references jb, jb+1 and jb+2 word by word: for a = 0 to
   127 the beats (jb, a), (jb+1, a) and (jb+2, a), in that order.
@@ -612,9 +613,10 @@ A rising edge of START, seen in the ``clk`` domain, requests the test. The
 synchronizer and the edge detector of START reset to 1, so that a START left
 high through a reset of ``clk`` does not start the test again. The request
 raises HOLD: every input stream lowers ``tready``, the top starts no further
-block, and each output stream sends only the samples already read from its
-SRAM and then keeps ``tvalid`` low until ``rst_n``. The samples of the output
-buffer that were not sent are discarded. When the top and every link are idle,
+transform or block, and each output stream sends only the samples already read
+from its SRAM and then keeps ``tvalid`` low until ``rst_n``. The samples of the
+output buffer that were not sent are discarded, and so is a block that the top
+has transformed but not started. When the top and every link are idle,
 the engines of all five levels run March C- at once on their six SRAMs, each
 2P SRAM once through port A and once through port B. Each engine keeps MEN and
 BIST_MEN low for one cycle on each side of every change of BIST_EN. DONE and
