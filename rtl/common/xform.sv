@@ -16,6 +16,8 @@ module xform import xform_pkg::*; #(
   input  logic [1:0]         job_dst_region,
   input  logic               job_dst_half,
   input  logic [1:0]         job_ref,
+  input  logic               job_stream,
+  input  logic [6:0]         stage0_limit,
   output logic               busy,
   output logic               done,
   input  logic               hold_last,
@@ -62,6 +64,7 @@ module xform import xform_pkg::*; #(
   logic [1:0]         dst_region_q;
   logic               dst_half_q;
   logic [1:0]         ref_q;
+  logic               stream_q;
 
   // Issue
   logic               busy_q;
@@ -170,12 +173,15 @@ module xform import xform_pkg::*; #(
     end
   end
 
-  // Issue where every port cycle is free
+  // Issue where every port cycle is free. Stage 0 of a streamed job also
+  // waits until its butterfly's input words are written, which the client
+  // counts in stage0_limit.
   assign blocked = |(need_a & ((resv_a | own_a) >> 1))
                  | |(need_b & ((resv_b | own_b) >> 1))
                  | |(need_s & (own_s >> 1))
                  | |(need_m & (own_m >> 1))
-                 | (hold_last && stage_q == 2'd3);
+                 | (hold_last && stage_q == 2'd3)
+                 | (stream_q && stage_q == 2'd0 && {1'b0, bfly_q} >= stage0_limit);
 
   assign issue = busy_q && !issued_q && !blocked;
 
@@ -191,6 +197,7 @@ module xform import xform_pkg::*; #(
       dst_region_q <= 2'd0;
       dst_half_q   <= 1'b0;
       ref_q        <= 2'd0;
+      stream_q     <= 1'b0;
       busy_q       <= 1'b0;
       done_q       <= 1'b0;
       issued_q     <= 1'b0;
@@ -212,6 +219,7 @@ module xform import xform_pkg::*; #(
         dst_region_q <= job_dst_region;
         dst_half_q   <= job_dst_half;
         ref_q        <= job_ref;
+        stream_q     <= job_stream;
         busy_q       <= 1'b1;
         issued_q     <= 1'b0;
         stage_q      <= 2'd0;

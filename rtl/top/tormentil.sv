@@ -443,6 +443,8 @@ module tormentil import xform_pkg::*; import top_pkg::*; #(
     .job_dst_region(2'd0),
     .job_dst_half  (1'b0),
     .job_ref       (job_ref),
+    .job_stream    (1'b0),
+    .stage0_limit  (7'd0),
     .busy          (xf_busy),
     .done          (xf_done),
     .hold_last     (norm_busy),

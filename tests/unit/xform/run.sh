@@ -49,6 +49,18 @@ for config in $configs; do
     echo "xform: LANES=$lanes TOP=$top FAILED"
     failed=1
   fi
+
+  # Tell the engine every stage 0 butterfly is ready, which the paced check must catch
+  echo "xform: running LANES=$lanes TOP=$top with the stage 0 limit ignored, which must fail"
+  if "$dir/obj/xform_tb" +verilator+seed+"$seed" +jobs=0 +stream_unlimited > "$dir/unlimited.log" 2>&1; then
+    echo "xform: LANES=$lanes TOP=$top passed with the stage 0 limit ignored, see $dir/unlimited.log"
+    failed=1
+  elif grep -q "stage 0 butterfly .* read with" "$dir/unlimited.log"; then
+    echo "xform: LANES=$lanes TOP=$top caught the ignored limit"
+  else
+    echo "xform: LANES=$lanes TOP=$top failed without the paced check, see $dir/unlimited.log"
+    failed=1
+  fi
 done
 
 exit "$failed"

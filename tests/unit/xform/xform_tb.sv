@@ -20,6 +20,8 @@ module xform_tb import xform_pkg::*; #(
   logic [1:0]         job_dst_region;
   logic               job_dst_half;
   logic [1:0]         job_ref;
+  logic               job_stream;
+  logic [6:0]         stage0_limit;
   logic               busy;
   logic               done;
   logic               hold_last;
@@ -159,6 +161,37 @@ module xform_tb import xform_pkg::*; #(
         fail("port driven while idle");
       end
       last_write <= |st_wr_en || (sm_en && sm_we);
+    end
+  end
+
+  // Streamed stage 0: the count of ready butterflies rises at random, and
+  // read n of stage 0 must follow a cycle in which the count passed n. With
+  // +stream_unlimited the engine is told that every butterfly is ready while
+  // the check keeps the slow count, so the run must fail.
+  logic [6:0] ready_count = '0;
+  logic [6:0] ready_seen = '0;
+  int         stream_pace = 0;
+  int         stream_reads = 0;
+
+  assign stage0_limit = $test$plusargs("stream_unlimited") ? 7'd64 : ready_count;
+
+  always @(negedge clk) begin
+    if (job_start) begin
+      ready_count <= '0;
+    end else if (job_on && job_stream && ready_count < 7'd64 && $urandom_range(stream_pace) == 0) begin
+      ready_count <= ready_count + 7'd1;
+    end
+  end
+
+  always @(posedge clk) begin
+    ready_seen <= ready_count;
+    if (job_start) begin
+      stream_reads <= 0;
+    end else if (job_on && job_stream && |st_rd_en && stream_reads < 64) begin
+      if (stream_reads >= int'(ready_seen)) begin
+        fail($sformatf("stage 0 butterfly %0d read with %0d butterflies ready", stream_reads, ready_seen));
+      end
+      stream_reads <= stream_reads + 1;
     end
   end
 
@@ -569,6 +602,7 @@ module xform_tb import xform_pkg::*; #(
     job_dst_region = 2'd0;
     job_dst_half = 1'b0;
     job_ref     = 2'd0;
+    job_stream  = 1'b0;
     resv_a      = '0;
     resv_b      = '0;
     repeat (5) @(negedge clk);
@@ -608,6 +642,15 @@ module xform_tb import xform_pkg::*; #(
     run_job("J2", XS_HALF, 3, 1, XD_NATURAL, 2, 0, 0, 1'b0, 1'b1, 40, 0, cycles);
 
     round_trip();
+
+    // The link's J1 and J3 with stage 0 paced by their input words
+    job_stream  = 1'b1;
+    stream_pace = 6;
+    fill_random(1);
+    run_job("J1 paced", XS_REGION, 2, 0, XD_ERROR, 0, 1, 0, 1'b1, 1'b0, 30, 0, cycles);
+    fill_random(0);
+    run_job("J3 paced", XS_REGION, 0, 0, XD_UPPER, 1, 1, 0, 1'b1, 1'b1, 30, 0, cycles);
+    job_stream  = 1'b0;
 
     // Random legal jobs
     for (int n = 0; n < jobs; n++) begin
