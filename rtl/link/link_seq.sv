@@ -8,12 +8,12 @@ module link_seq import xform_pkg::*; (
   input  logic       bc_valid,
   input  logic       bc_norm,
   input  logic [1:0] bc_ref,
+  input  logic [6:0] bc_addr,
   input  logic       cfg_adapt,
   input  logic [4:0] cfg_mu,
   input  logic       hold,
 
   output logic       beat_last_raw,
-  output logic       beat_last_jb,
   output logic       beat_last_norm,
   output logic [1:0] raw_jb,
   output logic [1:0] norm_jb,
@@ -22,10 +22,11 @@ module link_seq import xform_pkg::*; (
 
   input  logic       clear_done,
   input  logic       sum_done,
-  input  logic       v16_done,
+  input  logic       stream_write,
   input  logic       norm_done,
   output logic       correction_start,
   input  logic       correction_done,
+  output logic       correction_owed,
   input  logic       wunit_active,
 
   output logic       job_start,
@@ -37,6 +38,8 @@ module link_seq import xform_pkg::*; (
   output xf_dst_t    job_dst,
   output logic [1:0] job_dst_region,
   output logic       job_dst_half,
+  output logic       job_stream,
+  output logic [6:0] stage0_limit,
   input  logic       xf_busy,
   input  logic       xf_done,
 
@@ -52,14 +55,15 @@ module link_seq import xform_pkg::*; (
   output logic       sts_rx_full,
   output logic       sts_out_room,
   output logic       sts_e_ready,
-  output logic       sts_idle
+  output logic       sts_idle,
+  output logic       sts_w_ready
 );
 
   typedef enum logic [2:0] {
     S_IDLE,
     S_J1,
     S_J2,
-    S_WAIT_V16,
+    S_WAIT_NORM,
     S_J3,
     S_J4,
     S_CORRECTION
@@ -73,8 +77,9 @@ module link_seq import xform_pkg::*; (
 
   state_t     state;
   logic       launched;
-  logic       sum_pending;
-  logic       v16_pending;
+  logic       part2_first;
+  logic       norm_first;
+  logic [7:0] stream_words;
   logic       norm_finished;
   logic       jobs_finished;
   logic [1:0] blocks_open;
@@ -94,10 +99,11 @@ module link_seq import xform_pkg::*; (
   logic       block_finish;
   logic       rx_release;
 
-  // Count beats of each pass
+  // Count beats of each pass. Part 2 of the raw pass starts at beat 384.
   assign beat_last_raw = bc_valid && !bc_norm && (raw_count == 9'd511);
-  assign beat_last_jb = bc_valid && bc_norm && (norm_count == 9'd127);
   assign beat_last_norm = bc_valid && bc_norm && (norm_count == 9'd511);
+  assign part2_first = bc_valid && !bc_norm && (raw_count == 9'd384);
+  assign norm_first = bc_valid && bc_norm && (norm_count == 9'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -133,7 +139,7 @@ module link_seq import xform_pkg::*; (
         raw_mu <= cfg_mu;
         raw_half <= next_half;
       end
-      if ((state == S_IDLE) && sum_pending) begin
+      if ((state == S_IDLE) && part2_first) begin
         norm_jb <= raw_jb;
         norm_adapt <= raw_adapt;
         norm_mu <= raw_mu;
@@ -181,6 +187,22 @@ module link_seq import xform_pkg::*; (
     endcase
   end
 
+  // J1 and J3 start on their first input beat, and their stage 0
+  // butterfly n waits for words n and n + 64, which pair order writes
+  // as the words 2n and 2n + 1 of the stream.
+  assign job_stream = (state == S_J1) || (state == S_J3);
+  assign stage0_limit = stream_words[7:1];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stream_words <= '0;
+    end else if (((state == S_IDLE) && part2_first) || ((state == S_WAIT_NORM) && norm_first)) begin
+      stream_words <= '0;
+    end else if (stream_write) begin
+      stream_words <= stream_words + 8'd1;
+    end
+  end
+
   // Run J1 to J4 and the correction in turn
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -188,22 +210,16 @@ module link_seq import xform_pkg::*; (
       launched <= 1'b0;
       job_start <= 1'b0;
       correction_start <= 1'b0;
+      correction_owed <= 1'b0;
       out_block_ready <= 1'b0;
-      sum_pending <= 1'b0;
-      v16_pending <= 1'b0;
       jobs_finished <= 1'b0;
       norm_finished <= 1'b0;
       sts_e_ready <= 1'b0;
+      sts_w_ready <= 1'b1;
     end else begin
       job_start <= 1'b0;
       correction_start <= 1'b0;
       out_block_ready <= 1'b0;
-      if (sum_done) begin
-        sum_pending <= 1'b1;
-      end
-      if (v16_done) begin
-        v16_pending <= 1'b1;
-      end
       if (norm_done) begin
         norm_finished <= 1'b1;
       end
@@ -222,8 +238,7 @@ module link_seq import xform_pkg::*; (
       end
       case (state)
         S_IDLE: begin
-          if (sum_pending) begin
-            sum_pending <= sum_done;
+          if (part2_first) begin
             state <= S_J1;
             launched <= 1'b0;
           end
@@ -240,16 +255,17 @@ module link_seq import xform_pkg::*; (
             sts_e_ready <= 1'b1;
             launched <= 1'b0;
             if (norm_adapt) begin
-              state <= S_WAIT_V16;
+              correction_owed <= 1'b1;
+              sts_w_ready <= 1'b0;
+              state <= S_WAIT_NORM;
             end else begin
               jobs_finished <= 1'b1;
               state <= S_IDLE;
             end
           end
         end
-        S_WAIT_V16: begin
-          if (v16_pending) begin
-            v16_pending <= v16_done;
+        S_WAIT_NORM: begin
+          if (norm_first) begin
             state <= S_J3;
           end
         end
@@ -268,6 +284,8 @@ module link_seq import xform_pkg::*; (
         end
         S_CORRECTION: begin
           if (correction_done) begin
+            correction_owed <= 1'b0;
+            sts_w_ready <= 1'b1;
             jobs_finished <= 1'b1;
             state <= S_IDLE;
           end
@@ -354,7 +372,7 @@ module link_seq import xform_pkg::*; (
       sts_ready <= clear_done && !hold;
       sts_rx_full <= (rx_state[next_half] == H_FULL) && !bc_start;
       sts_out_room <= !out_busy[next_half] && !bc_start;
-      sts_idle <= (blocks_open == 2'd0) && (state == S_IDLE) && !sum_pending && !xf_busy
+      sts_idle <= (blocks_open == 2'd0) && (state == S_IDLE) && !xf_busy
                && !wunit_active && out_idle && !rx_pending;
     end
   end
@@ -363,8 +381,26 @@ module link_seq import xform_pkg::*; (
   assert property (@(posedge clk) disable iff (!rst_n)
     bc_start |-> ((rx_state[next_half] == H_FULL) && !out_busy[next_half] && (blocks_open != 2'd2)));
 
-  // Each block's J1 starts before the sum of the next block is complete
+  // The last sum of a block is written while its J1 runs
   assert property (@(posedge clk) disable iff (!rst_n)
-    sum_done |-> !sum_pending);
+    sum_done |-> (state == S_J1));
+
+  // Part 2 and the normalized pass find the engine idle
+  assert property (@(posedge clk) disable iff (!rst_n)
+    part2_first |-> ((state == S_IDLE) && !xf_busy && !correction_owed));
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    norm_first |-> (!xf_busy && ((state == S_IDLE) || (state == S_WAIT_NORM))));
+
+  // Part 1 carries references jb to jb + 2, and part 2 reference jb + 3 in
+  // pair order, as does reference jb of the normalized pass
+  assert property (@(posedge clk) disable iff (!rst_n)
+    (bc_valid && !bc_norm) |-> ((2'(bc_ref - raw_jb) == 2'd3) == (raw_count[8:7] == 2'b11)));
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    (bc_valid && !bc_norm && (raw_count[8:7] == 2'b11)) |-> (bc_addr == {raw_count[0], raw_count[6:1]}));
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    (bc_valid && bc_norm && (norm_count < 9'd128)) |-> ((bc_ref == norm_jb) && (bc_addr == {norm_count[0], norm_count[6:1]})));
 
 endmodule

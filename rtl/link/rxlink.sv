@@ -22,6 +22,7 @@ module rxlink import xform_pkg::*; #(
   output logic        sts_out_room,
   output logic        sts_e_ready,
   output logic        sts_idle,
+  output logic        sts_w_ready,
 
   input  logic        mbist_hold,
   input  logic        mbist_run,
@@ -68,7 +69,6 @@ module rxlink import xform_pkg::*; #(
   logic [3:0]         xform_tail;
 
   logic               beat_last_raw;
-  logic               beat_last_jb;
   logic               beat_last_norm;
   logic [1:0]         raw_jb;
   logic [1:0]         norm_jb;
@@ -76,10 +76,11 @@ module rxlink import xform_pkg::*; #(
   logic [4:0]         norm_mu;
   logic               clear_done;
   logic               sum_done;
-  logic               v16_done;
+  logic               stream_write;
   logic               norm_done;
   logic               correction_start;
   logic               correction_done;
+  logic               correction_owed;
   logic               wunit_active;
 
   logic               job_start;
@@ -91,6 +92,8 @@ module rxlink import xform_pkg::*; #(
   xf_dst_t            job_dst;
   logic [1:0]         job_dst_region;
   logic               job_dst_half;
+  logic               job_stream;
+  logic [6:0]         stage0_limit;
   logic               xf_busy;
   logic               xf_done;
   logic [XF_RESV-1:0] resv_a;
@@ -284,11 +287,11 @@ module rxlink import xform_pkg::*; #(
     .bc_valid        (bc_valid_q),
     .bc_norm         (bc_norm_q),
     .bc_ref          (bc_ref_q),
+    .bc_addr         (bc_addr_q),
     .cfg_adapt       (cfg_adapt_q),
     .cfg_mu          (cfg_mu_q),
     .hold            (mbist_hold_q || bist_active),
     .beat_last_raw   (beat_last_raw),
-    .beat_last_jb    (beat_last_jb),
     .beat_last_norm  (beat_last_norm),
     .raw_jb          (raw_jb),
     .norm_jb         (norm_jb),
@@ -296,10 +299,11 @@ module rxlink import xform_pkg::*; #(
     .norm_mu         (norm_mu),
     .clear_done      (clear_done),
     .sum_done        (sum_done),
-    .v16_done        (v16_done),
+    .stream_write    (stream_write),
     .norm_done       (norm_done),
     .correction_start(correction_start),
     .correction_done (correction_done),
+    .correction_owed (correction_owed),
     .wunit_active    (wunit_active),
     .job_start       (job_start),
     .job_inverse     (job_inverse),
@@ -310,6 +314,8 @@ module rxlink import xform_pkg::*; #(
     .job_dst         (job_dst),
     .job_dst_region  (job_dst_region),
     .job_dst_half    (job_dst_half),
+    .job_stream      (job_stream),
+    .stage0_limit    (stage0_limit),
     .xf_busy         (xf_busy),
     .xf_done         (xf_done),
     .rx_half_full    (rx_half_full),
@@ -322,7 +328,8 @@ module rxlink import xform_pkg::*; #(
     .sts_rx_full     (sts_rx_full),
     .sts_out_room    (sts_out_room),
     .sts_e_ready     (sts_e_ready),
-    .sts_idle        (sts_idle)
+    .sts_idle        (sts_idle),
+    .sts_w_ready     (sts_w_ready)
   );
 
   // Engine clock gates. Every engine keeps its clock through reset and for
@@ -387,6 +394,8 @@ module rxlink import xform_pkg::*; #(
     .job_dst_region(job_dst_region),
     .job_dst_half  (job_dst_half),
     .job_ref       (2'd0),
+    .job_stream    (job_stream),
+    .stage0_limit  (stage0_limit),
     .busy          (xf_busy),
     .done          (xf_done),
     .hold_last     (1'b0),
@@ -422,17 +431,17 @@ module rxlink import xform_pkg::*; #(
     .beat_exp0       (bc_exp0_q),
     .beat_exp1       (bc_exp1_q),
     .beat_last_raw   (beat_last_raw),
-    .beat_last_jb    (beat_last_jb),
     .beat_last_norm  (beat_last_norm),
     .raw_jb          (raw_jb),
     .norm_jb         (norm_jb),
     .norm_adapt      (norm_adapt),
     .norm_mu         (norm_mu),
+    .correction_owed (correction_owed),
     .correction_start(correction_start),
     .correction_done (correction_done),
     .clear_done      (clear_done),
     .sum_done        (sum_done),
-    .v16_done        (v16_done),
+    .stream_write    (stream_write),
     .norm_done       (norm_done),
     .active          (wunit_active),
     .fixed_announce_a(fixed_announce_a),

@@ -12,20 +12,20 @@ module wunit import xform_pkg::*; (
   input  logic [5:0]       beat_exp0,
   input  logic [5:0]       beat_exp1,
   input  logic             beat_last_raw,
-  input  logic             beat_last_jb,
   input  logic             beat_last_norm,
 
   input  logic [1:0]       raw_jb,
   input  logic [1:0]       norm_jb,
   input  logic             norm_adapt,
   input  logic [4:0]       norm_mu,
+  input  logic             correction_owed,
 
   input  logic             correction_start,
   output logic             correction_done,
 
   output logic             clear_done,
   output logic             sum_done,
-  output logic             v16_done,
+  output logic             stream_write,
   output logic             norm_done,
   output logic             active,
 
@@ -74,10 +74,11 @@ module wunit import xform_pkg::*; (
     logic       norm;
     logic       update;
     logic       first;
+    logic       y_read;
+    logic       y_write;
     logic       v16;
     logic       early;
     logic       last_raw;
-    logic       last_jb;
     logic       last_norm;
     logic [1:0] row;
     logic [6:0] word;
@@ -122,8 +123,10 @@ module wunit import xform_pkg::*; (
   logic [127:0]     w_hold;
   logic [127:0]     w_old;
   logic [3:0][31:0] w_new;
+  logic [1:0]       raw_order;
   logic [1:0][31:0] y_old;
   logic [1:0][31:0] y_held;
+  logic [1:0][31:0] y_part;
   logic [1:0][31:0] v16_held;
   logic [3:0][15:0] y_new;
   logic             stale_read;
@@ -150,17 +153,21 @@ module wunit import xform_pkg::*; (
     return v[15:0];
   endfunction
 
-  // Classify the beat in the edge register
+  // Classify the beat in the edge register. Part 1 of the raw pass sends
+  // references jb to jb+2 word by word, and their sums meet in y_part, so
+  // only the third writes Y. Part 2 (jb+3) reads Y and writes the final sum.
   assign valid[0] = beat_valid;
+  assign raw_order = beat_ref - raw_jb;
 
   always_comb begin
     beat_in.norm = beat_norm;
     beat_in.update = beat_norm && norm_adapt;
-    beat_in.first = !beat_norm && (beat_ref == raw_jb);
+    beat_in.first = !beat_norm && (raw_order == 2'd0);
+    beat_in.y_read = !beat_norm && (raw_order == 2'd3);
+    beat_in.y_write = !beat_norm && raw_order[1];
     beat_in.v16 = beat_norm && norm_adapt && (beat_ref == norm_jb);
     beat_in.early = valid[W_WRITE-W_READ] && beat[W_WRITE-W_READ].update;
     beat_in.last_raw = beat_last_raw;
-    beat_in.last_jb = beat_last_jb;
     beat_in.last_norm = beat_last_norm;
     beat_in.row = beat_ref;
     beat_in.word = beat_addr;
@@ -193,9 +200,9 @@ module wunit import xform_pkg::*; (
   // Announce store cycles XF_RESV ahead. E is read XF_RESV cycles after
   // the beat arrives, so its announcement comes from the edge register.
   assign fixed_announce_a = (beat_valid && beat_in.update)
-                 || (valid[Y_READ-XF_RESV] && !beat[Y_READ-XF_RESV].norm && !beat[Y_READ-XF_RESV].first);
+                 || (valid[Y_READ-XF_RESV] && beat[Y_READ-XF_RESV].y_read);
   assign fixed_announce_b = (valid[V16_WRITE-XF_RESV] && beat[V16_WRITE-XF_RESV].v16)
-                 || (valid[Y_WRITE-XF_RESV] && !beat[Y_WRITE-XF_RESV].norm);
+                 || (valid[Y_WRITE-XF_RESV] && beat[Y_WRITE-XF_RESV].y_write);
 
   // Clear both weight SRAMs after reset
   always_ff @(posedge clk or negedge rst_n) begin
@@ -399,16 +406,24 @@ module wunit import xform_pkg::*; (
     end
   end
 
-  // Sum Y: the first reference writes, the others accumulate
+  // Sum Y: the first reference starts it, the others accumulate
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      y_old[b] = y_held[b];
+      y_old[b] = beat[Y_WRITE-1].y_read ? y_held[b] : y_part[b];
     end
     for (int c = 0; c < 4; c++) begin
       if (beat[Y_WRITE-1].first) begin
         y_new[c] = sat16({partial[c][20], partial[c]});
       end else begin
         y_new[c] = sat16({partial[c][20], partial[c]} + {{6{y_old[c/2][16*(c%2)+15]}}, y_old[c/2][16*(c%2) +: 16]});
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (valid[Y_WRITE-1] && !beat[Y_WRITE-1].norm && !beat[Y_WRITE-1].y_read) begin
+      for (int b = 0; b < 2; b++) begin
+        y_part[b] <= {y_new[2*b+1], y_new[2*b]};
       end
     end
   end
@@ -425,13 +440,13 @@ module wunit import xform_pkg::*; (
         if (valid[E_READ-1] && beat[E_READ-1].update) begin
           fixed_rd_en[xf_bank(bin(beat[E_READ-1].word, b[0]))] <= 1'b1;
         end
-        if (valid[Y_READ-1] && !beat[Y_READ-1].norm && !beat[Y_READ-1].first) begin
+        if (valid[Y_READ-1] && beat[Y_READ-1].y_read) begin
           fixed_rd_en[xf_bank(bin(beat[Y_READ-1].word, b[0]))] <= 1'b1;
         end
         if (valid[V16_WRITE-1] && beat[V16_WRITE-1].v16) begin
           fixed_wr_en[xf_bank(bin(beat[V16_WRITE-1].word, b[0]))] <= 1'b1;
         end
-        if (valid[Y_WRITE-1] && !beat[Y_WRITE-1].norm) begin
+        if (valid[Y_WRITE-1] && beat[Y_WRITE-1].y_write) begin
           fixed_wr_en[xf_bank(bin(beat[Y_WRITE-1].word, b[0]))] <= 1'b1;
         end
       end
@@ -455,21 +470,22 @@ module wunit import xform_pkg::*; (
     end
   end
 
-  // Pass events on when the last write of each pass is issued
+  // Pass events on in the cycle of each write. A streamed transform counts
+  // the words of part 2 and of v16 as they are written.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sum_done <= 1'b0;
-      v16_done <= 1'b0;
+      stream_write <= 1'b0;
       norm_done <= 1'b0;
     end else begin
-      sum_done <= valid[Y_WRITE-1] && !beat[Y_WRITE-1].norm && beat[Y_WRITE-1].last_raw;
-      v16_done <= valid[V16_WRITE-1] && beat[V16_WRITE-1].v16 && beat[V16_WRITE-1].last_jb;
+      sum_done <= valid[Y_WRITE-1] && beat[Y_WRITE-1].y_write && beat[Y_WRITE-1].last_raw;
+      stream_write <= (valid[Y_WRITE-1] && beat[Y_WRITE-1].y_read) || (valid[V16_WRITE-1] && beat[V16_WRITE-1].v16);
       norm_done <= valid[W_WRITE-1] && beat[W_WRITE-1].norm && beat[W_WRITE-1].last_norm;
     end
   end
 
   assign active = (|valid[LAST:1]) || clear_active || correction_busy || correction_done || wmem_en
-               || (|fixed_rd_en) || (|fixed_wr_en) || sum_done || v16_done || norm_done;
+               || (|fixed_rd_en) || (|fixed_wr_en) || sum_done || stream_write || norm_done;
 
   // Weights of a row must be final before the next block filters with them
   always_comb begin
@@ -483,6 +499,10 @@ module wunit import xform_pkg::*; (
 
   assert property (@(posedge clk) disable iff (!rst_n)
     slot_raw |-> !stale_read);
+
+  // No raw beat reads the row whose correction is owed, started or not
+  assert property (@(posedge clk) disable iff (!rst_n)
+    slot_raw |-> !(correction_owed && (beat[W_RAW-1].row == norm_jb)));
 
   // Raw beats keep their distance from the normalized pass before them
   always_comb begin
@@ -511,10 +531,10 @@ module wunit import xform_pkg::*; (
 
   // One beat per store port cycle
   assert property (@(posedge clk) disable iff (!rst_n)
-    !(valid[E_READ-1] && beat[E_READ-1].update && valid[Y_READ-1] && !beat[Y_READ-1].norm));
+    !(valid[E_READ-1] && beat[E_READ-1].update && valid[Y_READ-1] && beat[Y_READ-1].y_read));
 
   assert property (@(posedge clk) disable iff (!rst_n)
-    !(valid[V16_WRITE-1] && beat[V16_WRITE-1].v16 && valid[Y_WRITE-1] && !beat[Y_WRITE-1].norm));
+    !(valid[V16_WRITE-1] && beat[V16_WRITE-1].v16 && valid[Y_WRITE-1] && beat[Y_WRITE-1].y_write));
 
   // Beats wait for the clear, and normalized beats come at most every other cycle
   assert property (@(posedge clk) disable iff (!rst_n)
