@@ -6,14 +6,14 @@ module tb_rxlink #(
   parameter int BLOCKS_PLAIN = 2,
   parameter int BLOCKS_ADAPT = 8,
   parameter int BLOCKS_STRESS = 2,
-  parameter int NORM_EXTRA = 2
+  parameter int NORM_EXTRA = 6
 );
   import rxlink_model::*;
-  import xform_pkg::XF_LAT;
+  import xform_pkg::*;
 
   localparam int BLOCKS = BLOCKS_PLAIN + BLOCKS_ADAPT + BLOCKS_STRESS;
   localparam int MU = 10;
-  localparam int LEAD_BEATS = 224;
+  localparam int POWER_CYCLES = 530;
 
   logic        clk;
   logic        rst_n;
@@ -32,6 +32,7 @@ module tb_rxlink #(
   logic        sts_out_room;
   logic        sts_e_ready;
   logic        sts_idle;
+  logic        sts_w_ready;
   logic        mbist_hold;
   logic        mbist_run;
   logic        mbist_done;
@@ -62,6 +63,7 @@ module tb_rxlink #(
     .sts_out_room(sts_out_room),
     .sts_e_ready (sts_e_ready),
     .sts_idle    (sts_idle),
+    .sts_w_ready (sts_w_ready),
     .mbist_hold  (mbist_hold),
     .mbist_run   (mbist_run),
     .mbist_done  (mbist_done),
@@ -90,8 +92,6 @@ module tb_rxlink #(
   int     errors;
   int     cycle;
   int     received;
-  int     start_cycle [$];
-  int     chain_start;
   int     model_mu;
   int     hold_cycle;
   logic   late_rx;
@@ -198,38 +198,105 @@ module tb_rxlink #(
     end
   end
 
-  // Timeline of each block, from its bc_start
-  logic e_ready_seen;
+  // Trace of each block, in cycles from its bc_start
+  int   block_start;
+  int   block_number;
+  int   last_norm_beat;
+  int   start_gap [BLOCKS];
   int   corrected_row;
   int   correction_end;
+  int   job_name;
+  logic e_ready_seen;
+  logic w_ready_seen;
+  logic raw_seen;
+  logic norm_seen;
+
+  initial begin
+    block_number = -1;
+    corrected_row = -1;
+  end
+
+  function automatic string job_text(int job);
+    case (job)
+      1:       return "J1";
+      2:       return "J2";
+      3:       return "J3";
+      default: return "J4";
+    endcase
+  endfunction
 
   always @(posedge clk) begin
-    e_ready_seen <= sts_e_ready;
-    if (rst_n) begin
+    if (!rst_n) begin
+      block_number <= -1;
+      corrected_row <= -1;
+    end else begin
+      e_ready_seen <= sts_e_ready;
+      w_ready_seen <= sts_w_ready;
+      raw_seen <= bc_valid && !bc_norm;
+      norm_seen <= bc_valid && bc_norm;
       if (bc_start) begin
-        start_cycle.push_back(cycle);
+        if (block_number >= 0) begin
+          start_gap[block_number] = cycle - block_start;
+        end
+        block_number <= block_number + 1;
+        block_start <= cycle;
+        $display("[%0d] TRACE block %0d bc_start, %0d cycles after the one before", cycle, block_number + 1,
+                 (block_number >= 0) ? cycle - block_start : 0);
       end
-      if (u_dut.u_seq.job_start && (u_dut.u_seq.state == 3'd1)) begin
-        chain_start = start_cycle.pop_front();
+      if (u_dut.bc_valid_q && !u_dut.bc_norm_q && (u_dut.u_seq.raw_count == 9'd0)) begin
+        $display("[%0d] TRACE %0d part 1 first beat", cycle, cycle - block_start);
+      end
+      if (u_dut.bc_valid_q && !u_dut.bc_norm_q && (u_dut.u_seq.raw_count == 9'd383)) begin
+        $display("[%0d] TRACE %0d part 1 last beat", cycle, cycle - block_start);
+      end
+      if (u_dut.bc_valid_q && !u_dut.bc_norm_q && (u_dut.u_seq.raw_count == 9'd384)) begin
+        $display("[%0d] TRACE %0d part 2 first beat", cycle, cycle - block_start);
+      end
+      if (u_dut.bc_valid_q && !u_dut.bc_norm_q && (u_dut.u_seq.raw_count == 9'd511)) begin
+        $display("[%0d] TRACE %0d part 2 last beat", cycle, cycle - block_start);
+      end
+      if (u_dut.bc_valid_q && u_dut.bc_norm_q && (u_dut.u_seq.norm_count == 9'd0)) begin
+        $display("[%0d] TRACE %0d normalized pass first beat", cycle, cycle - block_start);
+      end
+      if (u_dut.bc_valid_q && u_dut.bc_norm_q && (u_dut.u_seq.norm_count == 9'd511)) begin
+        $display("[%0d] TRACE %0d normalized pass last beat", cycle, cycle - block_start);
+      end
+      if (u_dut.job_start) begin
+        if (u_dut.job_dst == XD_ERROR) begin
+          job_name = 1;
+        end else if (u_dut.job_dst == XD_NATURAL) begin
+          job_name = 2;
+        end else if (u_dut.job_dst == XD_UPPER) begin
+          job_name = 3;
+        end else begin
+          job_name = 4;
+        end
+        $display("[%0d] TRACE %0d %s start", cycle, cycle - block_start, job_text(job_name));
+      end
+      if (u_dut.xf_done) begin
+        $display("[%0d] TRACE %0d %s end", cycle, cycle - block_start, job_text(job_name));
       end
       if (sts_e_ready && !e_ready_seen) begin
-        $display("[%0d] TIMELINE sts_e_ready at %0d", cycle, cycle - chain_start);
+        $display("[%0d] TRACE %0d sts_e_ready rises", cycle, cycle - block_start);
       end
-      if (u_dut.u_seq.launched && u_dut.xf_done && (u_dut.u_seq.state == 3'd4)) begin
-        $display("[%0d] TIMELINE J3 end at %0d", cycle, cycle - chain_start);
+      if (!sts_w_ready && w_ready_seen) begin
+        $display("[%0d] TRACE %0d sts_w_ready falls", cycle, cycle - block_start);
       end
-      if (u_dut.u_seq.launched && u_dut.xf_done && (u_dut.u_seq.state == 3'd5)) begin
-        $display("[%0d] TIMELINE J4 end at %0d", cycle, cycle - chain_start);
+      if (sts_w_ready && !w_ready_seen) begin
+        $display("[%0d] TRACE %0d sts_w_ready rises", cycle, cycle - block_start);
+      end
+      if (u_dut.correction_start) begin
+        $display("[%0d] TRACE %0d correction start", cycle, cycle - block_start);
       end
       if (u_dut.correction_done) begin
-        $display("[%0d] TIMELINE correction end at %0d", cycle, cycle - chain_start);
-        corrected_row = u_dut.norm_jb;
-        correction_end = cycle;
+        $display("[%0d] TRACE %0d correction end", cycle, cycle - block_start);
+        corrected_row <= u_dut.norm_jb;
+        correction_end <= cycle;
       end
-      if ((correction_end != 0) && bc_valid && !bc_norm && (bc_ref == 2'(corrected_row))) begin
-        $display("[%0d] TIMELINE row %0d filtered again %0d cycles after its correction", cycle,
+      if ((corrected_row >= 0) && bc_valid && !bc_norm && (bc_ref == 2'(corrected_row))) begin
+        $display("[%0d] TRACE row %0d filtered again %0d cycles after its correction", cycle,
                  corrected_row, cycle - correction_end);
-        correction_end = 0;
+        corrected_row <= -1;
       end
     end
   end
@@ -276,41 +343,67 @@ module tb_rxlink #(
     return sts_ready && sts_rx_full && sts_out_room;
   endfunction
 
-  // Raw pass, one beat a cycle in stage 3 order
-  task automatic raw_pass(int b);
-    $display("[%0d] TIMELINE block %0d first raw beat", cycle, b);
-    for (int r = 0; r < 4; r++) begin
-      int j;
-      int gap;
-      j = (b + r) % 4;
-      for (int q = 0; q < 64; q++) begin
-        for (int half = 0; half < 2; half++) begin
-          int a;
-          a = 64 * half + rev3(q);
-          bc_valid = 1'b1;
-          bc_norm = 1'b0;
-          bc_ref = 2'(j);
-          bc_addr = 7'(a);
-          bc_data = {pack(x[b][j][{a[6], 1'b1, a[5:0]}]), pack(x[b][j][{a[6], 1'b0, a[5:0]}])};
-          step();
-          idle_bus();
-        end
-      end
-      // The top needs about 234 cycles of its next transform between references
-      gap = (r == 3) ? 0 : 234 + $urandom_range(16);
-      repeat (gap) step();
+  // Every fourth block has gaps between its beats, the others run at full rate
+  function automatic bit sparse(int b);
+    return (b % 4) == 2;
+  endfunction
+
+  // Gap before the next raw beat: none where the top runs at full rate
+  task automatic beat_gap(bit dense);
+    if (!dense) begin
+      repeat ($urandom_range(3)) step();
     end
-    $display("[%0d] TIMELINE block %0d raw pass sent", cycle, b);
   endtask
 
-  // Normalized pass, starting the next block near its end
-  task automatic norm_pass(int b, bit allow_next, output bit next_started);
-    next_started = 1'b0;
+  task automatic raw_beat(int b, int j, int a);
+    bc_valid = 1'b1;
+    bc_norm = 1'b0;
+    bc_ref = 2'(j);
+    bc_addr = 7'(a);
+    bc_data = {pack(x[b][j][{a[6], 1'b1, a[5:0]}]), pack(x[b][j][{a[6], 1'b0, a[5:0]}])};
+    step();
+    idle_bus();
+  endtask
+
+  // Raw pass part 1: references jb to jb + 2, word by word
+  task automatic raw_part1(int b, bit dense);
+    for (int a = 0; a < 128; a++) begin
+      for (int r = 0; r < 3; r++) begin
+        raw_beat(b, (b + r) % 4, a);
+        beat_gap(dense);
+      end
+    end
+  endtask
+
+  // Raw pass part 2: reference jb + 3 in pair order, once sts_w_ready is seen
+  task automatic raw_part2(int b, bit dense);
+    int waited;
+    waited = 0;
+    while (!sts_w_ready) begin
+      step();
+      waited++;
+      if (waited > 20000) begin
+        $error("block %0d: sts_w_ready stayed low", b);
+        errors++;
+        break;
+      end
+    end
+    for (int c = 0; c < 128; c++) begin
+      raw_beat(b, (b + 3) % 4, 64 * (c % 2) + c / 2);
+      if (c != 127) begin
+        beat_gap(dense);
+      end
+    end
+  endtask
+
+  // Normalized pass, each reference in pair order, at most a beat every two cycles
+  task automatic norm_pass(int b, bit dense);
     for (int r = 0; r < 4; r++) begin
       int j;
       j = (b + r) % 4;
-      for (int a = 0; a < 128; a++) begin
-        int spacing;
+      for (int c = 0; c < 128; c++) begin
+        int a;
+        a = 64 * (c % 2) + c / 2;
         bc_valid = 1'b1;
         bc_norm = 1'b1;
         bc_ref = 2'(j);
@@ -318,19 +411,59 @@ module tb_rxlink #(
         bc_data = {pack(xn[b][j][{a[6], 1'b1, a[5:0]}]), pack(xn[b][j][{a[6], 1'b0, a[5:0]}])};
         bc_exp0 = 6'(exponent[b][{a[6], 1'b0, a[5:0]}]);
         bc_exp1 = 6'(exponent[b][{a[6], 1'b1, a[5:0]}]);
+        last_norm_beat = cycle;
         step();
         idle_bus();
-        spacing = 2 + $urandom_range(NORM_EXTRA);
-        for (int s = 1; s < spacing; s++) begin
-          if (allow_next && !next_started && (b + 1 < BLOCKS) && (128 * r + a >= 512 - LEAD_BEATS) && can_start()) begin
-            start_block(b + 1);
-            next_started = 1'b1;
-          end
-          step();
-          idle_bus();
+        if ((r != 3) || (c != 127)) begin
+          repeat (dense ? 1 : 1 + $urandom_range(NORM_EXTRA)) step();
         end
       end
     end
+  endtask
+
+  // One block as the top sends it, from bc_start to the last normalized beat
+  task automatic send_block(int b, bit dense, bit hold_before_norm);
+    int raw_end;
+    while (!can_start()) begin
+      step();
+    end
+    start_block(b);
+    step();
+    idle_bus();
+
+    // The first raw beat trails the last normalized one by at least XF_LAT + 1 cycles
+    while (cycle < last_norm_beat + XF_LAT + 1) begin
+      step();
+    end
+    if (!dense) begin
+      repeat ($urandom_range(10)) step();
+    end
+    raw_part1(b, dense);
+    raw_part2(b, dense);
+    raw_end = cycle;
+
+    // The top's power update runs before the normalized pass
+    while (!sts_e_ready || (cycle < raw_end + POWER_CYCLES)) begin
+      step();
+    end
+    if (hold_before_norm) begin
+      mbist_hold = 1'b1;
+      hold_cycle = cycle;
+      $display("[%0d] BIST hold raised, %0d samples received so far", cycle, received);
+    end
+    norm_pass(b, dense);
+  endtask
+
+  // Block time in steady state: the blocks with adaptation that run at full rate
+  task automatic report_block_time();
+    int largest;
+    largest = 0;
+    for (int b = BLOCKS_PLAIN + 1; b < BLOCKS - 1; b++) begin
+      if (!sparse(b) && !sparse(b - 1) && (start_gap[b] > largest)) begin
+        largest = start_gap[b];
+      end
+    end
+    $display("[%0d] largest block time at full rate with adaptation: %0d cycles", cycle, largest);
   endtask
 
   // Weights against the model
@@ -369,7 +502,6 @@ module tb_rxlink #(
   endtask
 
   initial begin
-    bit next_started;
     int wait_cycles;
     init();
     model = new();
@@ -409,33 +541,12 @@ module tb_rxlink #(
     end
     $display("[%0d] clear done after %0d cycles", cycle, wait_cycles);
 
-    next_started = 1'b0;
+    // Memory BIST is requested while the last block streams out
+    last_norm_beat = -100;
     for (int b = 0; b < BLOCKS; b++) begin
-      if (!next_started) begin
-        while (!can_start()) begin
-          step();
-        end
-        start_block(b);
-        step();
-        idle_bus();
-      end
-      // Stage 3 of the top's next transform starts after the normalized
-      // pass, so its first raw beat trails the last normalized one by at
-      // least XF_LAT + 1 cycles
-      repeat (XF_LAT - 1 + $urandom_range(10)) step();
-      raw_pass(b);
-      while (!sts_e_ready) begin
-        step();
-      end
-
-      // Request memory BIST while the last block streams out
-      if (b == BLOCKS - 1) begin
-        mbist_hold = 1'b1;
-        hold_cycle = cycle;
-        $display("[%0d] BIST hold raised, %0d samples received so far", cycle, received);
-      end
-      norm_pass(b, 1'b1, next_started);
+      send_block(b, !sparse(b), b == BLOCKS - 1);
     end
+    report_block_time();
 
     // The last block completes its weight update under the hold
     wait_cycles = 0;
@@ -493,15 +604,8 @@ module tb_rxlink #(
     while (!can_start()) begin
       step();
     end
-    start_block(0);
-    step();
-    idle_bus();
-    repeat (XF_LAT + $urandom_range(10)) step();
-    raw_pass(0);
-    while (!sts_e_ready) begin
-      step();
-    end
-    norm_pass(0, 1'b0, next_started);
+    last_norm_beat = -100;
+    send_block(0, 1'b1, 1'b0);
     wait_cycles = 0;
     while (!(sts_idle && (received == 128)) && (wait_cycles < 20000)) begin
       step();
