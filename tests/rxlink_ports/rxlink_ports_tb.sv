@@ -16,6 +16,7 @@ module rxlink_ports_tb;
   logic [5:0]  bc_exp1 = '0;
   logic [31:0] rx_tdata = '0;
   logic        rx_tvalid = 1'b0;
+  logic        cfg_adapt = 1'b1;
   wire         mbist_done;
   wire  [5:0]  mbist_fail;
   wire         sts_ready;
@@ -23,6 +24,7 @@ module rxlink_ports_tb;
   wire         sts_out_room;
   wire         sts_e_ready;
   wire         sts_idle;
+  wire         sts_w_ready;
   wire  [15:0] scan_out;
   wire         rx_tready;
   wire  [31:0] out_tdata;
@@ -39,13 +41,14 @@ module rxlink_ports_tb;
     .bc_data     (bc_data),
     .bc_exp0     (bc_exp0),
     .bc_exp1     (bc_exp1),
-    .cfg_adapt   (1'b1),
+    .cfg_adapt   (cfg_adapt),
     .cfg_mu      (5'd8),
     .sts_ready   (sts_ready),
     .sts_rx_full (sts_rx_full),
     .sts_out_room(sts_out_room),
     .sts_e_ready (sts_e_ready),
     .sts_idle    (sts_idle),
+    .sts_w_ready (sts_w_ready),
     .mbist_hold  (mbist_hold),
     .mbist_run   (mbist_run),
     .mbist_done  (mbist_done),
@@ -141,10 +144,6 @@ module rxlink_ports_tb;
     end
   end
 
-  function automatic int rev3(int q);
-    return ((q & 3) << 4) | (q & 12) | ((q >> 4) & 3);
-  endfunction
-
   task automatic beat(bit norm, int reference, int address, bit [63:0] data, int exponent0, int exponent1);
     bc_valid <= 1'b1;
     bc_norm <= norm;
@@ -162,6 +161,7 @@ module rxlink_ports_tb;
       "sts_idle":     return sts_idle;
       "sts_rx_full":  return sts_rx_full;
       "sts_out_room": return sts_out_room;
+      "sts_w_ready":  return sts_w_ready;
       default:        return sts_e_ready;
     endcase
   endfunction
@@ -178,13 +178,21 @@ module rxlink_ports_tb;
     end
   endtask
 
+  task automatic raw_beat(int block, int reference, int address);
+    beat(1'b0, reference, address,
+         {word(mix(block, reference, 2 * address + 1), 3000), word(mix(block, reference, 2 * address), 3000)}, 0, 0);
+  endtask
+
   // One block, its normalized beats a set number of cycles apart, or cut
   // short after a given number of them
   task automatic send_block(int block, int spacing, int norm_beats = 512);
     int reference;
+    int address;
     wait_for("sts_idle");
     wait_for("sts_rx_full");
     wait_for("sts_out_room");
+    if (sts_w_ready !== 1'b1)
+      fail("sts_w_ready is low in idle");
     @(posedge clk);
     bc_start <= 1'b1;
     bc_ref <= 2'(block);
@@ -192,26 +200,27 @@ module rxlink_ports_tb;
     bc_start <= 1'b0;
     @(posedge clk);
 
-    // Raw pass in the order of the last stage
-    for (int r = 0; r < 4; r++) begin
-      reference = (block + r) % 4;
-      for (int q = 0; q < 64; q++)
-        for (int h = 0; h < 2; h++)
-          beat(1'b0, reference, 64 * h + rev3(q),
-               {word(mix(block, reference, 2 * (64 * h + rev3(q)) + 1), 3000),
-                word(mix(block, reference, 2 * (64 * h + rev3(q))), 3000)}, 0, 0);
-    end
+    // Raw pass, part 1 word by word, part 2 in pair order
+    for (int a = 0; a < 128; a++)
+      for (int r = 0; r < 3; r++)
+        raw_beat(block, (block + r) % 4, a);
+    wait_for("sts_w_ready");
+    for (int c = 0; c < 128; c++)
+      raw_beat(block, (block + 3) % 4, 64 * (c % 2) + c / 2);
 
-    // Normalized pass
+    // Normalized pass, each reference in pair order
     wait_for("sts_e_ready");
+    if (sts_w_ready !== !cfg_adapt)
+      fail($sformatf("sts_w_ready is %b with sts_e_ready and adaptation %b", sts_w_ready, cfg_adapt));
     for (int r = 0; r < 4; r++) begin
       reference = (block + r) % 4;
-      for (int a = 0; a < 128; a++) begin
-        beat(1'b1, reference, a,
-             {word(mix(block + 100, reference, 2 * a + 1), 3000), word(mix(block + 100, reference, 2 * a), 3000)},
-             14 + int'(mix(block, reference, a) % 7), 14 + int'(mix(block, a, reference) % 7));
+      for (int c = 0; c < 128; c++) begin
+        address = 64 * (c % 2) + c / 2;
+        beat(1'b1, reference, address,
+             {word(mix(block + 100, reference, 2 * address + 1), 3000), word(mix(block + 100, reference, 2 * address), 3000)},
+             14 + int'(mix(block, reference, address) % 7), 14 + int'(mix(block, address, reference) % 7));
         repeat (spacing - 1) @(posedge clk);
-        if (128 * r + a + 1 == norm_beats)
+        if (128 * r + c + 1 == norm_beats)
           return;
       end
     end
@@ -269,6 +278,7 @@ module rxlink_ports_tb;
   initial begin
     int idle_plain;
     int idle_cut;
+    bit plain_done;
 
     $display("rxlink at its ports, clk period %0.2f ns", clk_period_ns);
 
@@ -321,6 +331,34 @@ module rxlink_ports_tb;
     $display("sts_idle rose %0d cycles after rst_n in idle, %0d after rst_n in a transform", idle_plain, idle_cut);
     if (idle_cut != idle_plain)
       fail("the transform engine did not stop at rst_n");
+
+    // A block without adaptation owes no correction, so sts_w_ready stays high
+    $display("a block without adaptation");
+    cfg_adapt = 1'b0;
+    rx_limit = 0;
+    pulse_reset();
+    rx_count = 0;
+    out_count = 0;
+    wait_ready();
+    rx_limit = 128;
+    plain_done = 1'b0;
+    fork
+      begin
+        send_block(0, 2);
+        wait_for("sts_idle");
+        plain_done = 1'b1;
+      end
+      begin
+        while (!plain_done) begin
+          @(posedge clk);
+          if (sts_w_ready !== 1'b1) begin
+            fail("sts_w_ready fell in a block without adaptation");
+            break;
+          end
+        end
+      end
+    join
+    cfg_adapt = 1'b1;
 
     // Compare passes that differ only in the spacing of normalized beats
     pass = 0;
