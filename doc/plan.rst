@@ -385,6 +385,14 @@ issues its stage 0 butterfly n only after the sums of words n and n+64 are
 written, which the pair order delivers in turn. J2 follows, and the link
 raises ``sts_e_ready``.
 
+The holding register keeps its sum across gaps in the broadcast, so the three
+beats of a word may be spread out but must not be interleaved with the beats
+of another word. To pace stage 0, the link counts the words of the stream as
+their writes reach the store and passes half the count to the engine, which
+issues butterfly n only while n is below it. A store word is readable from
+the cycle after its write, and the count adds a cycle, so the engine reads a
+pair at least two cycles after its second word was written.
+
 During the normalized pass every beat updates both weights of its word, a read
 and a write on each weight SRAM, so a beat takes two cycles. The beats of
 reference jb (the first 128) also write v16 into region 0. When adaptation is
