@@ -377,30 +377,44 @@ module link_seq import xform_pkg::*; (
     end
   end
 
+  // Assertions hold from the first reset of three cycles or more on. A
+  // random start state breaks them before it, and the reset synchronizer
+  // of one level can pulse its reset for up to two cycles from such a state.
+  logic [1:0] reset_cycles = 2'd0;
+  logic       reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (reset_cycles != 2'd3) begin
+      reset_cycles <= rst_n ? 2'd0 : reset_cycles + 2'd1;
+    end
+  end
+
+  assign reset_seen = reset_cycles == 2'd3;
+
   // A block starts only on a full receive half and a free output half
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     bc_start |-> ((rx_state[next_half] == H_FULL) && !out_busy[next_half] && (blocks_open != 2'd2)));
 
   // The last sum of a block is written while its J1 runs
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     sum_done |-> (state == S_J1));
 
   // Part 2 and the normalized pass find the engine idle
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     part2_first |-> ((state == S_IDLE) && !xf_busy && !correction_owed));
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     norm_first |-> (!xf_busy && ((state == S_IDLE) || (state == S_WAIT_NORM))));
 
   // Part 1 carries references jb to jb + 2, and part 2 reference jb + 3 in
   // pair order, as does reference jb of the normalized pass
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     (bc_valid && !bc_norm) |-> ((2'(bc_ref - raw_jb) == 2'd3) == (raw_count[8:7] == 2'b11)));
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     (bc_valid && !bc_norm && (raw_count[8:7] == 2'b11)) |-> (bc_addr == {raw_count[0], raw_count[6:1]}));
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     (bc_valid && bc_norm && (norm_count < 9'd128)) |-> ((bc_ref == norm_jb) && (bc_addr == {norm_count[0], norm_count[6:1]})));
 
 endmodule

@@ -456,22 +456,36 @@ module bcast import xform_pkg::*; (
                   || s_en || s_start || s1_valid || s1_start || s2_valid || s2_start
                   || mul_valid || mul_start || bc_valid || bc_start || norm_recent != '0;
 
+  // Assertions hold from the first reset of three cycles or more on. A
+  // random start state breaks them before it, and the reset synchronizer
+  // of one level can pulse its reset for up to two cycles from such a state.
+  logic [1:0] reset_cycles = 2'd0;
+  logic       reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (reset_cycles != 2'd3) begin
+      reset_cycles <= rst_n ? 2'd0 : reset_cycles + 2'd1;
+    end
+  end
+
+  assign reset_seen = reset_cycles == 2'd3;
+
   // Check the fixed schedule of both passes
-  mant_with_data: assert property (@(posedge clk) disable iff (!rst_n)
+  mant_with_data: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     (s2_valid && s2_norm) == pair_ready);
-  mant_in_range: assert property (@(posedge clk) disable iff (!rst_n)
+  mant_in_range: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     (s2_valid && s2_norm) |-> mant[0] <= UNITY && mant[1] <= UNITY);
-  raw_apart_from_norm: assert property (@(posedge clk) disable iff (!rst_n)
+  raw_apart_from_norm: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(s_go && raw_read));
-  raw_after_gap: assert property (@(posedge clk) disable iff (!rst_n)
+  raw_after_gap: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     (s_en && !s_norm) |-> norm_recent == '0);
-  start_alone: assert property (@(posedge clk) disable iff (!rst_n)
+  start_alone: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     s_start |-> !s_en);
-  raw_when_idle: assert property (@(posedge clk) disable iff (!rst_n)
+  raw_when_idle: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     blk_start |-> !raw_read && !raw_paused && !norm_busy && front_left == 10'd0);
-  resume_when_paused: assert property (@(posedge clk) disable iff (!rst_n)
+  resume_when_paused: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     raw_resume |-> raw_paused);
-  norm_when_idle: assert property (@(posedge clk) disable iff (!rst_n)
+  norm_when_idle: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     norm_go[1] |-> !norm_busy && front_left == 10'd0 && !raw_read && !raw_paused);
 
 endmodule

@@ -336,18 +336,32 @@ module top_seq import top_pkg::*; import xform_pkg::*; (
   assign idle = !xf_running && !xf_busy && pass_state == PASS_IDLE && !norm_busy && !bc_active
                 && !ref_busy && links_idle && !clearing;
 
+  // Assertions hold from the first reset of three cycles or more on. A
+  // random start state breaks them before it, and the reset synchronizer
+  // of one level can pulse its reset for up to two cycles from such a state.
+  logic [1:0] reset_cycles = 2'd0;
+  logic       reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (reset_cycles != 2'd3) begin
+      reset_cycles <= rst_n ? 2'd0 : reset_cycles + 2'd1;
+    end
+  end
+
+  assign reset_seen = reset_cycles == 2'd3;
+
   // Check the order of the phases of each S SRAM
-  xform_on_filled: assert property (@(posedge clk) disable iff (!rst_n)
+  xform_on_filled: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     xf_go |-> 2'(xf_block - blocks[1:0]) inside {2'd0, 2'd1});
-  start_on_spectra: assert property (@(posedge clk) disable iff (!rst_n)
+  start_on_spectra: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     go |-> 2'(xf_block - blocks[1:0]) inside {2'd1, 2'd2});
-  done_while_xform: assert property (@(posedge clk) disable iff (!rst_n)
+  done_while_xform: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     xf_done |-> xf_running && job_wait && smem_phase[xf_par] == SM_XFORM);
-  raw_in_order: assert property (@(posedge clk) disable iff (!rst_n)
+  raw_in_order: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     raw_done |-> pass_state == PASS_RAW2 && smem_phase[blk_par] == SM_RAW);
-  pwr_in_order: assert property (@(posedge clk) disable iff (!rst_n)
+  pwr_in_order: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     pwr_done |-> pass_state == PASS_POWER && smem_phase[blk_par] == SM_POWER);
-  fill_after_norm: assert property (@(posedge clk) disable iff (!rst_n)
+  fill_after_norm: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     norm_done |-> pass_state == PASS_NORM && smem_phase[blk_par] == SM_NORM);
 
 endmodule

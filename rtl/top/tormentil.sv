@@ -1041,15 +1041,29 @@ module tormentil import xform_pkg::*; import top_pkg::*; #(
     .out_tready  (out3_tready)
   );
 
+  // Assertions hold from the first reset of three cycles or more on. A
+  // random start state breaks them before it, and the reset synchronizer
+  // of one level can pulse its reset for up to two cycles from such a state.
+  logic [1:0] reset_cycles = 2'd0;
+  logic       reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (reset_cycles != 2'd3) begin
+      reset_cycles <= rst_core_n ? 2'd0 : reset_cycles + 2'd1;
+    end
+  end
+
+  assign reset_seen = reset_cycles == 2'd3;
+
   // Check the broadcast latency. Every beat leaves its S SRAM read and
   // reaches each bank output 5 cycles later, so the link's own edge
   // register is the sixth. A raw beat carries the word that was read.
   for (genvar link = 0; link < 4; link++) begin : g_latency
-    bank_latency: assert property (@(posedge clk) disable iff (!rst_core_n)
+    bank_latency: assert property (@(posedge clk) disable iff (!rst_core_n || !reset_seen)
       link_bc_valid[link] == $past(bc_s_en, 5));
-    bank_beat: assert property (@(posedge clk) disable iff (!rst_core_n)
+    bank_beat: assert property (@(posedge clk) disable iff (!rst_core_n || !reset_seen)
       link_bc_valid[link] |-> {link_bc_ref[link], link_bc_addr[link]} == $past(bc_s_addr, 5));
-    bank_raw_data: assert property (@(posedge clk) disable iff (!rst_core_n)
+    bank_raw_data: assert property (@(posedge clk) disable iff (!rst_core_n || !reset_seen)
       link_bc_valid[link] && !link_bc_norm[link] |-> link_bc_data[link] == $past(bc_s_rdata, 3));
   end
 
