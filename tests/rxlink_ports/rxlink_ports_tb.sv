@@ -275,10 +275,21 @@ module rxlink_ports_tb;
     $finish;
   end
 
+  // sts_w_ready in a block without adaptation
+  // A monitor of its own, since Verilator's coverage build fails on a fork
+  // inside this initial block.
+  bit watch_w_ready = 1'b0;
+
+  always @(posedge clk) begin
+    if (watch_w_ready && sts_w_ready !== 1'b1) begin
+      fail("sts_w_ready fell in a block without adaptation");
+      watch_w_ready = 1'b0;
+    end
+  end
+
   initial begin
     int idle_plain;
     int idle_cut;
-    bit plain_done;
 
     $display("rxlink at its ports, clk period %0.2f ns", clk_period_ns);
 
@@ -341,23 +352,10 @@ module rxlink_ports_tb;
     out_count = 0;
     wait_ready();
     rx_limit = 128;
-    plain_done = 1'b0;
-    fork
-      begin
-        send_block(0, 2);
-        wait_for("sts_idle");
-        plain_done = 1'b1;
-      end
-      begin
-        while (!plain_done) begin
-          @(posedge clk);
-          if (sts_w_ready !== 1'b1) begin
-            fail("sts_w_ready fell in a block without adaptation");
-            break;
-          end
-        end
-      end
-    join
+    watch_w_ready = 1'b1;
+    send_block(0, 2);
+    wait_for("sts_idle");
+    watch_w_ready = 1'b0;
     cfg_adapt = 1'b1;
 
     // Compare passes that differ only in the spacing of normalized beats
