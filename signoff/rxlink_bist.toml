@@ -1,10 +1,10 @@
 # Receive link partition under memory BIST
 include = "signoff/rxlink.toml"
 
-# Power over the first test of the bench's BIST run, from the rise of the
-# engines' run to DONE (72.63 to 113.67 us at 8 ns), so that the TAP set-up,
-# the traffic block and the second test do not dilute it
+# Power over the first test of the bench's BIST run, from the TAP update that
+# starts it to the last status read that still shows it running. The bench
+# prints both times, so the window follows each run of the netlist.
 [power]
 workload = "test=mbist,seed=2"
-from_ns = 72700
-to_ns = 113600
+from_ns = "mbist_start_ns"
+to_ns = "mbist_end_ns"

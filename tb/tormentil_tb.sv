@@ -724,6 +724,9 @@ module tormentil_tb;
 
   longint update_cycle = 0;
   longint capture_cycle = 0;
+  longint update_ns = 0;
+  longint capture_ns = 0;
+  longint running_ns = -1;
   int     received_at_update [4];
 
   task automatic tap_step(bit mode, bit data, output bit out);
@@ -752,6 +755,7 @@ module tormentil_tb;
     tap_step(1'b0, 1'b0, bit_out);
     tap_step(1'b0, 1'b0, bit_out);
     capture_cycle = cycle;
+    capture_ns = $time;
     for (int i = 0; i < length; i++) begin
       leave_shift = i == length - 1 || i + 1 == pause_after;
       tap_step(leave_shift, data_in[i], bit_out);
@@ -767,6 +771,7 @@ module tormentil_tb;
     tap_step(1'b1, 1'b0, bit_out);
     @(negedge tck);
     update_cycle = cycle;
+    update_ns = $time;
     received_at_update = received;
     tms = 1'b0;
     @(posedge tck);
@@ -801,16 +806,19 @@ module tormentil_tb;
   endtask
 
   // Poll DONE, then read status
+  // running_ns keeps the last capture that still showed the test running.
   task automatic wait_mbist(longint start, int limit_cycles, output bit [31:0] status, output longint cycles);
     bit [31:0] data;
     load_instruction(IR_MBIST_STATUS);
     cycles = -1;
+    running_ns = -1;
     forever begin
       tap_scan(1'b0, 2, 32'h0, data);
       if (data[0] === 1'b1) begin
         cycles = capture_cycle - start;
         break;
       end
+      running_ns = capture_ns;
       if (cycle - start > limit_cycles) begin
         fail($sformatf("memory BIST not done after %0d cycles", limit_cycles));
         break;
@@ -899,6 +907,7 @@ module tormentil_tb;
     bit [31:0] status;
     longint cycles;
     longint start;
+    longint start_ns;
 
     bring_up();
 
@@ -951,12 +960,21 @@ module tormentil_tb;
     expect_one_bit("MBIST_CTRL", 8'b0101_1010, 1'b0);
     tap_scan(1'b0, 1, 32'h1, data);
     start = update_cycle;
+    start_ns = update_ns;
     hold_later(start);
     reg_write(ADDR_MU, 32'd17);
     wait_mbist(start, 60000, status, cycles);
     $display("MBIST_STATUS 0x%08h after %0d cycles", status, cycles);
     if (cycles >= 0)
       $display("FIGURE mbist_cycles %0d", cycles);
+
+    // Give the span of the test for power, from its start to the last status that shows it running
+    if (running_ns > start_ns) begin
+      $display("FIGURE mbist_start_ns %0d", start_ns);
+      $display("FIGURE mbist_end_ns %0d", running_ns);
+    end else begin
+      fail("no status read showed memory BIST running");
+    end
     expect_mbist_pass(status);
     reg_expect(ADDR_STATUS, STATUS_HOLD | STATUS_BIST_DONE);
     reg_expect(ADDR_MU, 32'd17);
