@@ -247,11 +247,14 @@ verify-bad: $(VIEWS_ALL)
 	$(verify_bad)
 
 # Sign-off, partition first, since the top's run reads its verdict, then
-# the static IR drop of both levels under memory BIST
+# the static IR drop of both levels under memory BIST. The top draws each
+# partition at the power of the partition's own BIST run, which
+# scripts/bist_power.py carries into signoff/rxlink_bist_power.toml.
 signoff: gds $(PARTITION_VIEWS_tormentil)
 	$(SIGNOFF) signoff/rxlink.toml --out $(BUILD)/signoff/rxlink
 	$(SIGNOFF) signoff/tormentil.toml --out $(BUILD)/signoff/tormentil
 	$(SIGNOFF) signoff/rxlink_bist.toml --only power,ir --out $(BUILD)/signoff/rxlink_bist
+	python3 scripts/bist_power.py $(BUILD)/signoff/rxlink_bist/report.json signoff/rxlink_bist_power.toml
 	$(SIGNOFF) signoff/tormentil_bist.toml --only power,ir --out $(BUILD)/signoff/tormentil_bist
 	$(MAKE) --no-print-directory verify
 
