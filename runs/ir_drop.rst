@@ -71,12 +71,13 @@ BIST workload
 
 The BIST run of the bench (``test=mbist,seed=2``) also checks the TAP, runs
 traffic after a reset and starts a second test, so its power over the whole
-run understates the test. The BIST configurations count activity only from
-72.7 to 113.6 us, inside the first test, whose engines' ``run`` rises at
-72.63 us and whose DONE rises at 113.67 us in an RTL run of the bench. The
-top counts each partition with the partition's own BIST power
-(``power.macro_mw``), 31.57 mW on the layout of commit 42bcfd6 and 30.55 mW
-on that of commit 98472a0. The partition's run is that of ``u_link0`` in the
+run understates the test. The BIST configurations of these runs counted
+activity only from 72.7 to 113.6 us, inside the first test, whose engines'
+``run`` rises at 72.63 us and whose DONE rises at 113.67 us in an RTL run of
+the bench. The top counted each partition with the partition's own BIST
+power (``power.macro_mw``), 31.57 mW on the layout of commit 42bcfd6 and
+30.55 mW on that of commit 98472a0, typed in by hand. Both now come from
+the runs, as the last section describes. The partition's run is that of ``u_link0`` in the
 top's bench, and every link runs the same test in the same cycles.
 
 Final layouts
@@ -104,16 +105,67 @@ partition, workload        51.0         0.042%       0.021%       1.0%
 partition, memory BIST     30.55        0.035%       0.020%       1.0%
 =========================  ===========  ===========  ===========  ======
 
+Window and partition power from their runs
+==========================================
+
+Both figures that the BIST runs took by hand now come from the runs that
+produce them, at commit 4119759. The bench's ``mbist`` run prints the time
+of the TAP update that starts its first test (``mbist_start_ns``) and of the
+last status capture that still shows the test running (``mbist_end_ns``).
+Both BIST configurations name these figures as ``from_ns`` and ``to_ns``,
+so every power run counts activity over the test as that run saw it. The
+partition's BIST power reaches the top through
+``signoff/rxlink_bist_power.toml``, which ``scripts/bist_power.py`` writes
+from the partition's BIST power report. ``make signoff`` runs it between
+the two BIST runs, and it stops on a report that is missing, cannot be read
+or holds no passed power check (``tests/cases/bist_power/run.sh``, all three
+cases refused)::
+
+    bist power: the power check in tests/cases/bist_power/failed_power.json ended 'fail', not pass
+    bist power: /tmp/tmp.4eGLpM6Yqm/none.json is missing; run the partition's BIST power run first
+    bist power: /tmp/tmp.4eGLpM6Yqm/cut.json cannot be read: Expecting property name enclosed in double quotes: line 8 column 1 (char 120)
+
+On the layouts of commit 98472a0 (the same DEF as the typed figures) the
+three steps ran as ``make signoff`` orders them, with ``-D
+build=/var/cache/tormentil/build --only power,ir`` and the outputs in this
+branch's own build folder::
+
+    rxlink_bist     note: activity is counted from 72433 to 113783 ns of the run's 223683
+                    figures: power_mw=30.175
+    bist power: rxlink draws 30.175 mW under memory BIST, written to signoff/rxlink_bist_power.toml
+    tormentil_bist  note: activity is counted from 72533 to 113283 ns of the run's 223183
+                    drop/VDD 0.16483 % (at most 0.6), 1.98 mV at u_link2 (2891.6, 1166.34)
+                    drop/VSS 0.14592 % (at most 0.6), 1.75 mV at u_link2 (2891.6, 1165.92)
+
+=========================  ======================  ===========  ===========  ===========
+case                       window, ns              power, mW    VDD          VSS
+=========================  ======================  ===========  ===========  ===========
+partition, typed           72,700 to 113,600       30.55        0.035%       0.020%
+partition, from its run    72,433 to 113,783       30.18        0.035%       0.020%
+top, typed                 72,700 to 113,600       159.2        0.167%       0.148%
+top, from its run          72,533 to 113,283       157.5        0.165%       0.146%
+=========================  ======================  ===========  ===========  ===========
+
+The typed window lay inside the engines' run of an RTL run, and both ends of
+the new one lie a few dozen cycles outside it: the test starts about 25
+cycles after the TAP update, once HOLD has settled, and DONE reaches the TAP
+through a synchronizer. The partition's window is 1.1% longer, and its
+power 1.2% lower, than with the typed window. The top's netlist finishes
+the test in 5,181 cycles against 5,256 in the RTL, so the typed window ran
+about 300 ns past the top's test, while the new one ends with it. The top
+draws each partition at 30.18 mW instead of 30.55 mW. Every drop moved by
+less than 0.002 points, against limits of 0.6% and 1.0%.
+
 Open points
 ===========
 
-- The window is given in nanoseconds from an RTL run. The gate-level run
-  that sign-off times ended 500 ns sooner than the RTL run (223,183 against
-  223,683 ns), after the window, and the window must move if the bench
-  changes before the test. A bench figure for the test's start and end time
-  would remove both.
 - DRC was not run on the layout of commit 42bcfd6. The whole sign-off of
   both levels later ran it on the layouts of commit 98472a0, with the same
   grid, and passed.
-- The partition's BIST power at the top is entered by hand
-  (``power.macro_mw``) and must follow the partition's own BIST run.
+- Only ``--only power,ir`` was run for the figures above. The whole
+  sign-off was not repeated after the bench change, whose new lines are two
+  figures in the ``mbist`` run.
+- The committed ``signoff/rxlink_bist_power.toml`` holds the partition's
+  power on the layouts of commit 98472a0. A new partition layout moves it
+  at the next ``make signoff``, and the changed file is then committed with
+  that run's record.
