@@ -4,8 +4,10 @@ tormentil-sic design review
 
 The plan was reviewed against the requirements by reading alone, working
 concrete cases through it step by step and recomputing its budgets. Findings
-R1 to R14 come from the first review, and S1 to S6 from a second review of the
-revised plan. Each finding was shown with its failing case. The plan and the
+R1 to R14 come from the first review, S1 to S6 from a second review of the
+revised plan, and T1 to T8 from a third review of the block schedule for
+3,200 cycles at one lane (doc/plan.rst, sections Broadcast, Block schedule
+and Cycle budget), made before its RTL. Each finding was shown with its failing case. The plan and the
 specification were then fixed, or the row gives the reason for no change. A
 later change to the architecture is reviewed the same way and adds its rows
 here.
@@ -209,3 +211,96 @@ here.
        the capture constraints and the integration notes state.
      - Capture-mode constraints and the integration notes. No patterns are
        generated in the project.
+   * - T1
+     - A source at exactly the carrier rate, one sample every 25 cycles,
+       takes 3,175 cycles to fill its S SRAM, which then stays held through
+       the transforms and both passes, about 8,300 cycles at one lane. Two S
+       SRAMs then carry a block in about 4,150 cycles, not 3,200, and the
+       input stalls.
+     - serious
+     - The block time is stated for sources that deliver a block at up to
+       one sample a cycle once ``tready`` rises. A source at the carrier
+       rate needs an upstream buffer of about 95 samples, which the plan
+       (Cycle budget) and the interface notes (Block start rule) state.
+     - Workload run (``block_cycles``), whose inputs deliver in bursts
+   * - T2
+     - Stage 3 of a top transform writes two S words a butterfly through the
+       single S port, so a transform takes at least 662 cycles. With that
+       floor the S SRAM of block b is held over two block times for about
+       5,900 cycles, which leaves the top little margin under 3,200.
+     - minor
+     - The plan counts the top transform at 662 cycles and the S SRAM limit
+       at about 2,950 to 3,050 cycles a block, close to the links' chain;
+       the measured block time is the figure that counts.
+     - Workload run (``block_cycles``), and the top sequencer's assertions
+       that a transform starts only on a filled S SRAM and a block only on
+       complete spectra
+   * - T3
+     - Recounted with store port A shared between the normalized beats and
+       the engine's issue reads, the links' chain came to about 3,280
+       cycles, over the limit.
+     - serious
+     - J3 starts with the first normalized beat and J1 with the first beat
+       of part 2, each pacing stage 0 by the words already written, and
+       butterflies whose twiddles are whole quarter turns issue in one
+       cycle. The measured block time is 3,185 cycles (runs/block_time.rst).
+     - Workload run (``block_cycles``), the transform unit bench with the
+       stage 0 limit ignored (must fail), and the link's assertions on part
+       1, part 2 and pair order
+   * - T4
+     - The correction of W_jb and the raw beats of the next block share the
+       weight SRAMs. A raw beat of reference jb issued while the correction
+       was still writing could read a weight that was not yet corrected, and
+       a raw beat close behind the last normalized beat could read before
+       the weight unit wrote that beat's update.
+     - serious
+     - Part 2 (reference jb+3, the constrained reference of the block
+       before) waits for ``sts_w_ready`` from every link. The first raw beat
+       of a block reaches the links at least ``W_WRITE`` - ``W_RAW`` + 1
+       cycles (8) after the last normalized beat.
+     - The weight unit's assertions (no raw beat reads a row whose
+       correction is owed, raw beats keep their distance from the
+       normalized pass) in every bench run, and the workload run
+   * - T5
+     - A register write of ALPHA, DELTA, ADAPT or mu between the passes of a
+       block changed the update of a block already under way, since the
+       transforms and passes of two blocks now overlap. After reset,
+       ``sts_w_ready`` low would hold the first block's part 2 for ever.
+     - serious
+     - Configuration travels with the work of its block: the top samples
+       ALPHA and DELTA at the block's start and holds them until its
+       normalized pass ends; each link keeps ADAPT and mu for the block
+       being filtered and for the block still in its update. ``sts_w_ready``
+       is high after reset and stays high for a block without adaptation.
+     - The bench's registers run (configuration changed while blocks run,
+       each block checked against the model with the configuration of its
+       start), the partition port bench (a block without adaptation keeps
+       ``sts_w_ready`` high), and the bad-input case in which
+       ``sts_w_ready`` falls in every block, which that bench refuses
+   * - T6
+     - Memory BIST requested while the top transformed block b+1 for a block
+       that had not started could start with a transform still writing an
+       S SRAM.
+     - serious for test
+     - BIST needs the top idle: no transform, no pass and no arrival write.
+       HOLD lets a running transform sequence finish its four references and
+       a started block its passes, and then starts nothing more. Spectra of
+       a block that had not started are discarded.
+     - BIST-during-traffic run, and the mbist run
+   * - T7
+     - J3 writes c(t) into the receive half of block b, so releasing that
+       half at the end of J1 would let block b+2 overwrite it.
+     - minor
+     - A receive half is released when J4 of its block ends, or when J1 ends
+       if adaptation was disabled for that block.
+     - Partition unit bench (12 blocks against the model), and every bench
+       run
+   * - T8
+     - Text left from the earlier schedule: the transform jobs table still
+       said that stage 3 sends raw beats, and the start rule of finding S3
+       was still given as the block schedule.
+     - minor
+     - The plan's transform jobs table and the Block schedule section were
+       rewritten for the two sequences; the start rule with ``START_LEAD`` is
+       gone.
+     - Reading of the plan
