@@ -82,6 +82,7 @@ module xform import xform_pkg::*; #(
   logic [XF_RESV-1:0] need_s;
   logic [XF_RESV-1:0] need_m;
   logic [3:1]         issue_words;
+  logic [3:1][1:0]    issue_turns;
   logic               blocked;
   logic               issue;
 
@@ -90,6 +91,7 @@ module xform import xform_pkg::*; #(
   logic [XF_LAT-1:0][1:0] pipe_stage;
   logic [XF_LAT-1:0][5:0] pipe_bfly;
   logic [XF_LAT-1:0][3:1] pipe_words;
+  logic [4:0][3:1][1:0]   pipe_turns;
 
   // Reads
   logic [3:0]         read_en;
@@ -109,7 +111,6 @@ module xform import xform_pkg::*; #(
   logic [3:0][31:0]   operand;
   logic [3:0][31:0]   bfly_result;
   logic [3:0][31:0]   pipe_in;
-  logic [3:1][7:0]    turn_exponent;
   logic [3:0][31:0]   pipe_turned;
   logic [3:0][31:0]   pipe_data [4:XF_LAT-1];
   logic [3:1][16:0]   pipe_sum [4:3+SLOTS];
@@ -302,27 +303,36 @@ module xform import xform_pkg::*; #(
   assign done = done_q;
 
   // Track butterflies in flight
+  // The products and quarter turns of each butterfly travel with it, so
+  // that the lane and turn selects come straight from registers.
+  always_comb begin
+    for (int k = 1; k < 4; k++) begin
+      issue_turns[k] = 2'(twiddle_exponent(stage_q, bfly_q, k) >> 6);
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pipe_valid <= '0;
       pipe_stage <= '0;
       pipe_bfly  <= '0;
+      pipe_words <= '0;
+      pipe_turns <= '0;
     end else begin
       pipe_valid[0] <= issue;
       pipe_stage[0] <= stage_q;
       pipe_bfly[0]  <= bfly_q;
+      pipe_words[0] <= issue ? issue_words : '0;
+      pipe_turns[0] <= issue_turns;
       for (int o = 1; o < XF_LAT; o++) begin
         pipe_valid[o] <= pipe_valid[o-1];
         pipe_stage[o] <= pipe_stage[o-1];
         pipe_bfly[o]  <= pipe_bfly[o-1];
+        pipe_words[o] <= pipe_words[o-1];
       end
-    end
-  end
-
-  // Products of the butterflies in flight
-  always_comb begin
-    for (int o = 0; o < XF_LAT; o++) begin
-      pipe_words[o] = pipe_valid[o] ? product_words(pipe_stage[o], pipe_bfly[o]) : '0;
+      for (int o = 1; o < 5; o++) begin
+        pipe_turns[o] <= pipe_turns[o-1];
+      end
     end
   end
 
@@ -473,9 +483,8 @@ module xform import xform_pkg::*; #(
   always_comb begin
     pipe_turned = pipe_data[4];
     for (int k = 1; k < 4; k++) begin
-      turn_exponent[k] = twiddle_exponent(pipe_stage[4], pipe_bfly[4], k);
-      if (turn_exponent[k][5:0] == 6'd0) begin
-        pipe_turned[k] = quarter_turn(pipe_data[4][k], turn_exponent[k][7:6], inverse_q);
+      if (!pipe_words[4][k]) begin
+        pipe_turned[k] = quarter_turn(pipe_data[4][k], pipe_turns[4][k], inverse_q);
       end
     end
   end
