@@ -444,12 +444,60 @@ dict for {first second} $second_stage {
     }
     incr position
   }
-  if {$best < 0} {
-    error "scan stitch: no flop to exchange for [$first getName]"
+  if {$best >= 0} {
+    set swapped [lindex $target_group $best]
+    set target_group [lreplace $target_group $best $best $first_entry]
+    set source_group [lreplace $source_group $first_position $first_position $swapped]
+    lset groups $from $source_group
+    lset groups $to $target_group
+    continue
   }
-  set swapped [lindex $target_group $best]
-  set target_group [lreplace $target_group $best $best $first_entry]
-  set source_group [lreplace $source_group $first_position $first_position $swapped]
+
+  # No free flop of the domain in the second stage's group: take the
+  # second stage into the first stage's group instead
+  set second_position [lsearch -exact -index 0 $target_group $second]
+  set second_entry [lindex $target_group $second_position]
+  set position 0
+  foreach flop $source_group {
+    set inst [lindex $flop 0]
+    if {[lindex $flop 3] eq [lindex $second_entry 3] && ![dict exists $second_stage $inst]
+        && $inst ni [dict values $second_stage]} {
+      set length [distance [lrange $flop 1 2] [lrange $second_entry 1 2]]
+      if {$length < $best_length} {
+        set best $position
+        set best_length $length
+      }
+    }
+    incr position
+  }
+  if {$best < 0} {
+    # Nor in the first stage's group: take a flop of any domain from the
+    # second stage's group, which may cost the chain a lockup latch
+    set position 0
+    foreach flop $target_group {
+      set inst [lindex $flop 0]
+      if {![dict exists $second_stage $inst] && $inst ni [dict values $second_stage]} {
+        set length [distance [lrange $flop 1 2] [lrange $first_entry 1 2]]
+        if {$length < $best_length} {
+          set best $position
+          set best_length $length
+        }
+      }
+      incr position
+    }
+    if {$best < 0} {
+      error "scan stitch: no flop to exchange for [$first getName] or [$second getName]"
+    }
+    set swapped [lindex $target_group $best]
+    set target_group [lreplace $target_group $best $best $first_entry]
+    set source_group [lreplace $source_group $first_position $first_position $swapped]
+    lset groups $from $source_group
+    lset groups $to $target_group
+    continue
+  }
+  set swapped [lindex $source_group $best]
+  set source_group [lreplace $source_group $best $best $second_entry]
+  set target_group [lreplace $target_group $second_position $second_position $swapped]
   lset groups $from $source_group
   lset groups $to $target_group
 }
