@@ -39,12 +39,13 @@ module xform import xform_pkg::*; #(
   output logic [63:0]        beat_data
 );
 
-  // Cycles a butterfly of stages 0 to 2 holds the multipliers
+  // Most multiplier cycles that one butterfly takes
   localparam int SLOTS = (3 + LANES - 1) / LANES;
 
-  // History writes of XS_TOP go out straight from the S read data. Five
-  // cycles ahead of the stage writes, they never meet those of a butterfly
-  // issued two or three cycles apart.
+  // History writes of XS_TOP go out straight from the S read data, five
+  // cycles ahead of the stage writes. A butterfly issued five cycles after
+  // another would write both in one cycle, so its port B footprint holds it
+  // back a cycle.
   localparam int HISTORY_LAT = 3;
 
   // Stage s+1 reads a word at least 16 issues after the stage s butterfly
@@ -77,6 +78,7 @@ module xform import xform_pkg::*; #(
   logic [XF_RESV-1:0] need_b;
   logic [XF_RESV-1:0] need_s;
   logic [XF_RESV-1:0] need_m;
+  logic [3:1]         issue_words;
   logic               blocked;
   logic               issue;
 
@@ -84,7 +86,7 @@ module xform import xform_pkg::*; #(
   logic [XF_LAT-1:0]      pipe_valid;
   logic [XF_LAT-1:0][1:0] pipe_stage;
   logic [XF_LAT-1:0][5:0] pipe_bfly;
-  logic [XF_LAT-1:0]      mult;
+  logic [XF_LAT-1:0][3:1] pipe_words;
 
   // Reads
   logic [3:0]         read_en;
@@ -104,6 +106,8 @@ module xform import xform_pkg::*; #(
   logic [3:0][31:0]   operand;
   logic [3:0][31:0]   bfly_result;
   logic [3:0][31:0]   pipe_in;
+  logic [3:1][7:0]    turn_exponent;
+  logic [3:0][31:0]   pipe_turned;
   logic [3:0][31:0]   pipe_data [4:XF_LAT-1];
   logic [3:1][16:0]   pipe_sum [4:3+SLOTS];
   logic [7:0]         lane_exponent [LANES];
@@ -143,6 +147,56 @@ module xform import xform_pkg::*; #(
     endcase
   endfunction
 
+  // Outputs whose twiddle is not a whole number of quarter turns
+  function automatic logic [3:1] product_words(input logic [1:0] stage, input logic [5:0] bfly);
+    logic [3:1] words;
+    for (int k = 1; k < 4; k++) begin
+      words[k] = twiddle_exponent(stage, bfly, k) % 64 != 0;
+    end
+    return words;
+  endfunction
+
+  function automatic int product_count(input logic [3:1] words);
+    return int'(words[1]) + int'(words[2]) + int'(words[3]);
+  endfunction
+
+  // Output word of a butterfly's product m
+  function automatic int product_word(input logic [3:1] words, input int m);
+    int seen;
+    seen = 0;
+    for (int k = 1; k < 4; k++) begin
+      if (words[k]) begin
+        if (seen == m) begin
+          return k;
+        end
+        seen++;
+      end
+    end
+    return 3;
+  endfunction
+
+  // Product with the twiddle of e = 64 * turns, exact
+  // w(64) is (0, -16384) forward, so one turn swaps the parts and negates
+  // the new imaginary part (the real part when inverse). Negation
+  // saturates, because -(-32768) does not fit.
+  function automatic logic [31:0] quarter_turn(input logic [31:0] value, input logic [1:0] turns, input logic inverse);
+    logic signed [15:0] re;
+    logic signed [15:0] im;
+    logic               negate_re;
+    logic               negate_im;
+    re        = turns[0] ? value[31:16] : value[15:0];
+    im        = turns[0] ? value[15:0] : value[31:16];
+    negate_re = turns[1] ^ (turns[0] & inverse);
+    negate_im = turns[1] ^ (turns[0] & ~inverse);
+    if (negate_re) begin
+      re = xf_sat16(-34'(re));
+    end
+    if (negate_im) begin
+      im = xf_sat16(-34'(im));
+    end
+    return {im, re};
+  endfunction
+
   // Error sample sat16(d - y), by component
   function automatic logic [31:0] error_sample(input logic [31:0] received, input logic [31:0] estimate);
     logic signed [16:0] re;
@@ -153,6 +207,9 @@ module xform import xform_pkg::*; #(
   endfunction
 
   // Footprint of the next butterfly
+  // Each multiplier cycle serves LANES of the butterfly's products.
+  assign issue_words = product_words(stage_q, bfly_q);
+
   always_comb begin
     need_a = '0;
     need_b = '0;
@@ -166,7 +223,7 @@ module xform import xform_pkg::*; #(
     need_s[XF_LAT-1] = TOP && stage_q == 2'd3 && dst_q == XD_SMEM;
     need_s[XF_LAT] = TOP && stage_q == 2'd3 && dst_q == XD_SMEM;
     for (int j = 0; j < SLOTS; j++) begin
-      need_m[j] = stage_q != 2'd3;
+      need_m[j] = j * LANES < product_count(issue_words);
     end
   end
 
@@ -254,9 +311,10 @@ module xform import xform_pkg::*; #(
     end
   end
 
+  // Products of the butterflies in flight
   always_comb begin
     for (int o = 0; o < XF_LAT; o++) begin
-      mult[o] = pipe_valid[o] && pipe_stage[o] != 2'd3;
+      pipe_words[o] = pipe_valid[o] ? product_words(pipe_stage[o], pipe_bfly[o]) : '0;
     end
   end
 
@@ -370,24 +428,22 @@ module xform import xform_pkg::*; #(
   end
 
   // Twiddle multiplier lanes
-  // Lane l takes output j * LANES + l + 1 in multiplier cycle j, which
-  // starts four cycles after issue, and looks up its twiddle three cycles
-  // earlier. With three lanes stage 3 also passes through them, with the
-  // unit twiddle of exponent 0, so the pipe needs no bypass.
+  // Lane l takes product j * LANES + l of a butterfly in multiplier cycle
+  // j, which starts four cycles after issue, and looks up its twiddle
+  // three cycles earlier. The footprint on the multipliers keeps every
+  // other butterfly out of those cycles.
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      lane_exponent[l] = twiddle_exponent(pipe_stage[1], pipe_bfly[1], l + 1);
-      lane_operand[l]  = pipe_data[4][l+1];
-      lane_sum[l]      = pipe_sum[4][l+1];
+      lane_exponent[l] = twiddle_exponent(pipe_stage[1], pipe_bfly[1], product_word(pipe_words[1], l));
+      lane_operand[l]  = pipe_data[4][product_word(pipe_words[4], l)];
+      lane_sum[l]      = pipe_sum[4][product_word(pipe_words[4], l)];
       for (int j = 1; j < SLOTS; j++) begin
-        if (j * LANES + l < 3) begin
-          if (mult[1+j]) begin
-            lane_exponent[l] = twiddle_exponent(pipe_stage[1+j], pipe_bfly[1+j], j * LANES + l + 1);
-          end
-          if (mult[4+j]) begin
-            lane_operand[l] = pipe_data[4+j][j * LANES + l + 1];
-            lane_sum[l]     = pipe_sum[4+j][j * LANES + l + 1];
-          end
+        if (j * LANES + l < product_count(pipe_words[1+j])) begin
+          lane_exponent[l] = twiddle_exponent(pipe_stage[1+j], pipe_bfly[1+j], product_word(pipe_words[1+j], j * LANES + l));
+        end
+        if (j * LANES + l < product_count(pipe_words[4+j])) begin
+          lane_operand[l] = pipe_data[4+j][product_word(pipe_words[4+j], j * LANES + l)];
+          lane_sum[l]     = pipe_sum[4+j][product_word(pipe_words[4+j], j * LANES + l)];
         end
       end
     end
@@ -404,6 +460,18 @@ module xform import xform_pkg::*; #(
     );
   end
 
+  // Turn the outputs whose twiddle is a whole number of quarter turns
+  // Stage 3 and word 0 have exponent 0, which leaves them as they are.
+  always_comb begin
+    pipe_turned = pipe_data[4];
+    for (int k = 1; k < 4; k++) begin
+      turn_exponent[k] = twiddle_exponent(pipe_stage[4], pipe_bfly[4], k);
+      if (turn_exponent[k][5:0] == 6'd0) begin
+        pipe_turned[k] = quarter_turn(pipe_data[4][k], turn_exponent[k][7:6], inverse_q);
+      end
+    end
+  end
+
   // Carry the outputs to the write cycle, taking each product as it is done
   always_ff @(posedge clk) begin
     for (int k = 1; k < 4; k++) begin
@@ -413,13 +481,14 @@ module xform import xform_pkg::*; #(
       pipe_sum[o] <= pipe_sum[o-1];
     end
     pipe_data[4] <= pipe_in;
-    for (int o = 5; o < XF_LAT; o++) begin
+    pipe_data[5] <= pipe_turned;
+    for (int o = 6; o < XF_LAT; o++) begin
       pipe_data[o] <= pipe_data[o-1];
     end
     for (int l = 0; l < LANES; l++) begin
       for (int j = 0; j < SLOTS && 6 + j < XF_LAT; j++) begin
-        if (j * LANES + l < 3 && (SLOTS == 1 || mult[5+j])) begin
-          pipe_data[6+j][j * LANES + l + 1] <= lane_result[l];
+        if (j * LANES + l < product_count(pipe_words[5+j])) begin
+          pipe_data[6+j][product_word(pipe_words[5+j], j * LANES + l)] <= lane_result[l];
         end
       end
     end
@@ -447,8 +516,8 @@ module xform import xform_pkg::*; #(
   always_comb begin
     word_value = pipe_data[XF_LAT-1];
     for (int l = 0; l < LANES; l++) begin
-      if (SLOTS == 3 && mult[XF_LAT-1]) begin
-        word_value[2 * LANES + l + 1] = lane_result[l];
+      if (SLOTS == 3 && 2 * LANES + l < product_count(pipe_words[XF_LAT-1])) begin
+        word_value[product_word(pipe_words[XF_LAT-1], 2 * LANES + l)] = lane_result[l];
       end
     end
     if (pipe_stage[XF_LAT-1] == 2'd3 && dst_q == XD_ERROR) begin
@@ -592,14 +661,30 @@ module xform import xform_pkg::*; #(
     assign beat_data  = '0;
   end
 
+  // Assertions hold from the first reset of three cycles or more on. A
+  // random start state breaks them before it, and the reset synchronizer
+  // of one level can pulse its reset for up to two cycles from such a state.
+  logic [1:0] reset_cycles = 2'd0;
+  logic       reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (reset_cycles != 2'd3) begin
+      reset_cycles <= rst_n ? 2'd0 : reset_cycles + 2'd1;
+    end
+  end
+
+  assign reset_seen = reset_cycles == 2'd3;
+
   // Reserved port cycles and job handshake
-  a_resv_a: assert property (@(posedge clk) !(resv_a[0] && |st_rd_en));
-  a_resv_b: assert property (@(posedge clk) !(resv_b[0] && |st_wr_en));
-  a_start_idle: assert property (@(posedge clk) !(job_start && busy_q));
-  a_top_modes: assert property (@(posedge clk) job_start |-> TOP || (job_src != XS_TOP && job_dst != XD_SMEM));
+  a_resv_a: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(resv_a[0] && |st_rd_en));
+  a_resv_b: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(resv_b[0] && |st_wr_en));
+  a_start_idle: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(job_start && busy_q));
+  a_top_modes: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    job_start |-> TOP || (job_src != XS_TOP && job_dst != XD_SMEM));
 
   // Stage 3 reads region 0 in another order than XD_NATURAL and XD_UPPER
   // write it, so neither may write there.
-  a_dst_region: assert property (@(posedge clk) job_start && (job_dst == XD_NATURAL || job_dst == XD_UPPER) |-> job_dst_region != 2'd0);
+  a_dst_region: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    job_start && (job_dst == XD_NATURAL || job_dst == XD_UPPER) |-> job_dst_region != 2'd0);
 
 endmodule

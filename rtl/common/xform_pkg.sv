@@ -41,7 +41,9 @@ package xform_pkg;
   // resv_a and resv_b for a port cycle at t+f. The engine also keeps a
   // record of its own future port cycles and never books one twice, so a
   // mode that uses a port in two cycles issues at most every other cycle.
-  // Stages 0 to 2 also hold the multipliers for ceil(3/LANES) cycles.
+  // A butterfly of stages 0 to 2 also holds the multipliers for
+  // ceil(m/LANES) cycles, where m (0 to 3) counts its twiddles
+  // that are not a whole number of quarter turns.
   localparam int XF_RESV = 16;
   localparam int XF_LAT  = 8;
 

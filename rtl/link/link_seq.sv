@@ -359,12 +359,26 @@ module link_seq import xform_pkg::*; (
     end
   end
 
+  // Assertions hold from the first reset of three cycles or more on. A
+  // random start state breaks them before it, and the reset synchronizer
+  // of one level can pulse its reset for up to two cycles from such a state.
+  logic [1:0] reset_cycles = 2'd0;
+  logic       reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (reset_cycles != 2'd3) begin
+      reset_cycles <= rst_n ? 2'd0 : reset_cycles + 2'd1;
+    end
+  end
+
+  assign reset_seen = reset_cycles == 2'd3;
+
   // A block starts only on a full receive half and a free output half
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     bc_start |-> ((rx_state[next_half] == H_FULL) && !out_busy[next_half] && (blocks_open != 2'd2)));
 
   // Each block's J1 starts before the sum of the next block is complete
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     sum_done |-> !sum_pending);
 
 endmodule

@@ -103,19 +103,33 @@ module link_store import xform_pkg::*; (
     end
   end
 
+  // Assertions hold from the first reset of three cycles or more on. A
+  // random start state breaks them before it, and the reset synchronizer
+  // of one level can pulse its reset for up to two cycles from such a state.
+  logic [1:0] reset_cycles = 2'd0;
+  logic       reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (reset_cycles != 2'd3) begin
+      reset_cycles <= rst_n ? 2'd0 : reset_cycles + 2'd1;
+    end
+  end
+
+  assign reset_seen = reset_cycles == 2'd3;
+
   // No bank port has two clients in one cycle
   for (genvar d = 0; d < 4; d++) begin : g_check
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
       (2'(xf_rd_en[d]) + 2'(fixed_rd_en[d]) + 2'(correction_gnt && correction_a[d]) + 2'(out_gnt && out_a[d])) <= 2'd1);
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
       (2'(xf_wr_en[d]) + 2'(fixed_wr_en[d]) + 2'(rx_gnt && rx_b[d])) <= 2'd1);
   end
 
   // The fixed client uses a port exactly when it announced it
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     (|fixed_rd_en) == resv_a[0]);
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     (|fixed_wr_en) == resv_b[0]);
 
 endmodule

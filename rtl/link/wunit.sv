@@ -471,6 +471,20 @@ module wunit import xform_pkg::*; (
   assign active = (|valid[LAST:1]) || clear_active || correction_busy || correction_done || wmem_en
                || (|fixed_rd_en) || (|fixed_wr_en) || sum_done || v16_done || norm_done;
 
+  // Assertions hold from the first reset of three cycles or more on. A
+  // random start state breaks them before it, and the reset synchronizer
+  // of one level can pulse its reset for up to two cycles from such a state.
+  logic [1:0] reset_cycles = 2'd0;
+  logic       reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (reset_cycles != 2'd3) begin
+      reset_cycles <= rst_n ? 2'd0 : reset_cycles + 2'd1;
+    end
+  end
+
+  assign reset_seen = reset_cycles == 2'd3;
+
   // Weights of a row must be final before the next block filters with them
   always_comb begin
     stale_read = correction_busy && (correction_row == beat[W_RAW-1].row);
@@ -481,7 +495,7 @@ module wunit import xform_pkg::*; (
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     slot_raw |-> !stale_read);
 
   // Raw beats keep their distance from the normalized pass before them
@@ -494,33 +508,33 @@ module wunit import xform_pkg::*; (
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     (beat_valid && !beat_norm) |-> !raw_too_soon);
 
   // A beat reads its word {j, a} in both weight SRAMs, one bin from each
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     slot_raw |=> (wmem_en && !wmem_we && (wmem_addr == {beat[W_RAW].row, beat[W_RAW].word})));
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     slot_read |=> (wmem_en && !wmem_we && (wmem_addr == {beat[W_READ].row, beat[W_READ].word})));
 
   // One user per weight SRAM cycle
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     (3'(clear_active) + 3'(slot_raw) + 3'(slot_read) + 3'(slot_early) + 3'(slot_write)
      + 3'(correction_rd) + 3'(correction_wr)) <= 3'd1);
 
   // One beat per store port cycle
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(valid[E_READ-1] && beat[E_READ-1].update && valid[Y_READ-1] && !beat[Y_READ-1].norm));
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(valid[V16_WRITE-1] && beat[V16_WRITE-1].v16 && valid[Y_WRITE-1] && !beat[Y_WRITE-1].norm));
 
   // Beats wait for the clear, and normalized beats come at most every other cycle
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     beat_valid |-> clear_done);
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(beat_valid && beat_norm && valid[1] && beat[1].norm));
 
 endmodule

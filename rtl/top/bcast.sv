@@ -394,14 +394,28 @@ module bcast import xform_pkg::*; (
                   || sched != '0 || s_en || s1_valid || s2_valid || norm_done
                   || r1_valid || r2_valid || mul_valid || bc_valid || bc_start || start_pend;
 
+  // Assertions hold from the first reset of three cycles or more on. A
+  // random start state breaks them before it, and the reset synchronizer
+  // of one level can pulse its reset for up to two cycles from such a state.
+  logic [1:0] reset_cycles = 2'd0;
+  logic       reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (reset_cycles != 2'd3) begin
+      reset_cycles <= rst_n ? 2'd0 : reset_cycles + 2'd1;
+    end
+  end
+
+  assign reset_seen = reset_cycles == 2'd3;
+
   // Check the fixed schedule of the normalized pass
-  mant_with_data: assert property (@(posedge clk) disable iff (!rst_n)
+  mant_with_data: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     s2_valid == pair_ready);
-  mant_in_range: assert property (@(posedge clk) disable iff (!rst_n)
+  mant_in_range: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     s2_valid |-> mant[0] <= UNITY && mant[1] <= UNITY);
-  raw_apart_from_norm: assert property (@(posedge clk) disable iff (!rst_n)
+  raw_apart_from_norm: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(s2_valid && r2_valid));
-  norm_when_idle: assert property (@(posedge clk) disable iff (!rst_n)
+  norm_when_idle: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     norm_go[1] |-> !norm_busy && front_left == 10'd0);
 
 endmodule

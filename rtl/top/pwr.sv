@@ -456,12 +456,26 @@ module pwr import xform_pkg::*; (
 
   assign w_done = w_valid && wr_gnt[w_bank];
 
+  // Assertions hold from the first reset of three cycles or more on. A
+  // random start state breaks them before it, and the reset synchronizer
+  // of one level can pulse its reset for up to two cycles from such a state.
+  logic [1:0] reset_cycles = 2'd0;
+  logic       reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (reset_cycles != 2'd3) begin
+      reset_cycles <= rst_n ? 2'd0 : reset_cycles + 2'd1;
+    end
+  end
+
+  assign reset_seen = reset_cycles == 2'd3;
+
   // Check the buffer and the fixed-latency stages
-  sums_bounded: assert property (@(posedge clk) disable iff (!rst_n)
+  sums_bounded: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     owed <= 3'(DEPTH));
-  queue_bounded: assert property (@(posedge clk) disable iff (!rst_n)
+  queue_bounded: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     queue_count <= 3'(QUEUE) && pending <= 3'(QUEUE + 2));
-  start_when_idle: assert property (@(posedge clk) disable iff (!rst_n)
+  start_when_idle: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     start |-> !running);
 
 endmodule

@@ -149,10 +149,24 @@ module ref_in import top_pkg::*; (
   assign ref_full = {&delivered[1], &delivered[0]};
   assign busy = wr_en;
 
+  // Assertions hold from the first reset of three cycles or more on. A
+  // random start state breaks them before it, and the reset synchronizer
+  // of one level can pulse its reset for up to two cycles from such a state.
+  logic [1:0] reset_cycles = 2'd0;
+  logic       reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (reset_cycles != 2'd3) begin
+      reset_cycles <= rst_n ? 2'd0 : reset_cycles + 2'd1;
+    end
+  end
+
+  assign reset_seen = reset_cycles == 2'd3;
+
   // Check that a sample only goes to an S SRAM that is filling
-  write_to_filling: assert property (@(posedge clk) disable iff (!rst_n)
+  write_to_filling: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     |grant |-> smem_phase[out_count[pick][7]] == SM_FILL && !delivered[out_count[pick][7]][pick]);
-  clear_when_full: assert property (@(posedge clk) disable iff (!rst_n)
+  clear_when_full: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     blk_start |-> ref_full[blk_par]);
 
 endmodule

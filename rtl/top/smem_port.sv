@@ -91,18 +91,32 @@ module smem_port import top_pkg::*; (
   assign pwr_rdata = mem_rdata[pwr_sel_copy];
   assign bc_rdata = mem_rdata[bc_sel];
 
+  // Assertions hold from the first reset of three cycles or more on. A
+  // random start state breaks them before it, and the reset synchronizer
+  // of one level can pulse its reset for up to two cycles from such a state.
+  logic [1:0] reset_cycles = 2'd0;
+  logic       reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (reset_cycles != 2'd3) begin
+      reset_cycles <= rst_n ? 2'd0 : reset_cycles + 2'd1;
+    end
+  end
+
+  assign reset_seen = reset_cycles == 2'd3;
+
   // Check that every access comes from the owner and no port is driven twice
-  ref_owns: assert property (@(posedge clk) disable iff (!rst_n)
+  ref_owns: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     ref_en |-> phase[ref_sel] == SM_FILL);
-  xform_owns: assert property (@(posedge clk) disable iff (!rst_n)
+  xform_owns: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     xf_en |-> phase[xf_sel] == SM_XFORM);
-  power_owns: assert property (@(posedge clk) disable iff (!rst_n)
+  power_owns: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     pwr_en |-> phase[pwr_sel] == SM_POWER);
-  bcast_owns: assert property (@(posedge clk) disable iff (!rst_n)
+  bcast_owns: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     bc_en |-> phase[bc_sel] == SM_NORM);
-  port0_single: assert property (@(posedge clk) disable iff (!rst_n)
+  port0_single: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     $onehot0(request[0]));
-  port1_single: assert property (@(posedge clk) disable iff (!rst_n)
+  port1_single: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     $onehot0(request[1]));
 
 endmodule

@@ -258,14 +258,28 @@ module top_seq import top_pkg::*; #(
 
   assign idle = state == BLK_IDLE && !norm_busy && !bc_active && !ref_busy && links_idle && !clearing;
 
+  // Assertions hold from the first reset of three cycles or more on. A
+  // random start state breaks them before it, and the reset synchronizer
+  // of one level can pulse its reset for up to two cycles from such a state.
+  logic [1:0] reset_cycles = 2'd0;
+  logic       reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (reset_cycles != 2'd3) begin
+      reset_cycles <= rst_n ? 2'd0 : reset_cycles + 2'd1;
+    end
+  end
+
+  assign reset_seen = reset_cycles == 2'd3;
+
   // Check the order of the phases of each S SRAM
-  fill_after_norm: assert property (@(posedge clk) disable iff (!rst_n)
+  fill_after_norm: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     norm_done |-> smem_phase[norm_half] == SM_NORM);
-  start_on_filled: assert property (@(posedge clk) disable iff (!rst_n)
+  start_on_filled: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     go |-> smem_phase[blocks[0]] == SM_FILL);
-  done_while_xform: assert property (@(posedge clk) disable iff (!rst_n)
+  done_while_xform: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     xf_done |-> state == BLK_XFORM && job_wait);
-  pwr_in_order: assert property (@(posedge clk) disable iff (!rst_n)
+  pwr_in_order: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     pwr_done |-> state == BLK_POWER);
 
 endmodule

@@ -80,12 +80,26 @@ module top_store (
     end
   end
 
+  // Assertions hold from the first reset of three cycles or more on. A
+  // random start state breaks them before it, and the reset synchronizer
+  // of one level can pulse its reset for up to two cycles from such a state.
+  logic [1:0] reset_cycles = 2'd0;
+  logic       reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (reset_cycles != 2'd3) begin
+      reset_cycles <= rst_n ? 2'd0 : reset_cycles + 2'd1;
+    end
+  end
+
+  assign reset_seen = reset_cycles == 2'd3;
+
   // Check that the engine honors the reservations and the stream clients take turns
-  no_fixed_conflict: assert property (@(posedge clk) disable iff (!rst_n)
+  no_fixed_conflict: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     (xf_rd_en & fx_rd_en) == 4'b0);
-  no_stream_overlap: assert property (@(posedge clk) disable iff (!rst_n)
+  no_stream_overlap: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(|clr_wr_req && (|pwr_wr_req || |pwr_rd_req)));
-  power_apart_from_fixed: assert property (@(posedge clk) disable iff (!rst_n)
+  power_apart_from_fixed: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(|fx_rd_en && |pwr_rd_req));
 
 endmodule

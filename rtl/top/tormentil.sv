@@ -68,7 +68,7 @@ module tormentil import xform_pkg::*; import top_pkg::*; #(
 
   // Cycles that stages 0 to 2 of a block's first transform take while the
   // normalized pass of the previous block reserves every other port A cycle
-  // (385 with two or three lanes, 767 with one), plus margin
+  // (385 with two or three lanes, about 640 with one), plus margin
   localparam int START_LEAD = (LANES == 1) ? 832 : 448;
 
   logic               rst_core_n;
@@ -1032,6 +1032,20 @@ module tormentil import xform_pkg::*; import top_pkg::*; #(
     .out_tready  (out3_tready)
   );
 
+  // Assertions hold from the first reset of three cycles or more on. A
+  // random start state breaks them before it, and the reset synchronizer
+  // of one level can pulse its reset for up to two cycles from such a state.
+  logic [1:0] reset_cycles = 2'd0;
+  logic       reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (reset_cycles != 2'd3) begin
+      reset_cycles <= rst_core_n ? 2'd0 : reset_cycles + 2'd1;
+    end
+  end
+
+  assign reset_seen = reset_cycles == 2'd3;
+
   // Check the broadcast latency. Every beat leaves the S SRAM access (a raw
   // write or a normalized read) and reaches each bank output 5 cycles later,
   // so the link's own edge register is the sixth.
@@ -1039,23 +1053,23 @@ module tormentil import xform_pkg::*; import top_pkg::*; #(
 
   assign beat_access = beat_valid | bc_s_en;
 
-  raw_beat_is_write: assert property (@(posedge clk) disable iff (!rst_core_n)
+  raw_beat_is_write: assert property (@(posedge clk) disable iff (!rst_core_n || !reset_seen)
     beat_valid |-> xf_sm_en && xf_sm_we);
-  bank0_latency: assert property (@(posedge clk) disable iff (!rst_core_n)
+  bank0_latency: assert property (@(posedge clk) disable iff (!rst_core_n || !reset_seen)
     link_bc_valid[0] == $past(beat_access, 5));
-  bank0_raw_data: assert property (@(posedge clk) disable iff (!rst_core_n)
+  bank0_raw_data: assert property (@(posedge clk) disable iff (!rst_core_n || !reset_seen)
     $past(beat_valid, 5) |-> link_bc_data[0] == $past(beat_data, 5));
-  bank1_latency: assert property (@(posedge clk) disable iff (!rst_core_n)
+  bank1_latency: assert property (@(posedge clk) disable iff (!rst_core_n || !reset_seen)
     link_bc_valid[1] == $past(beat_access, 5));
-  bank1_raw_data: assert property (@(posedge clk) disable iff (!rst_core_n)
+  bank1_raw_data: assert property (@(posedge clk) disable iff (!rst_core_n || !reset_seen)
     $past(beat_valid, 5) |-> link_bc_data[1] == $past(beat_data, 5));
-  bank2_latency: assert property (@(posedge clk) disable iff (!rst_core_n)
+  bank2_latency: assert property (@(posedge clk) disable iff (!rst_core_n || !reset_seen)
     link_bc_valid[2] == $past(beat_access, 5));
-  bank2_raw_data: assert property (@(posedge clk) disable iff (!rst_core_n)
+  bank2_raw_data: assert property (@(posedge clk) disable iff (!rst_core_n || !reset_seen)
     $past(beat_valid, 5) |-> link_bc_data[2] == $past(beat_data, 5));
-  bank3_latency: assert property (@(posedge clk) disable iff (!rst_core_n)
+  bank3_latency: assert property (@(posedge clk) disable iff (!rst_core_n || !reset_seen)
     link_bc_valid[3] == $past(beat_access, 5));
-  bank3_raw_data: assert property (@(posedge clk) disable iff (!rst_core_n)
+  bank3_raw_data: assert property (@(posedge clk) disable iff (!rst_core_n || !reset_seen)
     $past(beat_valid, 5) |-> link_bc_data[3] == $past(beat_data, 5));
 
 endmodule

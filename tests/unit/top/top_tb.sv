@@ -69,6 +69,7 @@ module top_tb #(
   longint last_norm_cycle = -10;
   bit     raw_seen[4][128];
   longint hold_cycle = 0;
+  bit     reset_applied = 1'b0;
 
   tormentil #(
     .LANES(LANES)
@@ -305,7 +306,7 @@ module top_tb #(
   always_ff @(posedge clk) begin
     cycle <= cycle + 1;
     for (int i = 0; i < 4; i++) begin
-      if (rst_n && out_tvalid[i] && out_tready[i]) begin
+      if (reset_applied && rst_n && out_tvalid[i] && out_tready[i]) begin
         automatic int b = out_count[i] / 128;
         automatic int t = out_count[i] % 128;
         if (b >= blocks) begin
@@ -327,7 +328,7 @@ module top_tb #(
 
   // Broadcast: check every beat at the bank outputs against the model
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_applied && rst_n) begin
       for (int i = 1; i < 4; i++) begin
         if (dut.link_bc_start[i] !== dut.link_bc_start[0] || dut.link_bc_valid[i] !== dut.link_bc_valid[0]
             || (dut.link_bc_valid[0] && (dut.link_bc_data[i] !== dut.link_bc_data[0]
@@ -463,9 +464,12 @@ module top_tb #(
 
     // Reset every domain. Let the reset synchronizers settle high first, so
     // that their outputs fall and every asynchronous reset sees an edge.
+    // Judge nothing before it, because INIT=2 starts the design from a
+    // random state.
     repeat (3) @(posedge clk);
     #1;
     rst_n = 1'b0;
+    reset_applied = 1'b1;
     reg_rst_n = 1'b0;
     trst_n = 1'b0;
     repeat (12) @(posedge clk);

@@ -550,6 +550,22 @@ module xform_tb import xform_pkg::*; #(
     end
   endtask
 
+  // Feed one full-scale butterfly (stage 0, n = 32) and zeros elsewhere,
+  // so that output 2 saturates to -32768 and its quarter turn must negate
+  // it to 32767. The zeros keep later stages from hiding a wrong value
+  // behind saturation.
+  task automatic full_scale();
+    int cycles;
+    for (int i = 0; i < 256; i++) begin
+      bank_mem[bank_of(i)][addr_of(2, i)] = '0;
+    end
+    for (int i = 0; i < 4; i++) begin
+      bank_mem[bank_of(32 + 64 * i)][addr_of(2, 32 + 64 * i)] = i % 2 == 0 ? 32'h80008000 : 32'h7fff7fff;
+    end
+    run_job("full", XS_REGION, 2, 0, XD_NATURAL, 1, 0, 0, 1'b0, 1'b0, 0, 0, cycles);
+    run_job("full", XS_REGION, 2, 0, XD_NATURAL, 3, 0, 0, 1'b1, 1'b0, 0, 0, cycles);
+  endtask
+
   initial begin
     int cycles;
     int jobs;
@@ -608,6 +624,7 @@ module xform_tb import xform_pkg::*; #(
     run_job("J2", XS_HALF, 3, 1, XD_NATURAL, 2, 0, 0, 1'b0, 1'b1, 40, 0, cycles);
 
     round_trip();
+    full_scale();
 
     // Random legal jobs
     for (int n = 0; n < jobs; n++) begin
