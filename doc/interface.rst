@@ -79,8 +79,8 @@ A block starts when all of the following hold:
 - every link has a free half of its output buffer
 - the clear after reset has ended and no memory BIST is requested
 - CTRL.RUN is set
-- the top's transform engine is idle, and the normalized pass of the previous
-  block has at most ``START_LEAD`` cycles left
+- the top has transformed the block's references, and the normalized pass of
+  the previous block has ended
 
 One stalled stream therefore stalls every link. STALLS counts the cycles in
 which a block was due but a stream had not delivered it or an output had no
@@ -100,6 +100,11 @@ Each input buffers two blocks, the oldest one still in use and the next one.
 When both are present the input lowers ``tready`` until the older block frees
 its half. The cycle in which that happens depends on the block schedule, so a
 source must follow ``tready`` and must not expect a fixed pattern.
+
+The block time of 3,200 cycles holds for sources that deliver a block at up
+to one sample a cycle once ``tready`` rises. A source fixed at the carrier
+rate (one sample every 25 cycles) sees ``tready`` low for part of every
+block and needs an upstream buffer of about 95 samples to keep its rate.
 
 An output raises ``tvalid`` once samples of a block are ready and holds each
 sample until it is transferred. It withdraws a presented sample only when
