@@ -20,41 +20,43 @@ the counted core is the core less the four partitions and the keep-out. The
 floorplan stage starts from the synthesized cell area, counts each flop at
 the size of its scan twin (the swap adds 14.5 um2 a flop), and multiplies the
 result by the growth from the clock tree and the repairs between synthesis
-and the final layout: 1.175 in a partition (15 to 20% on IHP) and 1.12 at the
-top, as measured on its routed layout. The height follows from a fixed width
-and is rounded up to whole rows of 3.78 um. The figures below are those of
-the layouts of commit 9f3adc4, and the utilization is measured on the placed
-layout and on the ECO's layout.
+and the final layout. The growth of each level is measured, as the ECO
+layout's standard cell area over the synthesized area with scan, and set in
+``flow/settings/`` with the run that gave it: 1.132 in a partition and 1.183
+at the top, both from the build of commit 4288971. The outline is always
+derived from the synthesis area times this factor over 62%, so that an RTL
+change moves the outline with the cells. The height follows from a fixed
+width and is rounded up to whole rows of 3.78 um. The figures below are
+those of the layouts built with these factors on the RTL of commit 4288971,
+and the utilization is measured on the ECO's layout.
 
 ===============================  ==============  ==============
 figure                           ``rxlink``      ``tormentil``
 ===============================  ==============  ==============
-synthesized cells                33,171          36,134
-scan flops                       5,752           6,440
 cell area with scan, um2         624,460         686,671
-growth                           1.175           1.12
-after growth, um2                733,741         769,071
+growth                           1.132           1.183
 SRAMs (2 x 1P, 4 x 2P), um2      685,271         685,271
-counted core at 62%, um2         2,288,729       2,345,713
-core, um                         1,080.00 x      4,520.64 x
-                                 2,120.58        2,615.76
 die, um                          1,100.16 x      4,625.28 x
-                                 2,143.26        2,721.60
-placed utilization               58.8%           60.1%
-final utilization                60.8%           63.6%
+                                 2,105.46        2,698.92
+final cell area, um2             709,926         790,489
+final utilization                62.0%           61.1%
 ===============================  ==============  ==============
+
+The top's own growth moves with its band. With the band of 430.8 um that a
+growth of 1.12 gave, the top's repairs added 18.3% to the cell area, and
+with the band of 446.0 um that 1.183 gives, 15.1%.
 
 At the top the width is that of the partition row, and the height is the
 strip (40 um), the partitions and the band above them. The band takes the
 larger of two heights. By area it is (counted core + partitions + keep-out)
-/ core width - strip - partition height, 430.8 um. By contents it is the
+/ core width - strip - partition height, 446.0 um. By contents it is the
 stack of a 2P pair, two SRAMs (2 x 136.97 um) around a transform band of
 at least 120 um, with a halo of 20 um above the partitions, 413.9 um. The
 band is therefore set by area, and the transform band takes the rest of its
-height (134.1 um). The band is denser than the level as a whole, because the
+height (149.2 um). The band is denser than the level as a whole, because the
 strip and the channels count in the core but hold only buffers. Outside the
-SRAMs and the keep-out, its cells cover 59.5% of it when placed and 65.8%
-on the ECO's layout (804,369 of 1,222,763 um2).
+SRAMs and the keep-out, its cells cover 60.8% of it on the ECO's layout
+(785,064 of 1,291,115 um2).
 
 The band cannot be made taller for its wires without leaving the level's
 window. A band of 443.9 um, with a transform band of 150 um, left 703 tracks
@@ -62,7 +64,7 @@ of overflow at global route against 3,107 at 413.9 um, but the level came
 to 56.3% on the final layout.
 
 The check in ``scripts/check_floorplan.py`` accepts 53 to 65% on a placed
-layout and 59 to 65% on the final one. The placed window starts lower
+layout and 61 to 63% on the final (ECO) one. The placed window starts lower
 because the clock tree and the later repairs are still to come.
 
 Partition

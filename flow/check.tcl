@@ -4,7 +4,7 @@ set level $::env(LEVEL)
 set build $::env(BUILD_DIR)
 set input $::env(INPUT)
 set layout $build/$input.def
-set stage [expr {$input in {route final} ? "final" : "placed"}]
+set stage [expr {$input in {route final eco} ? "final" : "placed"}]
 set partition_lef build/rxlink/views/rxlink.lef
 if {[info exists ::env(RXLINK_LEF)]} {
   set partition_lef $::env(RXLINK_LEF)

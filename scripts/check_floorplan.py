@@ -11,8 +11,10 @@ import odb  # noqa: E402
 
 UTILIZATION = 0.62
 # A placed layout has not yet had the clock tree and the later repairs,
-# which add about 15% of cell area, so its window starts lower.
-WINDOW = {"placed": (0.53, 0.65), "final": (0.59, 0.65)}
+# which add about 15% of cell area, so its window starts lower. The final
+# layout must land within one point of the target, as the outline is
+# derived from the synthesis area times each level's measured growth.
+WINDOW = {"placed": (0.53, 0.65), "final": (0.61, 0.63)}
 TOP_LAYER = {"rxlink": "Metal5", "tormentil": "TopMetal1"}
 SUPPLY_LAYER = {"rxlink": "TopMetal1", "tormentil": "TopMetal2"}
 PAIRS = {

@@ -2,7 +2,12 @@
 
 # Outline
 set target_utilization 0.62
-set area_growth 1.175
+# Growth from the synthesized cells with scan to the ECO layout's cells,
+# measured on the build of commit 4288971: 706,925 um2 placed against
+# 624,460 um2 synthesized. The outline follows from the synthesis area
+# times this factor over the target, so an RTL change moves it with the
+# cells.
+set area_growth 1.132
 set core_width 1080.0
 set core_margin 10.0
 

@@ -4,9 +4,12 @@
 # The core counted for utilization is the core less the partitions and
 # the keep-out.
 set target_utilization 0.62
-# Growth from the synthesized cells with scan to the final layout, as
-# measured on the top's routed layout
-set area_growth 1.12
+# Growth from the synthesized cells with scan to the ECO layout's cells,
+# measured on the build of commit 4288971: 812,242 um2 placed against
+# 686,671 um2 synthesized. The outline follows from the synthesis area
+# times this factor over the target, so an RTL change moves it with the
+# cells.
+set area_growth 1.183
 # The margin holds the supply ring: its offset, two 20 um rails and the gap.
 set core_margin 52.0
 set channel_width 40.0
