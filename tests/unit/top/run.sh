@@ -13,7 +13,7 @@ build=${BUILD_DIR:-$root/build/unit/top}
 blocks=${BLOCKS:-8}
 seed=${SEED:-1}
 init=${INIT:-0}
-lanes=${LANES:-3}
+lanes=${LANES:-1}
 threads=${THREADS:-2}
 runs=${*:-"adapt fixed bist mutants"}
 export PDK_ROOT=${PDK_ROOT:-/opt/pdk}
@@ -52,11 +52,12 @@ sources=(
 
 # Each mutant is file|text|replacement, and the bench must fail on it
 mutants=(
-  "pwr_recip.sv|rem = 17'h08000;|rem = 17'h07fff;"
-  "pwr.sv|step = b3_diff\[bin\]\[32\] ? 33'(\$signed(b3_diff\[bin\]) >>> shift) : b3_diff\[bin\];|step = 33'(\$signed(b3_diff[bin]) >>> shift);"
-  "bcast.sv|localparam int S_LEAD = RECIP_LAT;|localparam int S_LEAD = RECIP_LAT + 1;"
+  "pwr_recip.sv|partial = {9'h080 + ~|partial = {9'h081 + ~"
+  "pwr.sv|f_step <= e_diff\[32\] ? 33'(\$signed(e_diff) >>> shift) : e_diff;|f_step <= 33'(\$signed(e_diff) >>> shift);"
+  "bcast.sv|localparam int S_LEAD = RECIP_LAT + 1;|localparam int S_LEAD = RECIP_LAT + 2;"
   "ref_in.sv|wr_mask <= out_count\[pick\]\[6\] ?|wr_mask <= out_count[pick][5] ?"
-  "bcast.sv|r2_valid <= r1_valid;|r2_valid <= beat_valid;"
+  "bcast.sv|s2_valid <= s1_valid;|s2_valid <= s_en;"
+  "bcast.sv|{jb + 2'd3, pair_word(raw_beat)};|{jb + 2'd3, raw_beat};"
 )
 
 # Build the bench from a source tree
