@@ -32,6 +32,9 @@ module tormentil_tb;
   // Hold check from START update
   localparam int HOLD_CYCLES = 64;
 
+  // Longest time between two blocks of one link, at back-to-back input
+  localparam int BLOCK_LIMIT = 3200;
+
   // Clear window after rst_n
   localparam int CLEAR_MIN = 480;
   localparam int CLEAR_MAX = 640;
@@ -893,6 +896,9 @@ module tormentil_tb;
              block_done[0][0], block_done[0][1], block_done[0][2], block_done[0][BLOCKS - 1]);
     if (least_received() >= BLOCKS * 128)
       $display("FIGURE block_cycles %0d", largest);
+    if (largest > BLOCK_LIMIT)
+      fail($sformatf("a link took %0d cycles for a block, over the %0d that the specification allows",
+                     largest, BLOCK_LIMIT));
 
     // Check stalls stay near zero
     reg_read(ADDR_STALLS, stalls);
