@@ -28,6 +28,10 @@
 # final.gds in KLayout (-rd level, def, out). flow/check.tcl holds a
 # placed level to the floorplan and scan targets, and exits 1 on a miss.
 #
+# scripts/mode_sdc.tcl writes each mode's constraints as plain SDC for the
+# final layout, and scripts/handoff.py collects every level's views in
+# build/handoff/ and lists them in its MANIFEST.
+#
 # A stage runs again only when the content of one of its inputs or its
 # command changes. The hash of both stands in build/<level>/<stage>.key,
 # which is rewritten only when it differs.
@@ -182,7 +186,7 @@ $(foreach stage,$(STAGES),$(eval $(stage): $(foreach level,$(LEVELS),$(BUILD)/$(
 
 # Views, from the stage that VIEW_STAGE names
 define view_rules
-$(BUILD)/$(1)/views.key: flow/views.tcl $(FLOW_COMMON) $(BUILD)/$(1)/$(VIEW_STAGE).odb constraints/$(1).sdc FORCE
+$(BUILD)/$(1)/views.key: flow/views.tcl $(FLOW_COMMON) $(BUILD)/$(1)/$(VIEW_STAGE).odb constraints/$(1).sdc $(if $(PARTITION_VIEWS_$(1)),$(BUILD)/rxlink/views.key) FORCE
 	$$(call stamp,$$(filter-out FORCE,$$^),$(1) $(VIEW_STAGE) $$(TOOL_VERSIONS))
 
 $(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/views.key
@@ -206,13 +210,27 @@ $(foreach level,$(LEVELS),$(eval $(call view_rules,$(level))))
 
 gds: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds)
 
-# Hand-off views: GDS, LEF, Liberty, netlist, SPEF and SDC of each level
-views: gds $(foreach level,$(LEVELS),$(BUILD)/$(level)/views/$(level).lef)
-	@for level in $(LEVELS); do \
-	  mkdir -p $(BUILD)/handoff/$$level; \
-	  cp $(BUILD)/$$level/final.gds constraints/$$level.sdc $(BUILD)/$$level/views/* $(BUILD)/handoff/$$level/; \
-	  echo "views: $(BUILD)/handoff/$$level"; \
+# Plain SDC of each mode
+MODES := func shift capture bist
+define sdc_rules
+$(BUILD)/$(1)/sdc.key: scripts/mode_sdc.tcl $(BUILD)/$(1)/views.key constraints/$(1).sdc FORCE
+	$$(call stamp,$$(filter-out FORCE,$$^),$(1) sdc $$(TOOL_VERSIONS))
+
+$(BUILD)/$(1)/sdc/$(1)_func.sdc: $(BUILD)/$(1)/sdc.key $(BUILD)/$(1)/views/$(1).lef
+	@mkdir -p $$(@D)
+	@for mode in $(MODES); do \
+	  echo "sdc: $(1) $$$$mode"; \
+	  LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) INPUT=$(VIEW_STAGE) VIEWS=$(BUILD)/$(1)/views SDC_MODE=$$$$mode SDC_OUT=$$(@D)/$(1)_$$$$mode.sdc \
+	    $$(call layout,scripts/mode_sdc.tcl,$$(@D)/$(1)_$$$$mode.log) > /dev/null || { echo "sdc: $(1) $$$$mode failed, see $$(@D)/$(1)_$$$$mode.log"; exit 1; }; \
 	done
+endef
+$(foreach level,$(LEVELS),$(eval $(call sdc_rules,$(level))))
+
+# Hand-off views of both levels in one folder, with their manifest
+HANDOFF := $(BUILD)/handoff
+SDC_ALL := $(foreach level,$(LEVELS),$(BUILD)/$(level)/sdc/$(level)_func.sdc)
+views: gds $(foreach level,$(LEVELS),$(BUILD)/$(level)/views/$(level).lef) $(SDC_ALL)
+	python3 scripts/handoff.py --build $(BUILD) --out $(HANDOFF) --stage $(VIEW_STAGE) $(LEVELS)
 
 # Constraints and taps on each level's placed layout
 early: $(foreach level,$(LEVELS),$(BUILD)/$(level)/place.def)
