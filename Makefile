@@ -30,7 +30,8 @@
 #
 # scripts/mode_sdc.tcl writes each mode's constraints as plain SDC for the
 # final layout, and scripts/handoff.py collects every level's views in
-# build/handoff/ and lists them in its MANIFEST.
+# build/handoff/ and lists them in its MANIFEST. scripts/views_check.sh
+# holds the views to the layouts they came from.
 #
 # A stage runs again only when the content of one of its inputs or its
 # command changes. The hash of both stands in build/<level>/<stage>.key,
@@ -232,6 +233,11 @@ SDC_ALL := $(foreach level,$(LEVELS),$(BUILD)/$(level)/sdc/$(level)_func.sdc)
 views: gds $(foreach level,$(LEVELS),$(BUILD)/$(level)/views/$(level).lef) $(SDC_ALL)
 	python3 scripts/handoff.py --build $(BUILD) --out $(HANDOFF) --stage $(VIEW_STAGE) $(LEVELS)
 
+# Views against the layouts they came from
+.PHONY: views-check
+views-check: views
+	$(VERIFY_ENV) scripts/views_check.sh
+
 # Constraints and taps on each level's placed layout
 early: $(foreach level,$(LEVELS),$(BUILD)/$(level)/place.def)
 	@for level in $(LEVELS); do \
@@ -260,7 +266,7 @@ netlist-bist: $(VIEWS_ALL)
 	$(netlist_bist)
 flat-timing: $(VIEWS_ALL)
 	$(flat_timing)
-verify: scan-shift xcheck netlist-bist flat-timing
+verify: scan-shift xcheck netlist-bist flat-timing views-check
 verify-bad: $(VIEWS_ALL)
 	$(verify_bad)
 
