@@ -267,8 +267,9 @@ netlist-bist: $(VIEWS_ALL)
 flat-timing: $(VIEWS_ALL)
 	$(flat_timing)
 verify: scan-shift xcheck netlist-bist flat-timing views-check
-verify-bad: $(VIEWS_ALL)
+verify-bad: $(VIEWS_ALL) views
 	$(verify_bad)
+	$(VERIFY_ENV) tests/cases/views_bad/run.sh
 
 # Sign-off, partition first, since the top's run reads its verdict, then
 # the static IR drop of both levels under memory BIST. The top draws each

@@ -284,16 +284,19 @@ def read_liberty(path):
             else:
                 raise ViewError(f"{path}: cannot read {word} {parts[at]}")
 
-    while at < len(parts) and parts[at] != "library":
+    try:
+        while at < len(parts) and parts[at] != "library":
+            at += 1
+        if at >= len(parts):
+            raise ViewError(f"{path} holds no library")
         at += 1
-    if at >= len(parts):
-        raise ViewError(f"{path} holds no library")
-    at += 1
-    name = value_list()
-    if parts[at] != "{":
-        raise ViewError(f"{path}: the library has no body")
-    at += 1
-    return group("library", name[0])
+        name = value_list()
+        if parts[at] != "{":
+            raise ViewError(f"{path}: the library has no body")
+        at += 1
+        return group("library", name[0])
+    except IndexError:
+        raise ViewError(f"{path} ends before its groups close") from None
 
 
 def numbers(text):
