@@ -1,6 +1,7 @@
 # Hand-off folder and its manifest
 
 import argparse
+import csv
 import hashlib
 import os
 import shutil
@@ -42,7 +43,11 @@ def main():
     commit = subprocess.run(["git", "describe", "--always", "--dirty"], capture_output=True, text=True, check=True).stdout.strip()
     os.makedirs(args.out, exist_ok=True)
     for name in os.listdir(args.out):
-        os.remove(os.path.join(args.out, name))
+        path = os.path.join(args.out, name)
+        if os.path.isdir(path) and not os.path.islink(path):
+            shutil.rmtree(path)
+        else:
+            os.remove(path)
     rows = []
 
     for level in args.levels:
@@ -54,18 +59,21 @@ def main():
         gds_key = key_of(os.path.join(build, "final.gds.key"))
         views = os.path.join(build, "views")
 
-        # Sources of each hand-off file: view, corner or mode, source, key
-        items = [("gds", "", os.path.join(build, "final.gds"), gds_key, f"{level}.gds"),
-                 ("lef", "", os.path.join(views, f"{level}.lef"), views_key, f"{level}.lef"),
-                 ("netlist", "", os.path.join(views, f"{level}.v"), views_key, f"{level}.v")]
-        items += [("liberty", corner, os.path.join(views, f"{level}_{corner}.lib"), views_key, f"{level}_{corner}.lib")
-                  for corner in CORNERS]
-        items += [("spef", corner, os.path.join(views, f"{level}_{corner}.spef"), views_key, f"{level}_{corner}.spef")
-                  for corner in CORNERS]
-        items += [("sdc", mode, os.path.join(build, "sdc", f"{level}_{mode}.sdc"), sdc_key, f"{level}_{mode}.sdc")
-                  for mode in MODES]
+        # Sources of each hand-off file: view, corner or mode, source, key, name, run
+        # The abstract and the netlist are written again in every corner's
+        # session, so the last corner's session made them.
+        last = os.path.join(build, f"views_{CORNERS[-1]}.log")
+        items = [("gds", "", os.path.join(build, "final.gds"), gds_key, f"{level}.gds", "make gds"),
+                 ("lef", "", os.path.join(views, f"{level}.lef"), views_key, f"{level}.lef", f"make views, {last}"),
+                 ("netlist", "", os.path.join(views, f"{level}.v"), views_key, f"{level}.v", f"make views, {last}")]
+        items += [("liberty", corner, os.path.join(views, f"{level}_{corner}.lib"), views_key, f"{level}_{corner}.lib",
+                   f"make views, {os.path.join(build, f'views_{corner}.log')}") for corner in CORNERS]
+        items += [("spef", corner, os.path.join(views, f"{level}_{corner}.spef"), views_key, f"{level}_{corner}.spef",
+                   f"make views, {os.path.join(build, f'views_{corner}.log')}") for corner in CORNERS]
+        items += [("sdc", mode, os.path.join(build, "sdc", f"{level}_{mode}.sdc"), sdc_key, f"{level}_{mode}.sdc",
+                   f"make views, {os.path.join(build, 'sdc', f'{level}_{mode}.log')}") for mode in MODES]
 
-        for view, setting, source, key, name in items:
+        for view, setting, source, key, name, run in items:
             if not os.path.isfile(source) or os.path.getsize(source) == 0:
                 raise view_files.ViewError(f"{source} is missing or empty")
             target = os.path.join(args.out, name)
@@ -79,17 +87,18 @@ def main():
             else:
                 shutil.copyfile(source, target)
             source_database = os.path.join(build, f"{args.stage}.def") if view == "gds" else database
-            rows.append((name, level, view, setting, commit, source_database, layout_key, key, digest(target)))
+            rows.append((name, level, view, setting, commit, run, source_database, layout_key, key, digest(target)))
             print(f"handoff: {target}")
 
     # Manifest
     manifest = os.path.join(args.out, "MANIFEST")
     with open(manifest, "w") as file:
         file.write("# Hand-off views, written by scripts/handoff.py. Each file came from the final layout in database,\n")
-        file.write("# whose stage key is layout_key. view_key is the key of the step that made the file from it.\n")
-        file.write("file,level,view,corner_or_mode,commit,database,layout_key,view_key,sha256\n")
-        for row in rows:
-            file.write(",".join(row) + "\n")
+        file.write("# whose stage key is layout_key, by the run named, at the commit given. view_key is the key of the\n")
+        file.write("# step that made the file from the layout.\n")
+        writer = csv.writer(file, lineterminator="\n")
+        writer.writerow(["file", "level", "view", "corner_or_mode", "commit", "run", "database", "layout_key", "view_key", "sha256"])
+        writer.writerows(rows)
     print(f"handoff: {len(rows)} files listed in {manifest}, commit {commit}")
 
 
