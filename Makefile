@@ -233,10 +233,14 @@ SDC_ALL := $(foreach level,$(LEVELS),$(BUILD)/$(level)/sdc/$(level)_func.sdc)
 views: gds $(foreach level,$(LEVELS),$(BUILD)/$(level)/views/$(level).lef) $(SDC_ALL)
 	python3 scripts/handoff.py --build $(BUILD) --out $(HANDOFF) --stage $(VIEW_STAGE) $(LEVELS)
 
-# Views against the layouts they came from
-.PHONY: views-check
+# Views against the layouts they came from, and the integration notes'
+# tables against the views
+.PHONY: views-check integration-tables
 views-check: views
 	$(VERIFY_ENV) scripts/views_check.sh
+
+integration-tables: views
+	python3 scripts/integration_tables.py --build $(BUILD) --handoff $(HANDOFF) --out doc/generated
 
 # Constraints and taps on each level's placed layout
 early: $(foreach level,$(LEVELS),$(BUILD)/$(level)/place.def)

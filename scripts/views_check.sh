@@ -3,13 +3,13 @@
 set -uo pipefail
 
 usage() {
-  echo "usage: scripts/views_check.sh [lef] [sdc] [liberty]" >&2
+  echo "usage: scripts/views_check.sh [lef] [sdc] [liberty] [doc]" >&2
   echo "       HANDOFF, LEVELS, CORNERS and MODES narrow what is checked" >&2
   exit 2
 }
-parts=${*:-lef sdc liberty}
+parts=${*:-lef sdc liberty doc}
 for part in $parts; do
-  case $part in lef|sdc|liberty) ;; *) usage ;; esac
+  case $part in lef|sdc|liberty|doc) ;; *) usage ;; esac
 done
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
@@ -137,6 +137,13 @@ if [[ " $parts " == *" liberty "* ]]; then
       fi
     done
   done
+fi
+
+# Tables of the integration notes against the final layout
+if [[ " $parts " == *" doc "* ]]; then
+  python3 scripts/integration_tables.py --build "$build" --handoff "$handoff" --out doc/generated --check \
+    | sed 's/^/views_check: /'
+  [ "${PIPESTATUS[0]}" -eq 0 ] || failed=1
 fi
 
 echo "views_check: done in $(( $(date +%s) - start )) s"

@@ -102,6 +102,13 @@ rm "$folder/rxlink_typ.spef"
 expect_failure spef_missing "rxlink_typ\.spef is missing" \
   views_check spef_missing LEVELS=rxlink CORNERS=typ scripts/views_check.sh liberty
 
+# Leave the integration notes' clock port where an older layout had it
+mkdir -p "$work/doc_stale"
+cp doc/generated/*.rst "$work/doc_stale/"
+sed -i -E "s/^(clk +input +north +Metal4 +)[0-9,.]+$/\12,300.00/" "$work/doc_stale/pins.rst"
+expect_failure doc_stale "doc_stale/pins.rst differs from the layout" \
+  python3 scripts/integration_tables.py --build "$build" --handoff "$handoff" --out "$work/doc_stale" --check
+
 if [ "$failed" -ne 0 ]; then
   echo "views_bad: FAIL"
   exit 1
