@@ -2,167 +2,327 @@
 tormentil-sic integration notes
 ================================
 
-The canceller is delivered as one hard block, ``tormentil``, in IHP SG13G2. Its
-four receive-link partitions (``u_link0`` to ``u_link3``, west to east) sit in
-a row along the south edge, and the top's own logic and SRAMs fill a band
-along the north edge. The references enter from the north, the receive and
-cancelled streams use the south edge, and the register port, the TAP and the
-scan ports are on the west edge. The block is powered from the chip's
-TopMetal2 rings through six taps per rail.
+The canceller is delivered as one hard block, ``tormentil``, in IHP SG13G2.
+Its four receive-link partitions (``u_link0`` to ``u_link3``, west to east)
+sit in a row along the south edge, and the top's own logic and its six SRAMs
+fill a band along the north edge. The references enter from the north, the
+receive and cancelled streams use the south edge, and the register port, the
+TAP and the scan ports are on the west edge. The block is powered from the
+chip's TopMetal2 rings through six taps per rail and runs on three
+asynchronous clocks.
 
 The behavior at the ports, the registers and the effect of each reset are
-given in *tormentil-sic ports and registers*.
+given in *tormentil-sic ports and registers*. These notes cover what you need
+to place, power, time and test the block in the chip.
 
-Outline
-=======
+The tables under ``doc/generated/`` are written by
+``scripts/integration_tables.py`` from the top's ECO layout and its hand-off
+views, and each names the commit of the ``make views`` run that made them.
+``make integration-tables`` writes them again, and ``make views-check``
+fails when a committed table differs from the layout. In this revision they
+come from the layouts of commit 82f8b83 (RTL frozen at commit 28388f8),
+collected by ``make views`` at commit 2e29ee1. They will be replaced by the
+release layouts.
 
-The outline is a rectangle. Take its size, the pin positions and the position
-of the keep-out from the LEF view. Signals inside the block
-use Metal1 to TopMetal1, and TopMetal2 carries its power grid.
+Hand-off views
+==============
+
+``make views`` builds every view of both levels from their ECO layouts into
+``build/handoff/``. The views are built, not committed.
+
+===========  =====================================  ==============================================
+view         files                                  contents
+===========  =====================================  ==============================================
+GDS          ``tormentil.gds``, ``rxlink.gds``      the top with the four partitions merged in,
+                                                    and the partition alone
+LEF          ``tormentil.lef``, ``rxlink.lef``      outline, pins, obstructions, supply pins; the
+                                                    top's keep-out is open and its taps are
+                                                    given as the properties ``keepout`` and
+                                                    ``supply_taps``
+Liberty      ``<level>_slow.lib``, ``_typ``,        port timing of the routed level with its
+             ``_fast``                              extracted parasitics, one session a corner
+netlist      ``<level>.v``                          the routed netlist without fill cells, scan
+                                                    chains included
+SPEF         ``<level>_slow.spef``, ``_typ``,       parasitics of the routed level
+             ``_fast``
+SDC          ``<level>_func.sdc``, ``_shift``,      plain constraints of each mode, written from
+             ``_capture``, ``_bist``                the final layout
+===========  =====================================  ==============================================
+
+``MANIFEST`` in the same folder lists each file with its level, its corner
+or mode, the commit, the run (make target and log) that wrote it, the layout
+database and its stage key, and the file's SHA-256.
+
+The kit gives the cells and the SRAMs at the same supply and temperature
+except at the fast corner, where the SRAMs' view is at -55 C and the cells'
+at -40 C. The fast views pair the two.
+
+======  ====================  ====================  =================================
+view    cells                 SRAMs                 parasitics
+======  ====================  ====================  =================================
+slow    1.08 V, 125 C         1.08 V, 125 C         the flow's extraction rules
+typ     1.20 V, 25 C          1.20 V, 25 C          the same
+fast    1.32 V, -40 C         1.32 V, -55 C         the same
+======  ====================  ====================  =================================
+
+The extraction rules hold one model, so the three SPEF files carry the same
+wires and the views differ only in the cells and SRAMs. Sign-off extracts
+the slow corner with maximum and the fast corner with minimum RC, about 11%
+from nominal, so wire delays in the views can differ from sign-off's by that
+share. Every port of the block is registered, so the port timing below rests
+on the cells' Liberty alone. The block's internal slack, its power and its
+IR drop in the sign-off runs also use the SRAMs' Liberty, and the memory BIST
+cycle count uses the kit's behavioral SRAM models.
+
+``make views-check`` holds the views to the layouts they came from:
+
+- each abstract against the final layout (outline, every pin's shapes, edge
+  and layer, supply pins), the pin order files in ``flow/pins/``, the supply
+  taps and the keep-out, and read back through a LEF reader;
+- each mode's plain SDC read back without the mode setting, which must give
+  the same worst slack in every path group;
+- each corner's Liberty against flat timing of the same ports on the same
+  netlist and parasitics (setup and hold at every input, clock to output at
+  every output), within 50 ps;
+- the generated tables of these notes against the layout.
+
+On the base layouts (commit 82f8b83) every part passed. The partition's
+views agree with flat timing within 3.5 ps at every corner. The top's agree
+within 10.2 ps, except the setup of the ``ref0_tdata`` inputs, where the
+view asks up to 23.0 ps less than flat timing (``ref0_tdata[2]``, the same
+at every corner, so it lies in a wire). Keep that margin on those inputs.
+The router also warns that the timing model leaves out exceptions with
+``-through`` or ``-to``, which can only make the model tighter than the
+block. ``tests/cases/views_bad`` shows the check failing on nine spoilt
+views.
+
+Outline and pins
+================
+
+The outline is a rectangle with its lower left corner at the origin. Pins
+are on Metal4 on the north and south edges and on Metal3 on the west edge.
+The east edge has no pin.
 
 A keep-out of 200 x 200 um lies in the north band, beside ``u_smem1``, off
 the center of the block. It holds no cell and no wire of the block on any
-layer, and is left for the chip's thermal and process monitor.
+layer, and is left for the chip's thermal and process monitor. The abstract
+leaves it open on every layer.
 
-Ports by edge
-=============
+.. include:: generated/pins.rst
 
-In the table, i and j run from 0 to 3.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 10 50 40
-
-   * - edge
-     - ports
-     - placement
-   * - north
-     - ``ref<j>_tdata``, ``ref<j>_tvalid``, ``ref<j>_tready``, ``clk``,
-       ``rst_n``
-     - ``clk`` and ``rst_n`` at the middle of the edge
-   * - south
-     - ``rx<i>_tdata``, ``rx<i>_tvalid``, ``rx<i>_tready``,
-       ``out<i>_tdata``, ``out<i>_tvalid``, ``out<i>_tready``
-     - each group below link i
-   * - west
-     - ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_we``, ``reg_addr``,
-       ``reg_wdata``, ``reg_ack``, ``reg_rdata``
-     - register port
-   * - west
-     - ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``
-     - TAP
-   * - west
-     - ``test_mode``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
-     - scan
-   * - east
-     - none
-     -
-
-The block's timing assumes that the chip takes the following share of each
-period outside the block, with a minimum of zero. The budgets count from the
-mean arrival of the clock at the block's port registers, and the Liberty view
-gives that insertion delay, so balance the chip's clock tree against it. Every
-port is assumed to be driven by an ``sg13g2_buf_4`` and loaded with 20 fF.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 50 20 30
-
-   * - ports
-     - modes
-     - input and output delay
-   * - ``ref*``
-     - every mode
-     - 4.0 ns
-   * - ``rx*``
-     - every mode
-     - 3.2 ns
-   * - ``out*``
-     - every mode
-     - 3.6 ns
-   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``, ``reg_ack``,
-       ``reg_rdata``
-     - every mode
-     - 8 ns
-   * - ``tms``, ``tdi``, ``tdo``
-     - every mode
-     - 40% of the period
-   * - ``scan_en``, ``scan_in``, ``scan_out``, ``test_mode``
-     - shift, capture
-     - 40% of the period
-
-Clocks
-======
-
-=========  ======  ============  =================================================
-clock      period  shift and     logic
-                   capture
-=========  ======  ============  =================================================
-clk        8 ns    40 ns         datapath, register file, memory BIST
-reg_clk    20 ns   40 ns         register port handshake
-tck        100 ns  40 ns         TAP
-=========  ======  ============  =================================================
-
-The three clocks are asynchronous to each other, and you need no phase or
-frequency relation between them. They meet only in the register port
-handshake and in the START and status path of the TAP, both synchronized
-inside the block. The constraints carry a setup uncertainty of 3% of each
-period and a hold uncertainty of 50 ps. In ``bist`` mode ``clk`` runs at
-125 MHz as in ``func``. In ``shift`` and ``capture`` every clock is driven at
-25 MHz from its own port.
-
-Resets
-======
-
-``rst_n``, ``reg_rst_n`` and ``trst_n`` are active low, assert asynchronously
-and are released through a synchronizer in their own domain. They are
-independent, so the chip can assert and release them in any order. At power
-up, assert all three for at least their minimum lengths while the clocks run.
-
-``rst_n`` must also follow every memory BIST run, because the test destroys
-the SRAM contents. After ``rst_n`` the inputs stay not ready during the clear
-(about 520 ``clk`` cycles), so the chip's sources must follow ``tready``.
-Hold every reset port high during scan shift.
-
-Register port and TAP
+Layers over the block
 =====================
 
-Connect the register port to a master in the ``reg_clk`` domain that follows
-the four-phase handshake. The master must hold ``reg_addr``, ``reg_we`` and
-``reg_wdata`` from raising ``reg_req`` until ``reg_ack`` rises, then lower
-``reg_req`` and wait for ``reg_ack`` to fall before the next request.
-Addresses are 12-bit byte addresses of 32-bit registers.
+Block signals use Metal1 to TopMetal1, and TopMetal2 carries the block's
+power grid and ring. The abstract closes Metal1 to TopMetal1 over the whole
+outline except the keep-out, so chip wires can cross the block only on
+TopMetal2, between the shapes of the block's grid that the abstract gives,
+and can reach the keep-out on any layer.
 
-The TAP is an IEEE 1149.1 port with a 4-bit instruction register and the
-IDCODE 0x17AE1001. You can chain it with the chip's other TAPs or place it
-behind the chip's TAP selection. The block has no output enable for ``tdo``,
-so any enable on the chip's TDO pin must come from the chip's own TAP state.
+.. include:: generated/layers.rst
 
 Supply
 ======
 
 Each rail is fed by six taps from the chip's TopMetal2 rings, three on the
 north edge and three on the south edge, at one sixth, one half and five
-sixths of the die width. The block's IR-drop analysis uses exactly these
-points, so the rings must connect at each of them. The tap pins are in the
-LEF view.
+sixths of the die width. The block's IR-drop analysis feeds the grid at
+exactly these points, so the rings must connect at each of them. The taps
+are also given in the LEF view.
 
-The block keeps its static IR drop within 2% of the supply per rail at 1.25
-times the measured power, for the full four-carrier workload and for memory
-BIST on all 30 SRAMs at once. Of this, 0.6% at the measured power is in the
-top's grid and 1.0% in the partitions. The drop is counted from the taps, so
-the drop in the chip's rings comes on top.
+.. include:: generated/supply.rst
+
+The specification allows a static IR drop of 2% per rail at 1.25 times the
+measured power, for the full four-carrier workload and for memory BIST on
+all 30 SRAMs at once. At the measured power that is 1.6%, of which 0.6% is
+given to the top's grid and 1.0% to the partitions. The drop is counted from
+the taps, so the drop in the chip's rings comes on top.
+
+==========================  ==========  ==========  ==========  ======  ==================================
+case                        power, mW   worst VDD   worst VSS   limit   run
+==========================  ==========  ==========  ==========  ======  ==================================
+top, workload               251.6       0.265%      0.234%      0.6%    whole sign-off of the top, layouts
+                                                                        of commit 98472a0
+top, memory BIST            159.2       0.167%      0.148%      0.6%    static IR drop at both levels,
+                                                                        layouts of commit 98472a0
+partition, workload         51.0        0.042%      0.021%      1.0%    whole sign-off of the partition,
+                                                                        commit 98472a0
+partition, memory BIST      30.55       0.035%      0.020%      1.0%    static IR drop at both levels,
+                                                                        layouts of commit 98472a0
+==========================  ==========  ==========  ==========  ======  ==================================
+
+Clocks
+======
+
+=========  =======  ===============  ======================================
+clock      period   shift, capture   logic
+=========  =======  ===============  ======================================
+clk        8 ns     40 ns            datapath, register file, memory BIST
+reg_clk    20 ns    40 ns            register port handshake
+tck        100 ns   40 ns            TAP
+=========  =======  ===============  ======================================
+
+The three clocks are asynchronous to each other, and you need no phase or
+frequency relation between them. They meet only in the register port
+handshake and in the START and status path of the TAP, both synchronized
+inside the block. The constraints carry a setup uncertainty of 3% of each
+period and a hold uncertainty of 50 ps. In ``bist`` mode ``clk`` runs at
+125 MHz as in ``func``. In ``shift`` and ``capture`` every clock is driven
+at 25 MHz from its own port.
+
+The block has one clock tree per clock, from its port. Balance the chip's
+tree at each clock port against the insertion delay in the table, which the
+Liberty views also give. Sign-off measured the mean latency of ``clk`` at
+the top's registers as 3.295 ns with 0.299 ns of skew, and 1.978 ns with
+0.291 ns of skew inside a partition (whole sign-off of each level, layouts
+of commit 98472a0).
+
+.. include:: generated/clocks.rst
+
+Port timing
+===========
+
+The specification gives the share of each period that the chip may take
+outside the block. The budgets count from the mean arrival of the clock at
+the block's port registers, so they follow the insertion delay above. Every
+port is timed as driven by an ``sg13g2_buf_4`` and loaded with 20 fF, and
+the minimum outside delay is zero.
+
+==========================================  ================  ======================
+ports                                       modes             outside the block
+==========================================  ================  ======================
+``ref*``                                    every mode        4.0 ns
+``rx*``                                     every mode        3.2 ns
+``out*``                                    every mode        3.6 ns
+register port (``reg_req``, ``reg_we``,     every mode        8 ns
+``reg_addr``, ``reg_wdata``, ``reg_ack``,
+``reg_rdata``)
+``tms``, ``tdi``, ``tdo``                   every mode        40% of the period
+``scan_en``, ``scan_in``, ``scan_out``,     shift, capture    40% of the period
+``test_mode``
+==========================================  ================  ======================
+
+The tables below give, from the timing views, what the block needs at its
+pins. An input must be stable from the setup time before the clock edge at
+the block's clock port until the hold time after it, and an output changes
+between the earliest and the latest time after that edge.
+
+.. include:: generated/ports.rst
+
+Streams
+=======
+
+The streams are AXI4-Stream, with 16-bit signed I in ``tdata[15:0]`` and Q
+in ``tdata[31:16]``. Every stream port sits behind a register slice with a
+two-entry skid buffer, so ``tready`` is registered. A block starts only when
+all four references and all four receive streams have delivered it and every
+link has room for its output, so one stalled stream stalls every link.
+
+At the workload's back-to-back input the block time is 4,733 ``clk``
+cycles (see Open items). A source at exactly the carrier rate, a sample every
+25 cycles, needs an upstream buffer of about 95 samples on each input to run
+without loss, as *tormentil-sic: specification and plan*, section Cycle
+budget, derives. Your sources must follow ``tready``.
+
+Resets
+======
+
+``rst_n``, ``reg_rst_n`` and ``trst_n`` are active low, assert
+asynchronously and are released through a synchronizer in their own domain.
+They are independent, so you can assert and release them in any order. At
+power up, assert all three for at least their minimum lengths while the
+clocks run.
+
+=============  ============  ===============================================
+reset          clock         minimum length
+=============  ============  ===============================================
+``rst_n``      ``clk``       80 ns (ten ``clk`` cycles, four ``reg_clk``)
+``reg_rst_n``  ``reg_clk``   80 ns (four ``reg_clk`` cycles, ten ``clk``)
+``trst_n``     ``tck``       200 ns (two ``tck`` cycles)
+=============  ============  ===============================================
+
+After ``rst_n`` the block clears its weights, the bin power and the
+reference history (about 520 ``clk`` cycles) with every input's ``tready``
+low. ``rst_n`` must also follow every memory BIST run, because the test
+destroys the SRAM contents. What each reset does alone is given in
+*tormentil-sic ports and registers*, section Resets. With ``test_mode``
+high the reset synchronizers pass the port resets straight through, so hold
+every reset port high during scan shift.
+
+Register port
+=============
+
+Connect the register port to a master in the ``reg_clk`` domain that follows
+the four-phase handshake. The master holds ``reg_addr``, ``reg_we`` and
+``reg_wdata`` from raising ``reg_req`` until ``reg_ack`` rises, then lowers
+``reg_req`` and waits for ``reg_ack`` to fall before the next request.
+Addresses are 12-bit byte addresses of 32-bit registers.
+
+TAP and memory BIST
+===================
+
+The TAP is an IEEE 1149.1 port with a 4-bit instruction register. Its
+IDCODE is 0x17AE1001, and the instruction register loads IDCODE in
+Test-Logic-Reset and captures binary 0001. You can chain it with the chip's
+other TAPs or place it behind the chip's TAP selection. The block has no
+output enable for ``tdo``, so any enable on the chip's TDO pin must come
+from the chip's own TAP state.
+
+============  ====  =========  ==============================================
+instruction   code  DR length  data register
+============  ====  =========  ==============================================
+IDCODE        0x1   32         0x17AE1001
+MBIST_CTRL    0x8   1          START
+MBIST_STATUS  0x9   32         bit 0 DONE, bit 1 PASS, bits 31:2 one fail bit
+                               per SRAM
+BYPASS        0xF   1          also every other code
+============  ====  =========  ==============================================
+
+Memory BIST runs March C- on all 30 SRAMs at once. The sequence below starts
+it and reads its status. TMS and TDI are given in the order they are
+applied, starting from Run-Test/Idle, and bits shift in least significant
+first.
+
+====  =======================================  ==============================  =====
+step  operation                                TMS, TDI                        TCK
+====  =======================================  ==============================  =====
+1     reset the TAP, which clears START        ``trst_n`` low for 200 ns, or   6
+                                               TMS 1 1 1 1 1 0
+2     load MBIST_CTRL (0x8)                    TMS 1 1 0 0 0 0 0 1 1 0,        10
+                                               TDI 0 0 0 1 in Shift-IR
+3     shift in START = 1 and pass Update-DR    TMS 1 0 0 1 1 0,                6
+                                               TDI 1 in Shift-DR
+4     load MBIST_STATUS (0x9)                  TMS 1 1 0 0 0 0 0 1 1 0,        10
+                                               TDI 1 0 0 1 in Shift-IR
+5     read the 32 status bits                  TMS 1 0 0, 31 x 0, 1, 1 0       37
+6     repeat step 5 until DONE is 1, then
+      read PASS and the fail bits
+7     assert ``rst_n`` before traffic
+====  =======================================  ==============================  =====
+
+The request raises HOLD: every input lowers ``tready``, the top starts no
+further block, and each output sends only the samples already read from its
+SRAM and then keeps ``tvalid`` low until ``rst_n``. When every level is idle
+the five engines run the test together. A passing test reads 0x00000003.
+The fail bits are listed in *tormentil-sic ports and registers*, section
+Test access port.
+
+From the Update-DR of step 3 to the first status read that shows DONE, the
+test took 5,256 ``clk`` cycles (42.0 us) in the testbench's BIST run on the
+RTL (whole sign-off of the partition, layouts of commit 98472a0, RTL of
+commit 28388f8) and 5,244 cycles on the final netlist (``make verify`` on
+the same layouts), against the specification's 40,000. At 10 MHz steps 2
+and 3 take 1.6 us before the test starts, and each status read takes 3.7 us.
 
 Scan
 ====
 
 The block is fully scanned with 16 chains. Chain k runs from ``scan_in[k]``
-through chain k of ``u_link0``, ``u_link1``, ``u_link2`` and ``u_link3``, then
-through segment k of the top's own flops to ``scan_out[k]``. Each partition
-chain ends in a lockup latch, and a lockup latch sits wherever a top segment
-changes clock domain. The chain lengths, within 3% of their mean, and the
-order of the flops are in the netlist view. The SRAMs are not on the chains,
-and memory BIST tests them.
+through chain k of ``u_link0``, ``u_link1``, ``u_link2`` and ``u_link3``,
+then through segment k of the top's own flops to ``scan_out[k]``. Each
+partition chain ends in a lockup latch, and the top adds a latch wherever a
+segment changes clock. The chain pins lie on the west edge (see Outline and
+pins). The SRAMs are not on the chains, and memory BIST tests them.
 
 =========  ===========  =========  ==============================================
 mode       test_mode    scan_en    clocks
@@ -172,36 +332,40 @@ capture    1            0          one clock domain pulsed, the others held
 =========  ===========  =========  ==============================================
 
 Each capture pattern must pulse a single clock domain and hold the other
-two clocks. Flops in ``reg_clk`` feed flops in ``clk`` directly, and no hold
-check covers paths between the domains, so two domains pulsed in one capture
-can corrupt the captured state. The capture-mode constraints state the same
-rule. Patterns are not generated in this project, so set the rule in your
-pattern generation. ``test_mode`` enables every clock gate, and the gates
-switch registers only, never an SRAM clock.
+two clocks. Flops in ``reg_clk`` feed flops in ``clk`` directly, and no
+hold check covers paths between the domains, so two domains pulsed in one
+capture can corrupt the captured state. The capture-mode constraints state
+the same rule. Patterns are not generated in this project, so set the rule
+in your pattern generation. ``test_mode`` enables every clock gate, and the
+gates switch registers only, never an SRAM clock.
 
-Memory BIST
-===========
+In the table, the lockup latches are those of the four partitions plus those
+of the top's segment.
 
-Memory BIST runs March C- on all 30 SRAMs at once, started and read through
-the TAP. The procedure is in *tormentil-sic ports and registers*, section
-Memory BIST. The test runs on ``clk`` at 125 MHz. It holds the streams while
-it runs, and ``rst_n`` is required before traffic resumes.
+.. include:: generated/scan.rst
 
-Hand-off views
-==============
+Open items
+==========
 
-``make views`` builds the hand-off views of the top level from its routed
-layout.
+The block is not signed off. These items are open, with their figures:
 
-=============  ================================================================
-view           contents
-=============  ================================================================
-GDS            layout of the top level with the four partitions merged in
-LEF            outline, pins, obstructions, keep-out and supply taps
-Liberty        timing of the ports, one file for each corner (slow at 1.08 V
-               and 125 C, and fast)
-netlist        Verilog netlist of the routed top level, scan chains included
-SPEF           parasitics of the routed top level for each corner
-SDC            constraints for each mode (``func``, ``bist``, ``shift``,
-               ``capture``)
-=============  ================================================================
+=====================================  ==========================================  ==================================
+item                                   figure                                      run
+=====================================  ==========================================  ==================================
+block time, ``block_cycles``           4,733 cycles against the specification's    testbench workload run, whole
+                                       3,200, because LANES is 1 and a butterfly   sign-off of both levels, layouts
+                                       takes three multiplier cycles               of commit 98472a0
+partition outline goal                 die 2,357,929 um2 against at most           base build, layouts of commit
+                                       2,350,000 um2 (0.34% over)                  82f8b83, not yet judged by
+                                                                                   sign-off
+top outline goal                       die 12,588,162 um2 against at most          base build, layouts of commit
+                                       12,660,000 um2                              82f8b83, not yet judged by
+                                                                                   sign-off
+corner parasitics of the views         one RC model at every corner, where         ``make views``, commit 2e29ee1
+                                       sign-off uses about 11% more at slow and
+                                       less at fast
+view against flat timing               up to 23.0 ps less setup on ``ref0_tdata``  ``make views-check``, base
+                                                                                   layouts of commit 82f8b83
+scan patterns                          none generated; the one-domain rule         not run
+                                       applies
+=====================================  ==========================================  ==================================
