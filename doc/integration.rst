@@ -86,7 +86,8 @@ cycle count uses the kit's behavioral SRAM models.
   every output), within 50 ps;
 - the generated tables of these notes against the layout.
 
-On the base layouts (commit 82f8b83) every part passed. The partition's
+On the base layouts (commit 82f8b83) every part passed, as the run record
+*Run: hand-off views and their check* gives. The partition's
 views agree with flat timing within 3.5 ps at every corner. The top's agree
 within 10.2 ps, except the setup of the ``ref0_tdata`` inputs, where the
 view asks up to 23.0 ps less than flat timing (``ref0_tdata[2]``, the same

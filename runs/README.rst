@@ -253,3 +253,13 @@ is the die. Each row names the commit whose files made it.
      - 
      - 0
      - 4,625 x 2,722
+   * - `Hand-off views <handoff_views.rst>`_
+     - 82f8b83, views 94b008f
+     - both, 1
+     - hand-off views, view check
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 4,625 x 2,722

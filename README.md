@@ -66,7 +66,7 @@ and will be replaced by the release run's.
 | scan stitching wire | under 5% of routed wire | partition 4.01%, top 3.96% | 9f3adc4, `make floorplan-check`, [top scan stitch](runs/top_scan.rst) |
 | equivalence, routed netlists | proved | both levels | 2cd50a5, [equivalence](runs/equivalence.rst) |
 | DRC and LVS | clean | clean at both levels | 98472a0, [top sign-off](runs/signoff_top.rst) |
-| hand-off views against the layout | agree | every part passes; Liberty within 23.0 ps of flat timing | 82f8b83, *base build*, `make views-check` |
+| hand-off views against the layout | agree | every part passes; Liberty within 23.0 ps of flat timing | 82f8b83, *base build*, [hand-off views](runs/handoff_views.rst) |
 | power, workload | | partition 51.0 mW, whole block 251.6 mW | 98472a0, [top sign-off](runs/signoff_top.rst) |
 | sign-off | SIGNOFF PASS at both levels | SIGNOFF OPEN at both (block time) | 98472a0, `make signoff` |
 
