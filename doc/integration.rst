@@ -116,9 +116,9 @@ Layers over the block
 
 Block signals use Metal1 to TopMetal1, and TopMetal2 carries the block's
 power grid and ring. The abstract closes Metal1 to TopMetal1 over the whole
-outline except the keep-out, so chip wires can cross the block only on
-TopMetal2, between the shapes of the block's grid that the abstract gives,
-and can reach the keep-out on any layer.
+outline except the keep-out, and TopMetal2 over nearly all of it, as the
+table gives. Plan no chip wires across the block. The chip can reach the
+keep-out on any layer, and the TopMetal2 ring at the taps.
 
 .. include:: generated/layers.rst
 
