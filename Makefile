@@ -32,6 +32,9 @@
 # final layout, and scripts/handoff.py collects every level's views in
 # build/handoff/ and lists them in its MANIFEST. scripts/views_check.sh
 # holds the views to the layouts they came from.
+# scripts/integration_tables.py writes the integration notes' tables in
+# doc/generated/ from the top's layout and views, and the view check fails
+# when the committed tables differ from what it would write.
 #
 # A stage runs again only when the content of one of its inputs or its
 # command changes. The hash of both stands in build/<level>/<stage>.key,

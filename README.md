@@ -131,7 +131,10 @@ KLayout.
 ## Release 1.0
 
 Release 1.0 is the hand-off of both levels from the release run. The figures
-above are replaced by that run's before the release is tagged.
+above are replaced by that run's before the release is tagged. Run `make
+integration-tables` on the release layouts and commit the tables first,
+because `make verify`, and so `make signoff`, fails while they differ from
+the layout.
 
 | item | value |
 |---|---|
