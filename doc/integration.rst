@@ -35,8 +35,8 @@ view         files                                  contents
 ===========  =====================================  ==============================================
 GDS          ``tormentil.gds``, ``rxlink.gds``      the top with the four partitions merged in,
                                                     and the partition alone
-LEF          ``tormentil.lef``, ``rxlink.lef``      outline, pins, obstructions, supply pins; the
-                                                    top's keep-out is open and its taps are
+LEF          ``tormentil.lef``, ``rxlink.lef``      outline, pins, obstructions and supply pins,
+                                                    with the top's keep-out open and its taps
                                                     given as the properties ``keepout`` and
                                                     ``supply_taps``
 Liberty      ``<level>_slow.lib``, ``_typ``,        port timing of the routed level with its
@@ -74,17 +74,16 @@ on the cells' Liberty alone. The block's internal slack, its power and its
 IR drop in the sign-off runs also use the SRAMs' Liberty, and the memory BIST
 cycle count uses the kit's behavioral SRAM models.
 
-``make views-check`` holds the views to the layouts they came from:
-
-- each abstract against the final layout (outline, every pin's shapes, edge
-  and layer, supply pins), the pin order files in ``flow/pins/``, the supply
-  taps and the keep-out, and read back through a LEF reader;
-- each mode's plain SDC read back without the mode setting, which must give
-  the same worst slack in every path group;
-- each corner's Liberty against flat timing of the same ports on the same
-  netlist and parasitics (setup and hold at every input, clock to output at
-  every output), within 50 ps;
-- the generated tables of these notes against the layout.
+``make views-check`` holds the views to the layouts they came from. Each
+abstract is compared with the final layout (outline, every pin's shapes,
+edge and layer, supply pins), the pin order files in ``flow/pins/``, the
+supply taps and the keep-out, and is read back through a LEF reader. Each
+mode's plain SDC is read back without the mode setting and must give the
+same worst slack in every path group. Each corner's Liberty is compared with
+flat timing of the same ports on the same netlist and parasitics (setup and
+hold at every input, clock to output at every output), and must agree
+within 50 ps. The generated tables of these notes are compared with what the
+layout gives.
 
 On the base layouts (commit 82f8b83) every part passed, as the run record
 *Run: hand-off views and their check* gives. The partition's
@@ -367,6 +366,6 @@ corner parasitics of the views         one RC model at every corner, where      
                                        less at fast
 view against flat timing               up to 23.0 ps less setup on ``ref0_tdata``  ``make views-check``, base
                                                                                    layouts of commit 82f8b83
-scan patterns                          none generated; the one-domain rule         not run
+scan patterns                          none generated, and the one-domain rule     not run
                                        applies
 =====================================  ==========================================  ==================================

@@ -53,7 +53,7 @@ and will be replaced by the release run's.
 | block time, `block_cycles` | at most 3,200 cycles | 4,733 (miss) | 98472a0, bench workload run in [partition sign-off](runs/signoff_partition.rst) |
 | memory BIST, `mbist_cycles` | under 40,000 cycles | 5,256 (RTL), 5,244 (final netlist) | 98472a0, bench BIST run, [netlist checks](runs/netlist_checks.rst) |
 | bench, both levels | every run passes | 11 of 11 runs | 98472a0, [top sign-off](runs/signoff_top.rst) |
-| coverage, lines and branches | 90% | partition 99.2%, 98.4%; top 99.3%, 98.3% | 98472a0, [top sign-off](runs/signoff_top.rst) |
+| coverage, lines and branches | 90% | partition 99.2% and 98.4%, top 99.3% and 98.3% | 98472a0, [top sign-off](runs/signoff_top.rst) |
 | mutants, all and control | 85%, 70% | 86.7%, 90.0% at each level | 98472a0, [top sign-off](runs/signoff_top.rst), [mutants](runs/mutants.rst) |
 | setup / hold, sign-off, every mode | 0 or better | partition +0.641 / +0.165 ns, top +0.144 / +0.169 ns | 98472a0, [top sign-off](runs/signoff_top.rst) |
 | flat timing across the levels | 0 or better | setup +0.128 ns, hold +0.135 ns, shift hold +0.162 ns | 98472a0, [netlist checks](runs/netlist_checks.rst) |
@@ -66,7 +66,7 @@ and will be replaced by the release run's.
 | scan stitching wire | under 5% of routed wire | partition 4.01%, top 3.96% | 9f3adc4, `make floorplan-check`, [top scan stitch](runs/top_scan.rst) |
 | equivalence, routed netlists | proved | both levels | 2cd50a5, [equivalence](runs/equivalence.rst) |
 | DRC and LVS | clean | clean at both levels | 98472a0, [top sign-off](runs/signoff_top.rst) |
-| hand-off views against the layout | agree | every part passes; Liberty within 23.0 ps of flat timing | 82f8b83, *base build*, [hand-off views](runs/handoff_views.rst) |
+| hand-off views against the layout | agree | every part passes, Liberty within 23.0 ps of flat timing | 82f8b83, *base build*, [hand-off views](runs/handoff_views.rst) |
 | power, workload | | partition 51.0 mW, whole block 251.6 mW | 98472a0, [top sign-off](runs/signoff_top.rst) |
 | sign-off | SIGNOFF PASS at both levels | SIGNOFF OPEN at both (block time) | 98472a0, `make signoff` |
 
