@@ -89,8 +89,11 @@ On the base layouts (commit 82f8b83) every part passed, as the run record
 *Run: hand-off views and their check* gives. The partition's
 views agree with flat timing within 3.5 ps at every corner. The top's agree
 within 10.2 ps, except the setup of the ``ref0_tdata`` inputs, where the
-view asks up to 23.0 ps less than flat timing (``ref0_tdata[2]``, the same
-at every corner, so it lies in a wire). Keep that margin on those inputs.
+view asks up to 23.0 ps less than flat timing (``ref0_tdata[2]``). The
+difference is the same at every corner, and that pin's wire to its input
+buffer carries about 0.3 pF, which the view gives as pin capacitance. It is
+most likely the wire's own delay, which the view leaves out. Keep that
+margin on the reference inputs.
 The router also warns that the timing model leaves out exceptions with
 ``-through`` or ``-to``, which can only make the model tighter than the
 block. ``tests/cases/views_bad`` shows the check failing on nine spoilt
@@ -208,6 +211,12 @@ the block's clock port until the hold time after it, and an output changes
 between the earliest and the latest time after that edge.
 
 .. include:: generated/ports.rst
+
+The reference data inputs load the chip far more than the other ports, up
+to 309 fF at the slow corner, because each wire runs from the north edge
+across the core margin or over an SRAM on Metal5 to an input buffer in the
+band. Size the chip's drivers of ``ref<i>_tdata`` for that load. Sign-off
+timed every port with an ``sg13g2_buf_4`` as its driver.
 
 Streams
 =======

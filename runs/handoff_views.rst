@@ -36,10 +36,14 @@ largest difference, view against flat      slow        typical     fast
 
 Every figure agrees within the 50 ps allowed. The top's largest difference
 is the setup of ``ref0_tdata[2]``, where the view asks 23.0 ps less than
-flat timing. It is the same at all three corners, so it lies in a wire, and
-the three SPEF files carry the same wires. It is on the unsafe side, so the
-integration notes ask for that margin on those inputs. Its cause was not
-found.
+flat timing. It is the same at all three corners, and the three SPEF files
+carry the same wires, so it lies in a wire. The pin's net carries 0.304 pF
+from the north edge to an ``sg13g2_buf_1`` in the band, and the view gives
+0.309 pF as the pin's capacitance, so the difference is most likely that
+wire's resistive delay, which the view leaves out. This was read from the
+SPEF and the view, not proved by a timing run. The view errs on the unsafe
+side, so the integration notes ask for that margin on the reference inputs
+and give each port group's pin load.
 
 ``tests/cases/views_bad/run.sh`` then ran its nine cases on the same views,
 and each failed with its own line. Not checked in this run: the views'

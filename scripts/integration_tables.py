@@ -212,12 +212,16 @@ def ports_file(args):
                  "Setup and hold count from the clock edge at the block's clock port, so they include the "
                  "block's insertion delay. The budget is the specification's share of the period outside the "
                  "block in ``func``, or in the test modes named, counted from the mean clock arrival at the port "
-                 "registers. For a reset the setup column gives its recovery time.")
+                 "registers. For a reset the setup column gives its recovery time. The pin load is the largest "
+                 "capacitance of a pin of the group, wire included.")
     limits = budgets(os.path.join("signoff", f"{LEVEL}.limits.toml"))
     for corner, condition in CORNERS:
         library = view_files.read_liberty(os.path.join(args.handoff, f"{LEVEL}_{corner}.lib"))
         templates = {group.name: group for group in library.groups if group.kind == "lu_table_template"}
-        figures = check_views.liberty_figures(library.each("cell")[0], templates, SLEW, LOAD)
+        cell = library.each("cell")[0]
+        figures = check_views.liberty_figures(cell, templates, SLEW, LOAD)
+        pins = cell.each("pin") + [pin for bus in cell.each("bus") for pin in bus.each("pin")]
+        loads = {pin.name: float(pin.attributes.get("capacitance", 0.0)) for pin in pins}
         groups = {}
         for (port, clock, edge, figure, transition), value in figures.items():
             base = re.sub(r"\[\d+\]$", "", port)
@@ -225,20 +229,23 @@ def ports_file(args):
             group = groups.setdefault((name, clock), {})
             group.setdefault(figure, []).append(value)
             group.setdefault("base", base)
+            group["load"] = max(group.get("load", 0.0), loads.get(port, 0.0))
         rows = []
         for (name, clock), group in sorted(groups.items(), key=lambda item: ("setup" not in item[1], item[0])):
             direction = "input" if "setup" in group else "output"
             budget = next((text for kind, pattern, text in limits if kind == direction
                            and fnmatch.fnmatchcase(group["base"], pattern)), "")
+            load = f"{1000 * group['load']:.1f}"
             if direction == "input":
-                rows.append([f"``{name}``", clock, budget, f"{max(group['setup']):.3f}",
+                rows.append([f"``{name}``", clock, budget, load, f"{max(group['setup']):.3f}",
                              f"{max(group['hold']):.3f}" if "hold" in group else "", "", ""])
             else:
-                rows.append([f"``{name}``", clock, budget, "", "", f"{min(group['early']):.3f}" if "early" in group else "",
+                rows.append([f"``{name}``", clock, budget, load, "", "",
+                             f"{min(group['early']):.3f}" if "early" in group else "",
                              f"{max(group['late']):.3f}" if "late" in group else ""])
         parts.append(f"{corner.capitalize()} corner ({condition}):")
-        parts.append(table(["ports", "clock", "budget outside", "setup, ns", "hold, ns", "output, earliest, ns",
-                            "output, latest, ns"], rows))
+        parts.append(table(["ports", "clock", "budget outside", "pin load, fF", "setup, ns", "hold, ns",
+                            "output, earliest, ns", "output, latest, ns"], rows))
     return "\n\n".join(parts) + "\n"
 
 
