@@ -21,8 +21,8 @@ views, and each names the commit of the ``make views`` run that made them.
 ``make integration-tables`` writes them again, and ``make views-check``
 fails when a committed table differs from the layout. In this revision they
 come from the layouts of commit 82f8b83 (RTL frozen at commit 28388f8),
-collected by ``make views`` at commit 2e29ee1. They will be replaced by the
-release layouts.
+and each names the commit of the ``make views`` run that collected the
+views. They will be replaced by the release layouts.
 
 Hand-off views
 ==============
