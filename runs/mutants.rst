@@ -181,3 +181,51 @@ stay as recorded (``block_cycles 4733``, ``mbist_cycles 5256``). No proof was
 made that mutants 18, 19, 93 and 106 change no output. The probes cover four
 of the eleven runs, and the statements on mutants 7 and 27 rest on the RTL
 and the specification.
+
+Survivors on the block schedule RTL
+===================================
+
+The block schedule for 3,200 cycles (RTL of commit 41471f4, bench of commit
+1623d38 on) changed the draw. The workload run now fails when
+``block_cycles`` is over 3,200, which catches a mutant that made every
+butterfly with a quarter-turn twiddle take a multiplier cycle (3,205 cycles
+against 3,180 in that run). Figures from ``make ci`` at commit 9d36b76 for the
+partition and from ``signoff run signoff/tormentil.toml --only
+lock,design,bench,coverage,mutants`` at commit 1623d38 for the top; both
+pass their bars.
+
+Partition, 26 of 30 caught in all, 18 of 20 in control:
+
+======  ======================================  ================================================  =========================================
+mutant  place                                   effect                                            status
+======  ======================================  ================================================  =========================================
+6       ``link_seq.sv:254``, ``jobs_finished``  set at every engine end, not only at J4's         same place as survivor 5 above; its
+                                                                                                  reading was not redone for the new
+                                                                                                  schedule
+22      ``sram_sp512x64.sv:23``, ``A_REN``      weight SRAM 0 reads while it writes               as survivor 22 above, not re-examined
+25      ``mbist.sv:177``                        two-port March element weakened                   caught by the ``mbist_fault`` defect case,
+                                                                                                  outside sign-off's count
+29      ``wunit_correction.sv:137``             ``wr_word`` not cleared at a correction's start   same place as survivor 28 above; not
+                                                                                                  re-examined for the new schedule
+102     ``mbist.sv:160``                        two-port read step weakened                       caught by the ``mbist_fault`` defect case
+106     ``rxlink.sv:355``, engine clock tail    the tail count skips values                       as survivor 106 above, not re-examined
+======  ======================================  ================================================  =========================================
+
+Top, survivors 18, 27 and 104:
+
+======  ======================================  ================================================  =========================================
+mutant  place                                   effect                                            status
+======  ======================================  ================================================  =========================================
+18      link 2's engine clock tail              the tail never reloads                            as the earlier survivor 18, not observable
+27      ``ref_in``, round robin                 serving resumes at another reference              the order is left free by the
+                                                                                                  specification
+104     ``top_seq.sv:336``, ``idle``            BIST may start up to about 4 cycles early, after  by reading only: the S SRAM has no access
+                                                the last normalized S SRAM read and before the    left then, so only DONE comes earlier,
+                                                broadcast's last beat leaves its banks            and the specification sets no such time
+======  ======================================  ================================================  =========================================
+
+Of the three earlier top survivors that described reachable states, the
+block counter's wrap after 127 blocks and the power read that enabled both S
+SRAMs are not drawn on this RTL; the BIST start during the broadcast's drain
+is survivor 104. No test at the ports was written for it, and no probe run
+confirmed the reading.
