@@ -17,24 +17,33 @@ and the top's band of logic and SRAMs along the north edge.
 
 ## Status
 
-**The design is not signed off.** The last whole sign-off ended SIGNOFF OPEN
-at both levels, with 28 checks passed at each, on the layouts of commit
-98472a0 with the RTL frozen at commit 28388f8. Two targets are open:
+**The design is not signed off.** The RTL changed after the last whole
+sign-off, to meet the block time, and no whole sign-off and no release run
+has been made on it yet.
 
-- The block time is 4,733 cycles against the specification's 3,200. The
-  first synthesis count set LANES to 1 by the plan's rule, and one
-  multiplier takes three cycles a butterfly. It keeps both levels open, the
-  top's also through its `levels` check.
-- The outline goals, new in the limits since that run, have not been judged
-  by a sign-off run. On the base build (layouts of commit 82f8b83) the
-  partition's die is 0.34% over its goal and the top's is within its goal.
+- The block time is now 3,185 cycles in the workload run against the
+  specification's 3,200, with LANES = 1, on the RTL frozen again at commit
+  41471f4 ([block time](runs/block_time.rst)). The top transforms block b+1
+  while the links finish block b, butterflies with quarter-turn twiddles
+  take no multiplier cycle, and the links start J3 and J1 on their first
+  input words. The margin is 15 cycles.
+- The last whole sign-off, on the layouts of commit 98472a0 (RTL of commit
+  28388f8), ended SIGNOFF OPEN at both levels, with 28 checks passed at
+  each, on the block time alone. Its figures below are from that RTL where
+  they say so.
+- On the new RTL, `make ci` (bench, coverage and mutants at both levels,
+  equivalence, both levels through routing and the ECO stage, the stage
+  slack floors, routed equivalence, the early sign-off and the floorplan
+  check) is the latest check; its result is in
+  [runs/block_time.rst](runs/block_time.rst). The placed setup of both
+  levels is under the placement floor and listed in `signoff/pending`.
+- The outlines are now sized from the measured area growth for 62% (goals:
+  partition at most 2,350,000 um2, top at most 12,660,000 um2); no sign-off
+  run has judged them.
 
-Both levels are routed, with clean DRC and LVS in that run, and CI rebuilt
-those layouts identically from a clean checkout at commit 200c9d2. The
-block time stands in `signoff/pending` with its figure. The outline goals
-have no row there yet, because no sign-off run has judged them.
 [doc/integration.rst](doc/integration.rst) lists the open items that matter
-to the chip.
+to the chip. Its tables were generated from the base build of commit 82f8b83
+(RTL of commit 28388f8) and are not yet regenerated on the new RTL.
 
 ## Targets and results
 
@@ -50,11 +59,11 @@ and will be replaced by the release run's.
 | partition cells, planned 24,000 | at most 72,000 | 33,171 synthesized | 98472a0, [partition sign-off](runs/signoff_partition.rst) |
 | top own cells, planned 26,000 | at most 78,000 | 36,134 synthesized | 98472a0, [top sign-off](runs/signoff_top.rst) |
 | LANES | 1 to 3, set by the first count | 1 | 91bc643, [first synthesis](runs/lanes.rst) |
-| block time, `block_cycles` | at most 3,200 cycles | 4,733 (miss) | 98472a0, bench workload run in [partition sign-off](runs/signoff_partition.rst) |
+| block time, `block_cycles` | at most 3,200 cycles | 3,185 (4,733 on the RTL of 28388f8) | 41471f4, bench workload run, [block time](runs/block_time.rst) |
 | memory BIST, `mbist_cycles` | under 40,000 cycles | 5,256 (RTL), 5,244 (final netlist) | 98472a0, bench BIST run, [netlist checks](runs/netlist_checks.rst) |
 | bench, both levels | every run passes | 11 of 11 runs | 98472a0, [top sign-off](runs/signoff_top.rst) |
 | coverage, lines and branches | 90% | partition 99.2% and 98.4%, top 99.3% and 98.3% | 98472a0, [top sign-off](runs/signoff_top.rst) |
-| mutants, all and control | 85%, 70% | 86.7%, 90.0% at each level | 98472a0, [top sign-off](runs/signoff_top.rst), [mutants](runs/mutants.rst) |
+| mutants, all and control | 85%, 70% | partition 86.7% and 90.0% on the new RTL; top passes both bars with 3 survivors | 9d36b76 (`make ci`) and 1623d38, [mutants](runs/mutants.rst) |
 | setup / hold, sign-off, every mode | 0 or better | partition +0.641 / +0.165 ns, top +0.144 / +0.169 ns | 98472a0, [top sign-off](runs/signoff_top.rst) |
 | flat timing across the levels | 0 or better | setup +0.128 ns, hold +0.135 ns, shift hold +0.162 ns | 98472a0, [netlist checks](runs/netlist_checks.rst) |
 | utilization of the counted core | 62% | partition 60.8%, top 63.6% (band 65.8%) | 98472a0, `make floorplan-check` ([floorplan](doc/floorplan.rst)) |
@@ -68,7 +77,7 @@ and will be replaced by the release run's.
 | DRC and LVS | clean | clean at both levels | 98472a0, [top sign-off](runs/signoff_top.rst) |
 | hand-off views against the layout | agree | every part passes, Liberty within 23.0 ps of flat timing | 82f8b83, *base build*, [hand-off views](runs/handoff_views.rst) |
 | power, workload | | partition 51.0 mW, whole block 251.6 mW | 98472a0, [top sign-off](runs/signoff_top.rst) |
-| sign-off | SIGNOFF PASS at both levels | SIGNOFF OPEN at both (block time) | 98472a0, `make signoff` |
+| sign-off | SIGNOFF PASS at both levels | not run on the new RTL; SIGNOFF OPEN at both on the RTL of 28388f8 (block time) | 98472a0, `make signoff` |
 
 ## Building and checking
 
@@ -112,44 +121,61 @@ KLayout.
 
 ## Open items
 
-- The block time and the outline goals, as above.
-- The top's placed setup (-0.217 ns) is within the placement allowance but
-  still negative, on the transform butterfly's inputs from the link store
-  banks. The ECO closes it (+0.124 ns in the flow, +0.144 ns at sign-off).
-- A lockup latch behind a falling-edge flop borrows time, so flat timing and
-  the flow can read a setup of 0 ns on it.
+- No whole sign-off (`make signoff` with `--record`), no flat timing, scan
+  shift, four-state, netlist BIST or IR run, and no release run has been
+  made on the RTL of commit 41471f4. The figures in the table that name
+  commit 98472a0 are from the earlier RTL.
+- Placed setup on the new RTL: partition -1.473 ns, on a weight SRAM read
+  register that placement left about 4 ns of buffered wire from the weight
+  unit; top -0.435 ns, on the transform butterfly's inputs. Both are under
+  the placement floor of -0.40 ns and listed in `signoff/pending`.
+- Global route of the top reports overflow although detailed routing ends
+  clean: 874 tracks on the old outline, all in the band (Metal4 most), 456
+  on the new, taller band. The partition's global route reports 5,708. The
+  cause has not been fixed and detailed routing still starts with overflow.
+- The flow's setup reading of the top was compared with sign-off's on 40
+  endpoints of the old layout: the difference spreads from -0.24 to +0.40
+  ns. The flow extracts once with no corner factor, about 8% light at the
+  slow corner against sign-off's maximum RC. No correction is applied yet,
+  and the ECO still repairs setup with 0.2 ns of margin.
+- The top's final-layout utilization on the new outline sits at 61.1%, at
+  the bottom of the 61 to 63% window, because the top's growth factor moves
+  with its band height.
+- Mutant survivors of the new RTL are listed with their status in
+  [runs/mutants.rst](runs/mutants.rst); several readings were not redone
+  for the new schedule.
 - The hand-off SPEF and Liberty use one RC model at every corner, where
   sign-off extracts the slow corner with maximum and the fast one with
   minimum RC.
-- The IR drop under memory BIST is judged over a window of the bench's BIST
-  run given in nanoseconds, with the partition's BIST power carried into the
-  top's run by `scripts/bist_power.py`.
-- Six mutants survive at each level, above both bars.
-  [runs/mutants.rst](runs/mutants.rst) gives each case.
+- The reference data inputs carry up to 309 fF of wire to their first
+  buffer, and the top's Liberty asks up to 23 ps less setup than flat timing
+  on `ref0_tdata`.
+- A lockup latch behind a falling-edge flop borrows time, so flat timing and
+  the flow can read a setup of 0 ns on it.
 - No scan patterns are generated in this project.
 
 ## Release 1.0
 
-Release 1.0 is the hand-off of both levels from the release run. The figures
-above are replaced by that run's before the release is tagged. Run `make
-integration-tables` on the release layouts and commit the tables first,
-because `make verify`, and so `make signoff`, fails while they differ from
-the layout.
+Release 1.0 is to be the hand-off of both levels from a release run
+(`signoff run --release` at both levels, partition first) made after a
+whole `make signoff` from a clean checkout. **It has not been made.** The
+RTL changed for the block time after the last whole sign-off, and neither
+the whole sign-off nor the release run has been run on it. Before it is
+made, run `make integration-tables` on the release layouts and commit the
+tables, because `make verify`, and so `make signoff`, fails while they
+differ from the layout.
 
 | item | value |
 |---|---|
-| commit | **TO BE FILLED** |
-| release run | `make signoff` and `make views` at that commit, **TO BE FILLED** (run folder) |
-| sign-off verdict | **TO BE FILLED** (rxlink, tormentil) |
-| own checks (`make verify`) | **TO BE FILLED** |
+| commit | not made |
+| release run | not made |
+| sign-off verdict | not made; the last whole run (98472a0) ended SIGNOFF OPEN at both levels |
+| own checks (`make verify`) | not run on the new RTL |
 
-The release contains the repository at that commit (RTL, testbench,
+The release is to contain the repository at its commit (RTL, testbench,
 constraints by mode, flow scripts, pin orders, sign-off configurations and
-documents) and the hand-off views that `make views` builds from its layouts:
-GDS of the top with the partitions merged and of the partition alone,
-abstract LEF, Liberty and SPEF at the slow, typical and fast corners, the
-routed netlist, the SDC of each mode and the `MANIFEST`.
-
-What stays open at the release is listed under Open items, with the
-release run's figures, **TO BE FILLED**. If the block time is still missed,
-the release goes out from the best routed database and is not signed off.
+documents) and the hand-off views that `make views` builds from its
+layouts: GDS of the top with the partitions merged and of the partition
+alone, abstract LEF, Liberty and SPEF at the slow, typical and fast corners,
+the routed netlist, the SDC of each mode and the `MANIFEST`. What stays open
+is listed under Open items.
