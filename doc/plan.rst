@@ -669,24 +669,23 @@ trst_n        200 ns (two tck cycles)
 RTL freeze
 ==========
 
-The RTL is frozen at commit 28388f8, the last commit that changed ``rtl/``.
-Later changes went to synthesis settings, the layout flow, constraints and
-checks only, and a change to ``rtl/`` after this point needs a new whole
-sign-off of both levels. The levels' sizes on the layouts of commit
-98472a0, as the floorplan check gives them:
+The RTL is frozen again at commit 41471f4, the last commit that changed
+``rtl/``, for the block-time goal: the block schedule of this section (two
+sequences at the top, J3 and J1 started on their first input words,
+butterflies with quarter-turn twiddles issued without the multiplier) and
+lane selects carried down the transform pipe bring the workload run to
+3,185 cycles a block at LANES = 1, against 3,200 (runs/block_time.rst).
+The first freeze, at commit 28388f8 (4,733 cycles), is superseded. A later
+change to ``rtl/`` needs a new whole sign-off of both levels; none has been
+made on this RTL yet.
 
-===========================================  ===================  ===================
-figure                                       ``rxlink``           ``tormentil``
-===========================================  ===================  ===================
-die, um                                      1,100.16 x 2,143.26  4,625.28 x 2,721.60
-synthesized cells                            33,171               36,134
-standard cells, um2                          706,925              812,242
-SRAMs, um2                                   685,271              685,271
-counted core, um2                            2,290,226            2,353,194
-cells and SRAMs over the counted core        60.8%                63.6%
-band above the partitions, cell density                           65.8%
-===========================================  ===================  ===================
+==========================  ===========  =============
+figure                      ``rxlink``   ``tormentil``
+==========================  ===========  =============
+synthesized cells           35,142       37,280
+synthesized cells, 28388f8  33,171       36,134
+==========================  ===========  =============
 
-The counted core is the core less the partitions and the keep-out at the
-top. The band's density counts the cells in the band over its area less the
-SRAMs and the keep-out.
+The outlines follow from the synthesis area, the growth to the final
+layout measured on the build of commit 4288971 (1.132 for the partition,
+1.183 for the top) and the 62% target, as doc/floorplan.rst gives them.
