@@ -674,7 +674,7 @@ The RTL is frozen again at commit 41471f4, the last commit that changed
 sequences at the top, J3 and J1 started on their first input words,
 butterflies with quarter-turn twiddles issued without the multiplier) and
 lane selects carried down the transform pipe bring the workload run to
-3,185 cycles a block at LANES = 1, against 3,200 (runs/block_time.rst).
+3,185 cycles a block at LANES = 1, against 3,200 (the block time record of the runs).
 The first freeze, at commit 28388f8 (4,733 cycles), is superseded. A later
 change to ``rtl/`` needs a new whole sign-off of both levels; none has been
 made on this RTL yet.

@@ -263,3 +263,33 @@ is the die. Each row names the commit whose files made it.
      - 
      - 
      - 4,625 x 2,722
+   * - `Block time, attempt A <block_time.rst>`_
+     - 92cf0a2
+     - both, 1
+     - placement (4,321 cycles)
+     - -0.590
+     - 
+     - 
+     - 
+     - 
+     - 4,625 x 2,722
+   * - `Block time, attempt B <block_time.rst>`_
+     - 27d7e93
+     - both, 1
+     - placement (3,449 cycles)
+     - +0.108
+     - 
+     - 
+     - 
+     - 
+     - 4,625 x 2,722
+   * - `Block time, attempt C <block_time.rst>`_
+     - 41471f4
+     - both, 1
+     - placement (3,185 cycles)
+     - -0.435
+     - 
+     - 
+     - 
+     - 
+     - 4,625 x 2,722
