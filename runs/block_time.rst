@@ -51,6 +51,15 @@ about 4 ns of buffered wire to the weight unit, which placement left far
 apart; the partition's routed layout has not been judged by sign-off on this
 RTL.
 
+On the new outline, ``make ci`` at commit 9d36b76 (THREADS = 4, from a
+clean build folder, passed in 1,609 s) gives placed setup +0.450 ns in the
+partition and 0.000 ns at the top, and after the ECO stage setup +0.214 ns
+and 0.000 ns, hold +0.154 ns and +0.164 ns. The final layouts are at 61.9%
+(1,100.16 x 2,150.82 um, 2,366,250 um2) and 61.3% (4,625.28 x 2,748.06 um,
+12,710,499 um2): both within the 61 to 63% window and both over their die
+goals, which were set for the earlier RTL, so both goals are listed in
+signoff/pending.
+
 C is merged. Its margin is small: the top's unit bench shows single gaps
 between block starts of up to 3,242 cycles, and the mean alone meets the
 limit. A slower transform by 25 cycles breaks it, and the workload run now

@@ -35,11 +35,13 @@ has been made on it yet.
   equivalence, both levels through routing and the ECO stage, the stage
   slack floors, routed equivalence, the early sign-off and the floorplan
   check) is the latest check; its result is in
-  [runs/block_time.rst](runs/block_time.rst). The placed setup of both
-  levels is under the placement floor and listed in `signoff/pending`.
-- The outlines are now sized from the measured area growth for 62% (goals:
-  partition at most 2,350,000 um2, top at most 12,660,000 um2); no sign-off
-  run has judged them.
+  [runs/block_time.rst](runs/block_time.rst): it passed at commit 9d36b76
+  in 1,609 s, with setup after the ECO stage +0.214 ns in the partition and
+  0.000 ns at the top, and hold +0.154 and +0.164 ns.
+- The outlines are sized from the measured area growth for 62%. The final
+  layouts of that run are at 61.9% (partition, 2,366,250 um2) and 61.3%
+  (top, 12,710,499 um2), over the goals of 2,350,000 and 12,660,000 um2 that
+  were set for the earlier RTL; both goals are listed in `signoff/pending`.
 
 [doc/integration.rst](doc/integration.rst) lists the open items that matter
 to the chip. Its tables were generated from the base build of commit 82f8b83
@@ -67,8 +69,8 @@ and will be replaced by the release run's.
 | setup / hold, sign-off, every mode | 0 or better | partition +0.641 / +0.165 ns, top +0.144 / +0.169 ns | 98472a0, [top sign-off](runs/signoff_top.rst) |
 | flat timing across the levels | 0 or better | setup +0.128 ns, hold +0.135 ns, shift hold +0.162 ns | 98472a0, [netlist checks](runs/netlist_checks.rst) |
 | utilization of the counted core | 62% | partition 60.8%, top 63.6% (band 65.8%) | 98472a0, `make floorplan-check` ([floorplan](doc/floorplan.rst)) |
-| partition die, `die_area_um2` | at most 2,350,000 um2 | 2,357,929 um2 (miss, not yet judged by sign-off) | 82f8b83, *base build* |
-| top die, `die_area_um2` | at most 12,660,000 um2 | 12,588,162 um2 (not yet judged by sign-off) | 82f8b83, *base build* |
+| partition die, `die_area_um2` | at most 2,350,000 um2 | 2,366,250 um2 at 61.9% (miss, listed) | 9d36b76, `make ci`, [block time](runs/block_time.rst) |
+| top die, `die_area_um2` | at most 12,660,000 um2 | 12,710,499 um2 at 61.3% (miss, listed) | 9d36b76, `make ci`, [block time](runs/block_time.rst) |
 | static IR drop, workload | partition 1.0%, top 0.6% | partition 0.042%, top 0.265% | 98472a0, [top sign-off](runs/signoff_top.rst) |
 | static IR drop, memory BIST | as above | partition 0.035%, top 0.167% | 98472a0, [IR drop](runs/ir_drop.rst) |
 | scan chains, 16 within 3% | 3% of the mean | 1,838 to 1,843 flops, 0.14% | 98472a0, [netlist checks](runs/netlist_checks.rst) |
@@ -125,10 +127,12 @@ KLayout.
   shift, four-state, netlist BIST or IR run, and no release run has been
   made on the RTL of commit 41471f4. The figures in the table that name
   commit 98472a0 are from the earlier RTL.
-- Placed setup on the new RTL: partition -1.473 ns, on a weight SRAM read
-  register that placement left about 4 ns of buffered wire from the weight
-  unit; top -0.435 ns, on the transform butterfly's inputs. Both are under
-  the placement floor of -0.40 ns and listed in `signoff/pending`.
+- The die-area goals: both levels' outlines at 62% are over them on the new
+  RTL (above), listed in `signoff/pending`.
+- Placed setup on the new RTL on the old outline was -1.473 ns in the
+  partition and -0.435 ns at the top (attempt C); on the new outline it is
+  +0.450 ns and 0.000 ns. The top's setup after the ECO stage reads 0.000 ns
+  in the flow, with no sign-off run on it.
 - Global route of the top reports overflow although detailed routing ends
   clean: 874 tracks on the old outline, all in the band (Metal4 most), 456
   on the new, taller band. The partition's global route reports 5,708. The
