@@ -293,3 +293,13 @@ is the die. Each row names the commit whose files made it.
      - 
      - 
      - 4,625 x 2,722
+   * - `Whole sign-off of the partition, block schedule <signoff_partition_schedule.rst>`_
+     - 9d36b76
+     - rxlink, 1
+     - sign-off, 28 checks pass, goals and record fail
+     - +0.226
+     - 0
+     - 
+     - 
+     - 0
+     - 1,100 x 2,151
