@@ -38,6 +38,11 @@ has been made on it yet.
   [runs/block_time.rst](runs/block_time.rst): it passed at commit 9d36b76
   in 1,609 s, with setup after the ECO stage +0.214 ns in the partition and
   0.000 ns at the top, and hold +0.154 and +0.164 ns.
+- A whole sign-off of the partition on the layouts of that run (without
+  `--record`) passed 28 checks, DRC and LVS among them, and failed on the
+  die-area goal and on the record, whose figures are still the earlier
+  RTL's ([partition sign-off, block schedule](runs/signoff_partition_schedule.rst)).
+  The top's whole sign-off on the new RTL has no recorded result.
 - The outlines are sized from the measured area growth for 62%. The final
   layouts of that run are at 61.9% (partition, 2,366,250 um2) and 61.3%
   (top, 12,710,499 um2), over the goals of 2,350,000 and 12,660,000 um2 that
