@@ -303,3 +303,13 @@ is the die. Each row names the commit whose files made it.
      - 
      - 0
      - 1,100 x 2,151
+   * - `Whole sign-off of the top, block schedule <signoff_top_schedule.rst>`_
+     - 9d36b76
+     - tormentil, 1
+     - sign-off, 27 checks pass; IR (taps, fixed in d70a204) and record fail
+     - +0.000
+     - 0
+     - +0.155
+     - 
+     - 0
+     - 4,625 x 2,748

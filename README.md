@@ -42,7 +42,11 @@ has been made on it yet.
   `--record`) passed 28 checks, DRC and LVS among them, and failed on the
   die-area goal and on the record, whose figures are still the earlier
   RTL's ([partition sign-off, block schedule](runs/signoff_partition_schedule.rst)).
-  The top's whole sign-off on the new RTL has no recorded result.
+  The top's whole sign-off on the same layouts passed 27 checks, DRC and
+  LVS among them, and failed on the IR check's supply taps, which the taller
+  outline had moved (fixed in d70a204; the IR check then passed at 0.361%),
+  and on the record; its levels and goals items are the listed ones
+  ([top sign-off, block schedule](runs/signoff_top_schedule.rst)).
 - The outlines are sized from the measured area growth for 62%. The final
   layouts of that run are at 61.9% (partition, 2,366,250 um2) and 61.3%
   (top, 12,710,499 um2), over the goals of 2,350,000 and 12,660,000 um2 that
