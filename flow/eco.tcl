@@ -14,9 +14,7 @@ set_dont_use $repair_dont_use
 set block [ord::get_db_block]
 
 # Time on the extracted wires
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/eco_start.spef
-read_spef $build/eco_start.spef
+extract_corners $build/eco_start.spef [dict create slow $build/eco_start_slow.spef fast $build/eco_start_fast.spef]
 puts "eco: before repair"
 report_worst_slack -max -digits 3
 report_tns -max -digits 3
@@ -24,16 +22,8 @@ report_worst_slack -min -digits 3
 report_tns -min -digits 3
 
 # Note every cell's master, place and nets
-set before {}
-foreach inst [$block getInsts] {
-  set nets {}
-  foreach pin [$inst getITerms] {
-    if {[$pin getNet] ne "NULL"} {
-      lappend nets [[$pin getNet] getName]
-    }
-  }
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $nets]
-}
+source flow/reroute.tcl
+set before [note_cells]
 
 # Repair with the fill taken out of the rows
 # Hold is mended with buffers alone, whose edges stay within the SRAMs'
@@ -89,45 +79,9 @@ foreach bterm [$block getBTerms] {
 puts "eco: $port_buffers port buffers put back"
 detailed_placement
 
-# Find the nets of every cell that was added, removed, resized or moved
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] [$inst getLocation]]
-  if {[dict exists $before $name] && [lrange [dict get $before $name] 0 1] eq $now} {
-    dict unset before $name
-    continue
-  }
-  foreach pin [$inst getITerms] {
-    if {[$pin getNet] ne "NULL"} {
-      dict set touched [[$pin getNet] getName] 1
-    }
-  }
-  dict unset before $name
-}
-dict for {name record} $before {
-  foreach net [lindex $record 2] {
-    dict set touched $net 1
-  }
-}
-
-# Take their wires up and route them again
-set rerouted 0
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  incr rerouted
-}
-puts "eco: $rerouted nets to route again"
-global_route -end_incremental
-filler_placement $fill_cells
-global_connect
+# Route again the nets of every cell that was added, removed, resized or moved
+set rerouted [route_changed_nets $before]
+puts "eco: $rerouted nets routed again"
 detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
 
 # Check the routes as the finishing stage does
@@ -141,9 +95,7 @@ if {$markers > 0 || $antennas > 0} {
 }
 
 # Time the result
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/eco.spef
-read_spef $build/eco.spef
+extract_corners $build/eco.spef [dict create slow $build/eco_slow.spef fast $build/eco_fast.spef]
 puts "eco: after repair"
 report_worst_slack -max -digits 3
 report_tns -max -digits 3

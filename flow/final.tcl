@@ -28,9 +28,7 @@ if {$markers > 0 || $antennas > 0} {
 }
 
 # Time the functional mode at both corners on extracted wires
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/final.spef
-read_spef $build/final.spef
+extract_corners $build/final.spef [dict create slow $build/final_slow.spef fast $build/final_fast.spef]
 set ::SIGNOFF_MODE func
 read_sdc $::env(SDC)
 puts "final: func mode, slow and fast corners, extracted"

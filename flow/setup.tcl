@@ -31,12 +31,17 @@ if {$level eq "tormentil"} {
 # Repair at the slow corner alone left hold misses at the fast one, where
 # the clock trees' skews differ. No clock is generated, so the corners'
 # latencies do not mix.
+# The cells' Liberty is the flow platform's, which sign-off reads. The
+# kit's own is a later revision whose slow tables read paths up to
+# 0.19 ns slower than sign-off on the same wires (flow-to-sign-off
+# correlation record). The single-port SRAM's Liberty stays the kit's:
+# the platform's copy gives a pin's capacitance limit in farads.
 define_corners slow fast
 foreach {corner cell_corner sram_corner} {
   slow slow_1p08V_125C slow_1p08V_125C
   fast fast_1p32V_m40C fast_1p32V_m55C
 } {
-  read_liberty -corner $corner $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
+  read_liberty -corner $corner $platform/lib/sg13g2_stdcell_$cell_corner.lib
   read_liberty -corner $corner $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_$sram_corner.lib
   read_liberty -corner $corner $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_$sram_corner.lib
   if {$partition_lib ne ""} {
@@ -86,3 +91,7 @@ proc macro_height {name} {
   set master [[find_macro $name] getMaster]
   return [expr {double([$master getHeight]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
+
+
+# Extraction at the timing corners
+source flow/extract.tcl

@@ -21,7 +21,8 @@ if {![dict exists $corner_files $corner]} {
   error "views: no corner $corner, only [dict keys $corner_files]"
 }
 lassign [dict get $corner_files $corner] cell_corner sram_corner
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
+# The cells' Liberty is the flow platform's, as in every stage.
+read_liberty $platform/lib/sg13g2_stdcell_$cell_corner.lib
 foreach sram {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} {
   read_liberty $kit/sg13g2_sram/lib/${sram}_$sram_corner.lib
 }
@@ -96,11 +97,13 @@ if {[llength $bare]} {
 # Netlist without the fill cells
 write_verilog -remove_cells {sg13g2_fill_*} $views/$level.v
 
-# Parasitics
-# The extraction rules hold one model, so every corner gets the same wires.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $views/${level}_$corner.spef
-read_spef $views/${level}_$corner.spef
+# Parasitics of this corner
+# The extraction rules hold one model; each corner takes sign-off's
+# capacitance factor for it, over the router's own excess.
+source flow/settings/route.tcl
+source flow/extract.tcl
+extract_corners $views/${level}_nominal.spef [dict create $corner $views/${level}_$corner.spef]
+file delete $views/${level}_nominal.spef
 
 # Timing model, from constraints without port drivers
 if {![info exists ::env(TIMING_VIEWS)]} {

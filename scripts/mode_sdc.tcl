@@ -25,7 +25,7 @@ set corners {
 define_corners {*}[dict keys $corners]
 dict for {corner files} $corners {
   lassign $files cell_corner sram_corner
-  read_liberty -corner $corner $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
+  read_liberty -corner $corner $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$cell_corner.lib
   foreach sram {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} {
     read_liberty -corner $corner $kit/sg13g2_sram/lib/${sram}_$sram_corner.lib
   }

@@ -49,7 +49,7 @@ if {![dict exists $corner_files $corner]} {
   exit 1
 }
 lassign [dict get $corner_files $corner] cell_corner sram_corner
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
+read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$cell_corner.lib
 foreach sram {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} {
   read_liberty $kit/sg13g2_sram/lib/${sram}_$sram_corner.lib
 }

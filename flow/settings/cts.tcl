@@ -23,7 +23,9 @@ set small_clock_buffer sg13g2_buf_4
 # it from the tree to the global routes. Hold keeps 0.15 ns at both
 # corners. With 0.1 ns in hand at the slow corner alone, sign-off's fast
 # corner had left 26 input port paths of the partition short by up to
-# 6 ps.
+# 6 ps; and with both corners in one session the flow reads the hold of
+# input port paths up to 0.12 ns better than sign-off, which times one
+# corner a session (flow-to-sign-off correlation record).
 set setup_margin 0.10
 set hold_margin 0.15
 

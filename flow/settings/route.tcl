@@ -1,14 +1,21 @@
 # Routing settings
 
 # Global routing capacity kept back on each layer
-# Crowding Metal2 slows detailed routing most, so global routing gets the
-# least of it in the partition. The top routes only in the band, the
-# channels and the strip, and with the partition's values its broadcast
-# could not reach the links (1,807 nets for 1,472 tracks), so it keeps
-# back less.
+# Kept-back capacity leaves room for the detailed router's pin access, and
+# global routing reports overflow against what is left. At the top the
+# band's vertical tracks are already taken by the via stacks under the
+# supply straps and by the pin edges of the facing SRAM pairs: with 10%
+# kept back on Metal4 and 30% on Metal2 and Metal3, global routing ended
+# 376 to 478 tracks over, all in the band, on edges where detailed routing
+# found room and ended clean. The top keeps nothing back, and its global
+# routes end with no overflow. The partition keeps back 30% on Metal2 and
+# Metal3, where its cells' pins crowd, and 5% on Metal5; with the 65%,
+# 50% and 15% that it kept before, it ended over 3,000 tracks over,
+# against about 150 now, and detailed routing takes under a minute either
+# way.
 set route_adjustments [dict get {
-  rxlink {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
-  tormentil {Metal2 0.30 Metal3 0.30 Metal4 0.10 Metal5 0.10 TopMetal1 0.10}
+  rxlink {Metal2 0.30 Metal3 0.30 Metal4 0.0 Metal5 0.05}
+  tormentil {Metal2 0.0 Metal3 0.0 Metal4 0.0 Metal5 0.0 TopMetal1 0.0}
 } $level]
 
 # Electrical margins on the global routes
@@ -25,11 +32,19 @@ set cap_margin 20
 set eco_slew_margin 20
 
 # Setup margin of the ECO
-# Sign-off times the slow corner with the extraction's maximum wires,
-# about a tenth over the nominal ones that the flow extracts, which cost
-# the top 0.16 ns on a path between the band's SRAM ports and the
-# transform engine.
-set eco_setup_margin 0.20
+# With the cells' Liberty that sign-off reads and the corner factors below,
+# the flow's slack on the 200 worst endpoints of each level read within
+# 8 ps of sign-off's on average, with a spread of 37 ps (flow-to-sign-off
+# correlation record). The margin covers what the ECO's own rerouting
+# costs after its repair: at the top, repair reached +0.056 ns against a
+# margin of 0.05 ns, and the rerouted and extracted layout read -0.052 ns.
+set eco_setup_margin 0.15
+
+# Capacitance factors on the router's extraction, by corner
+# Sign-off scales its extraction by 1.12 at the slow corner and 0.88 at
+# the fast one; the router's extraction of the same layout reads 1.0325
+# times sign-off's capacitance (mean over 17,616 nets of the partition).
+set extraction_c_factor {slow 1.085 typ 0.969 fast 0.852}
 
 # Buffer put back at a bare port by the ECO
 # Ports that every sign-off mode holds constant need none.
