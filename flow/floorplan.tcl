@@ -45,7 +45,7 @@ set final_area [expr {$cell_area * $area_growth + $sram_area}]
 set counted_area [expr {$final_area / $target_utilization}]
 puts [format "floorplan: cells %.0f um2 with scan, %.0f um2 after growth of %.3f, SRAMs %.0f um2" \
   $cell_area [expr {$cell_area * $area_growth}] $area_growth $sram_area]
-puts [format "floorplan: %.0f um2 of counted core for %.0f%% utilization" $counted_area [expr {100 * $target_utilization}]]
+puts [format "floorplan: %.0f um2 of counted core for %.1f%% utilization" $counted_area [expr {100 * $target_utilization}]]
 
 # Core size
 set row_height 3.78

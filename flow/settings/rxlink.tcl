@@ -3,11 +3,12 @@
 # Outline
 set target_utilization 0.62
 # Growth from the synthesized cells with scan to the ECO layout's cells,
-# measured on the build of commit 4288971: 706,925 um2 placed against
-# 624,460 um2 synthesized. The outline follows from the synthesis area
-# times this factor over the target, so an RTL change moves it with the
-# cells.
-set area_growth 1.132
+# measured on the build of the flow that times as sign-off does (the flow-
+# to-sign-off correlation record), on the RTL of the block schedule:
+# 728,066 um2 in the ECO layout against 651,466 um2 synthesized. The
+# outline follows from the synthesis area times this factor over the
+# target, so an RTL change moves it with the cells.
+set area_growth 1.118
 set core_width 1080.0
 set core_margin 10.0
 
@@ -57,3 +58,10 @@ set scan_domains {clk}
 
 # Placement
 set place_density 0.68
+
+# Global routing overflow
+# Accepted and left to detailed routing, which ends clean: about 150
+# tracks over the capacity that the layer adjustments keep back, in the
+# strip west of the macro column and beside the weight SRAMs' corners,
+# where every edge still has free tracks.
+set route_overflow accepted

@@ -5,11 +5,12 @@
 # the keep-out.
 set target_utilization 0.62
 # Growth from the synthesized cells with scan to the ECO layout's cells,
-# measured on the build of commit 4288971: 812,242 um2 placed against
-# 686,671 um2 synthesized. The outline follows from the synthesis area
-# times this factor over the target, so an RTL change moves it with the
-# cells.
-set area_growth 1.183
+# measured on the build of the flow that times as sign-off does (the flow-
+# to-sign-off correlation record), on the RTL of the block schedule:
+# 779,138 um2 in the ECO layout against 695,182 um2 synthesized. The
+# outline follows from the synthesis area times this factor over the
+# target, so an RTL change moves it with the cells.
+set area_growth 1.121
 # The margin holds the supply ring: its offset, two 20 um rails and the gap.
 set core_margin 52.0
 set channel_width 40.0
@@ -67,3 +68,7 @@ set scan_domains {reg_clk tck clk}
 
 # Placement
 set place_density 0.72
+
+# Global routing overflow
+# None: the check after the route stage fails on any.
+set route_overflow none
