@@ -123,6 +123,34 @@ if {$test} {
 }
 budget $core {test_mode scan_en scan_in* scan_out*} $share $share
 
+# Chains from one link to the next
+# Each link's chains end in a lockup latch that opens half a cycle late,
+# and its timing views keep the scan arcs whatever scan_en holds. Shift
+# runs at the test period, where the half cycle is 20 ns.
+set chain_outs [get_pins -quiet u_link*/scan_out*]
+set chain_ins [get_pins -quiet u_link*/scan_in*]
+# The links are hard macros at sign-off and in the layout, where the chain
+# ends at the scan_in pin, and hierarchical instances in flat timing, where
+# it passes that pin on its way to the first flop of the chain.
+# Synthesis, which keeps the links as black boxes, may not know the
+# property; it times no link pins either way.
+if {[catch {get_property [lindex [get_cells -quiet u_link*] 0] is_hierarchical} chain_flat]} {
+  set chain_flat 0
+}
+if {$mode in {func bist} && $chain_flat} {
+  # scan_en is held at 0 here, and with scan_en at 0 a link's scan inputs reach no register that the link uses: the routed equivalence proves the link's routed netlist, scan_en tied to 0 and scan_out left out, equal to its RTL, in which scan_in feeds only the lockup latch before scan_out
+  set_false_path -through $chain_outs -through $chain_ins
+} elseif {$mode in {func bist}} {
+  # scan_en is held at 0 here, and with scan_en at 0 a link's scan inputs reach no register that the link uses: the routed equivalence proves the link's routed netlist, scan_en tied to 0 and scan_out left out, equal to its RTL, in which scan_in feeds only the lockup latch before scan_out
+  set_false_path -through $chain_outs -to $chain_ins
+}
+if {$mode eq "layout"} {
+  # Layout leaves scan_en free only for the shift paths' hold repair, and shift is timed at the test period, so the chain between links keeps its hold check here but no setup check at the functional period
+  set_false_path -setup -through $chain_outs -to $chain_ins
+  # scan_en changes only in shift and capture, whose sign-off modes time it at the test period, and func and bist hold it at 0, so its tree across the die keeps its hold check here but no setup check at the functional period
+  set_false_path -setup -from [get_ports scan_en]
+}
+
 # Resets
 if {!$test} {
   # Each reset asserts asynchronously and is released through rst_sync, so its port is only bounded, to one core period
