@@ -174,6 +174,7 @@ $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).key
 	  $(if $(PARTITION_VIEWS_$(1)),RXLINK_LEF=$(word 1,$(PARTITION_VIEWS_$(1))) RXLINK_LIB=$(word 2,$(PARTITION_VIEWS_$(1)))) \
 	  $$(call layout,flow/$(2).tcl,$(BUILD)/$(1)/$(2).log)
 	@test -s $(BUILD)/$(1)/$(2).def || { echo "layout: $(1) $(2) wrote no DEF"; exit 1; }
+	$(if $(filter route,$(2)),@python3 scripts/check_route_overflow.py $(1) $(BUILD)/$(1)/$(2).log || { rm -f $$@; exit 1; })
 	@echo "layout: $(1) $(2) done"
 
 $(BUILD)/$(1)/$(2).def: $(BUILD)/$(1)/$(2).odb ;
@@ -277,18 +278,38 @@ verify: scan-shift xcheck netlist-bist flat-timing views-check
 verify-bad: $(VIEWS_ALL) views
 	$(verify_bad)
 	$(VERIFY_ENV) tests/cases/views_bad/run.sh
+	tests/cases/correlation_bad/run.sh
+	tests/cases/route_overflow/run.sh
 
 # Sign-off, partition first, since the top's run reads its verdict, then
 # the static IR drop of both levels under memory BIST. The top draws each
 # partition at the power of the partition's own BIST run, which
 # scripts/bist_power.py carries into signoff/rxlink_bist_power.toml.
+# SIGNOFF_FLAGS passes options to both levels' runs, such as --record to
+# write the figures into signoff/ or --release for a release run.
+SIGNOFF_FLAGS ?=
 signoff: gds $(PARTITION_VIEWS_tormentil)
-	$(SIGNOFF) signoff/rxlink.toml --out $(BUILD)/signoff/rxlink
-	$(SIGNOFF) signoff/tormentil.toml --out $(BUILD)/signoff/tormentil
+	$(SIGNOFF) signoff/rxlink.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rxlink
+	$(SIGNOFF) signoff/tormentil.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/tormentil
 	$(SIGNOFF) signoff/rxlink_bist.toml --only power,ir --out $(BUILD)/signoff/rxlink_bist
 	python3 scripts/bist_power.py $(BUILD)/signoff/rxlink_bist/report.json signoff/rxlink_bist_power.toml
 	$(SIGNOFF) signoff/tormentil_bist.toml --only power,ir --out $(BUILD)/signoff/tormentil_bist
 	$(MAKE) --no-print-directory verify
+	$(MAKE) --no-print-directory correlation
+
+# Flow timing against the sign-off runs of the same layouts, endpoint by
+# endpoint (run after make signoff)
+.PHONY: correlation
+correlation: $(foreach level,$(LEVELS),$(BUILD)/$(level)/eco.odb)
+	@mkdir -p $(BUILD)/correlation
+	@for level in $(LEVELS); do \
+	  echo "correlation: $$level"; \
+	  LEVEL=$$level SDC=constraints/$$level.sdc BUILD_DIR=$(BUILD)/$$level CORRELATION_MODE=func \
+	    CORRELATION_OUT=$(BUILD)/correlation/$$level.tsv \
+	    $(if $(PARTITION_VIEWS_tormentil),RXLINK_LEF=$(word 1,$(PARTITION_VIEWS_tormentil)) RXLINK_LIB=$(word 2,$(PARTITION_VIEWS_tormentil))) \
+	    $(call layout,scripts/correlation.tcl,$(BUILD)/correlation/$$level.log) > /dev/null || exit 1; \
+	  python3 scripts/correlation.py $$level $(BUILD)/correlation/$$level.tsv $(BUILD)/signoff/$$level || exit 1; \
+	done
 
 # Continuous integration
 # Both levels go through detailed routing and their ECO stage, and the
