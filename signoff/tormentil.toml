@@ -111,6 +111,6 @@ reason = "the core and port resets, once synchronized, also clear the handshake 
 # Chip supply taps on the TopMetal2 rings, at 1/6, 1/2 and 5/6 of the die width
 # The north ring lies 13.92 um (VDD) and 38.92 um (VSS) inside the die edge.
 sources.VDD = [["TopMetal2", 770.88, 13.92], ["TopMetal2", 2312.64, 13.92], ["TopMetal2", 3854.40, 13.92],
-               ["TopMetal2", 770.88, 2734.14], ["TopMetal2", 2312.64, 2734.14], ["TopMetal2", 3854.40, 2734.14]]
+               ["TopMetal2", 770.88, 2703.90], ["TopMetal2", 2312.64, 2703.90], ["TopMetal2", 3854.40, 2703.90]]
 sources.VSS = [["TopMetal2", 770.88, 38.92], ["TopMetal2", 2312.64, 38.92], ["TopMetal2", 3854.40, 38.92],
-               ["TopMetal2", 770.88, 2709.14], ["TopMetal2", 2312.64, 2709.14], ["TopMetal2", 3854.40, 2709.14]]
+               ["TopMetal2", 770.88, 2678.90], ["TopMetal2", 2312.64, 2678.90], ["TopMetal2", 3854.40, 2678.90]]
