@@ -96,7 +96,86 @@ if {$markers > 0 || $antennas > 0} {
 
 # Time the result
 extract_corners $build/eco.spef [dict create slow $build/eco_slow.spef fast $build/eco_fast.spef]
+
+# Mend drivers that the routed wires bring near their limits
+# The repairs above judge loads by their estimates, and a buffer that repair
+# put 630 um from its one load drove 0.30 pF once routed, over its limit of
+# 0.30 pF at sign-off. A driver whose extracted load or edge comes within
+# eco_limit_margin of its limit at the slow corner gets a strong buffer
+# beside it, and only the nets that this changes are routed again. The
+# layout is written anew before it is extracted again.
+# The wires are read once more at the slow corner with eco_limit_margin
+# more capacitance, and every driver that this puts over a limit is taken.
+set factor [expr {[dict get $extraction_c_factor slow] * (1.0 + $eco_limit_margin)}]
+set file [open $build/eco.spef]
+set text [read $file]
+close $file
+set file [open $build/eco_margin_slow.spef w]
+puts -nonewline $file [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $factor PF"]
+close $file
+read_spef -corner slow $build/eco_margin_slow.spef
+report_check_types -max_capacitance -max_slew -violators > $build/eco_margin.rpt
+read_spef -corner slow $build/eco_slow.spef
+set file [open $build/eco_margin.rpt]
+set drivers {}
+while {[gets $file line] >= 0} {
+  if {[regexp {^(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+    dict set drivers $name 1
+  }
+}
+close $file
+set mend {}
+foreach name [dict keys $drivers] {
+  # A pin over its slew limit is mended at its net's driver
+  if {[catch {get_nets -of_objects [get_pins $name]} sta_net] || [llength $sta_net] != 1} {
+    puts "eco: $name is near its limit, but is no pin of a net"
+    continue
+  }
+  set net [$block findNet [get_full_name $sta_net]]
+  set inst NULL
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      set inst [$pin getInst]
+    }
+  }
+  if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [lsearch -exact -index 0 $mend $net] >= 0} {
+    continue
+  }
+  # The scan enable tree is kept as placement built it
+  if {[$inst isDoNotTouch] || [$net isDoNotTouch]} {
+    puts "eco: [$net getName] is near its limit but kept as it is"
+    continue
+  }
+  lappend mend [list $net $inst]
+}
+if {[llength $mend]} {
+  set before [note_cells]
+  remove_fillers
+  global_route -start_incremental
+  foreach item $mend {
+    lassign $item net inst
+    lassign [$inst getLocation] x y
+    set dbu [$block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell $mend_buffer_cell -net [get_nets [$net getName]] -buffer_name limit_buffer \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  }
+  detailed_placement
+  set rerouted [route_changed_nets $before]
+  detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
+  drt::check_drc -output_file $build/eco_drc.rpt
+  set markers [[$block findMarkerCategory DRC] getMarkerCount]
+  set antennas [check_antennas -report_file $build/eco_antenna.rpt]
+  puts "eco: [llength $mend] drivers near their load or slew limits buffered, $rerouted nets routed again; $markers routing rule violations, $antennas antenna violations"
+  save_stage eco
+  if {$markers > 0 || $antennas > 0} {
+    error "eco: $markers routing rule violations in $build/eco_drc.rpt, $antennas antenna violations in $build/eco_antenna.rpt"
+  }
+  extract_corners $build/eco.spef [dict create slow $build/eco_slow.spef fast $build/eco_fast.spef]
+} else {
+  puts "eco: no driver near its load or slew limits"
+}
 puts "eco: after repair"
+report_check_types -max_slew -max_capacitance -violators
 report_worst_slack -max -digits 3
 report_tns -max -digits 3
 report_worst_slack -min -digits 3

@@ -46,6 +46,13 @@ set eco_setup_margin 0.15
 # times sign-off's capacitance (mean over 17,616 nets of the partition).
 set extraction_c_factor {slow 1.085 typ 0.969 fast 0.852}
 
+# Limits after the ECO's routing
+# A driver whose extracted load or edge comes within this share of its
+# limit gets a strong buffer beside it: sign-off read one load 1.3% over
+# what the flow's extraction gave.
+set eco_limit_margin 0.10
+set mend_buffer_cell sg13g2_buf_4
+
 # Buffer put back at a bare port by the ECO
 # Ports that every sign-off mode holds constant need none.
 set port_buffer_cell sg13g2_buf_2
