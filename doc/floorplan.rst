@@ -22,41 +22,45 @@ the size of its scan twin (the swap adds 14.5 um2 a flop), and multiplies the
 result by the growth from the clock tree and the repairs between synthesis
 and the final layout. The growth of each level is measured, as the ECO
 layout's standard cell area over the synthesized area with scan, and set in
-``flow/settings/`` with the run that gave it: 1.132 in a partition and 1.183
-at the top, both from the build of commit 4288971. The outline is always
+``flow/settings/`` with the run that gave it: 1.118 in a partition and 1.121
+at the top, from the closure build of the block schedule's RTL (commit
+41471f4) with the flow that times as sign-off does. The outline is always
 derived from the synthesis area times this factor over 62%, so that an RTL
 change moves the outline with the cells. The height follows from a fixed
 width and is rounded up to whole rows of 3.78 um. The figures below are
-those of the layouts built with these factors on the RTL of commit 4288971,
-and the utilization is measured on the ECO's layout.
+those of the layouts built with these factors (``make floorplan-check`` on
+the build of commit be23fac, THREADS = 4), and the utilization is measured
+on the ECO's layout. The specification's die goals (at most 2,350,000 and
+12,660,000 um2) are the dies that 62% gives, with one point allowed.
 
 ===============================  ==============  ==============
 figure                           ``rxlink``      ``tormentil``
 ===============================  ==============  ==============
-cell area with scan, um2         624,460         686,671
-growth                           1.132           1.183
+cell area with scan, um2         651,466         695,182
+growth                           1.118           1.121
 SRAMs (2 x 1P, 4 x 2P), um2      685,271         685,271
 die, um                          1,100.16 x      4,625.28 x
-                                 2,105.46        2,698.92
-final cell area, um2             709,926         790,489
-final utilization                62.0%           61.1%
+                                 2,135.70        2,717.82
+die, um2                         2,349,612       12,570,686
+final cell area, um2             728,937         785,831
+final utilization                62.0%           62.1%
 ===============================  ==============  ==============
 
-The top's own growth moves with its band. With the band of 430.8 um that a
-growth of 1.12 gave, the top's repairs added 18.3% to the cell area, and
-with the band of 446.0 um that 1.183 gives, 15.1%.
+Earlier builds show how the top's growth moves with its band and its
+repairs: 1.183 on the RTL of commit 4288971 with the flow of that time,
+whose extraction read the slow corner light and whose ECO repaired with
+0.2 ns of margin, and 1.165 on the block schedule's RTL with the same flow.
 
 At the top the width is that of the partition row, and the height is the
 strip (40 um), the partitions and the band above them. The band takes the
 larger of two heights. By area it is (counted core + partitions + keep-out)
-/ core width - strip - partition height, 446.0 um. By contents it is the
+/ core width - strip - partition height. By contents it is the
 stack of a 2P pair, two SRAMs (2 x 136.97 um) around a transform band of
-at least 120 um, with a halo of 20 um above the partitions, 413.9 um. The
-band is therefore set by area, and the transform band takes the rest of its
-height (149.2 um). The band is denser than the level as a whole, because the
-strip and the channels count in the core but hold only buffers. Outside the
-SRAMs and the keep-out, its cells cover 60.8% of it on the ECO's layout
-(785,064 of 1,291,115 um2).
+at least 120 um, with a halo of 20 um above the partitions, 413.9 um. By
+area it is 434.7 um, so the band is set by area. The band is denser than
+the level as a whole, because the strip and the channels count in the core
+but hold only buffers. Outside the SRAMs and the keep-out, its cells cover
+62.9% of it on the ECO's layout (780,468 of 1,239,851 um2).
 
 The band cannot be made taller for its wires without leaving the level's
 window. A band of 443.9 um, with a transform band of 150 um, left 703 tracks
@@ -230,9 +234,9 @@ rail    edge       y, um                                   x, um
 ======  =========  ======================================  ===================
 VDD     south      13.92                                   770.88, 2,312.64,
                                                            3,854.40
-VDD     north      2,707.68                                  same
+VDD     north      2,703.90                                  same
 VSS     south      38.92                                   same
-VSS     north      2,682.68                                  same
+VSS     north      2,678.90                                  same
 ======  =========  ======================================  ===================
 
 The north figures follow the die height, so they move when synthesis changes
@@ -411,22 +415,35 @@ transform band 120 um                                  413.9      2,631      60.
 S SRAMs at the north edge, keep-out on a strap gap     413.9      3,107      60.0%
 band set by area, commit aca6611                       430.7      210        61.9%
 band set by area, commit 9f3adc4                       430.8      874        63.6%
+block schedule's RTL, commit 9d36b76                   449.7      167        61.3%
+no routing capacity kept back at the top, be23fac      434.7      0          62.1%
 =====================================================  =========  =========  ===========
 
 The rows up to the seventh were routed with an earlier, smaller netlist,
 and show the trade between the band's height and its wires. In the last two
 the band is set by area. At commit aca6611 its 134.1 um transform band left
 210 tracks of overflow, in the eastern pair's transform band and under the
-S SRAMs. The present layout, with the grid over the partitions' pins and the
-later netlist, leaves 874 tracks.
-Detailed routing clears the overflow in every run (0 violations after 8 to
-11 iterations, about half a minute), and the finishing and ECO stages find
-no routing rule or antenna violation.
+S SRAMs. With the grid over the partitions' pins and the later netlist it
+left 874 tracks, and 167 on the block schedule's RTL. That overflow was
+counted against the capacity that the layer adjustments keep back: the
+straps' via stacks and the facing SRAM pins take most of the band's
+vertical tracks, and the 10 to 30% kept back of the rest left edges short
+where detailed routing still found room. The top now keeps nothing back and
+both passes of global routing end with no overflow, which
+``scripts/check_route_overflow.py`` holds after every routing stage (run
+record "Global routing overflow of the top"). Detailed routing clears the
+overflow in every run, and the finishing and ECO stages find no routing
+rule or antenna violation.
 
 Detailed routing runs on a layout with fill cells, after antenna repair on
 the global routes. A diode goes beside every input of a partition, every
 gate that a partition drives and every gate behind a reference port, whose
-wire from the north edge runs across the margin or over an SRAM.
+wire from the north edge runs across the margin or over an SRAM. Inside
+the partition a diode stands beside each of its own input pins, so that
+its abstract gives every input a diffusion area: one input's own wire had
+read a ratio of 197 against 200, and the top's short way into the pin
+broke it. A net into a partition that detailed routing still leaves over
+the ratio is routed again on Metal5 and above.
 
 Running the stages
 ==================

@@ -20,9 +20,8 @@ The tables under ``doc/generated/`` are written by
 views, and each names the commit of the ``make views`` run that made them.
 ``make integration-tables`` writes them again, and ``make views-check``
 fails when a committed table differs from the layout. In this revision they
-come from the layouts of commit 82f8b83 (RTL frozen at commit 28388f8),
-and each names the commit of the ``make views`` run that collected the
-views. They will be replaced by the release layouts.
+come from the closure layouts of commit be23fac (RTL frozen at commit
+41471f4), the layouts that the whole sign-off of that commit judged.
 
 Hand-off views
 ==============
@@ -57,21 +56,25 @@ The kit gives the cells and the SRAMs at the same supply and temperature
 except at the fast corner, where the SRAMs' view is at -55 C and the cells'
 at -40 C. The fast views pair the two.
 
-======  ====================  ====================  =================================
+======  ====================  ====================  ==========================================
 view    cells                 SRAMs                 parasitics
-======  ====================  ====================  =================================
-slow    1.08 V, 125 C         1.08 V, 125 C         the flow's extraction rules
-typ     1.20 V, 25 C          1.20 V, 25 C          the same
-fast    1.32 V, -40 C         1.32 V, -55 C         the same
-======  ====================  ====================  =================================
+======  ====================  ====================  ==========================================
+slow    1.08 V, 125 C         1.08 V, 125 C         the extraction, capacitance times 1.085
+typ     1.20 V, 25 C          1.20 V, 25 C          the extraction, capacitance times 0.969
+fast    1.32 V, -40 C         1.32 V, -55 C         the extraction, capacitance times 0.852
+======  ====================  ====================  ==========================================
 
-The extraction rules hold one model, so the three SPEF files carry the same
-wires and the views differ only in the cells and SRAMs. Sign-off extracts
-the slow corner with maximum and the fast corner with minimum RC, about 11%
-from nominal, so wire delays in the views can differ from sign-off's by that
-share. Every port of the block is registered, so the port timing below rests
-on the cells' Liberty alone. The block's internal slack, its power and its
-IR drop in the sign-off runs also use the SRAMs' Liberty, and the memory BIST
+The extraction rules hold one nominal model. Sign-off reads it at 1.12
+times its capacitance at the slow corner and 0.88 at the fast one; the
+router's extraction reads 3.25% more capacitance than sign-off's on the
+same layout, so the views scale it by sign-off's factors over 1.0325, and
+the wires' resistance uses the technology LEF's cut resistances, as
+sign-off's does (run record "Flow timing against sign-off timing"). The
+cells' Liberty is the flow platform's (revision 0.1.3), which sign-off
+reads; the kit's ``libs.ref`` copy is a later revision with slower tables.
+Every port of the block is registered, so the port timing below rests on
+the cells' Liberty alone. The block's internal slack, its power and its IR
+drop in the sign-off runs also use the SRAMs' Liberty, and the memory BIST
 cycle count uses the kit's behavioral SRAM models.
 
 ``make views-check`` holds the views to the layouts they came from. Each
@@ -85,15 +88,15 @@ hold at every input, clock to output at every output), and must agree
 within 50 ps. The generated tables of these notes are compared with what the
 layout gives.
 
-On the base layouts (commit 82f8b83) every part passed, as the run record
-*Run: hand-off views and their check* gives. The partition's
-views agree with flat timing within 3.5 ps at every corner. The top's agree
-within 10.2 ps, except the setup of the ``ref0_tdata`` inputs, where the
-view asks up to 23.0 ps less than flat timing (``ref0_tdata[2]``). The
-difference is the same at every corner, and that pin's wire to its input
-buffer carries about 0.3 pF, which the view gives as pin capacitance. It is
-most likely the wire's own delay, which the view leaves out. Keep that
-margin on the reference inputs.
+In the whole sign-off of commit be23fac (``make signoff``, whose own checks
+run ``make views-check``) every part passed. The partition's views agree
+with flat timing within 3.9 ps at every corner. The top's agree within
+12.5 ps, except the setup of the ``ref0_tdata`` inputs, where the view asks
+up to 23.0 ps less than flat timing. The difference is the same at every
+corner, and that pin's wire to its input buffer carries about 0.3 pF, which
+the view gives as pin capacitance. It is most likely the wire's own delay,
+which the view leaves out; that was not traced further. Keep that margin on
+the reference inputs.
 The router also warns that the timing model leaves out exceptions with
 ``-through`` or ``-to``, which can only make the model tighter than the
 block. ``tests/cases/views_bad`` shows the check failing on nine spoilt
