@@ -246,24 +246,26 @@ them.
 The static IR budget is 2% at 1.25 times the measured power, that is 1.6% at
 the measured power, shared as 0.6% in the top grid and 1.0% in a partition.
 At the top, sign-off draws each partition at its own power: that of the
-partition's own sign-off run for the workload, and 30.55 mW under memory
-BIST. The BIST figures count activity over the first test of the bench's BIST
-run alone (72.7 to 113.6 us), so that the TAP set-up, the traffic and the
-second test do not dilute it. The table gives sign-off's figures on the
-layouts of commit 98472a0, from the run record "Static IR drop at both
-levels".
+partition's own sign-off run for the workload, and that of its own BIST
+run under memory BIST, which ``make signoff`` carries from that run's
+report into ``signoff/rxlink_bist_power.toml`` (``scripts/bist_power.py``).
+The BIST figures count activity over the first test of the bench's BIST
+run alone, over the window that the bench's run reports
+(``bench_mbist_start_ns`` to ``bench_mbist_end_ns``, 72.4 to 113.8 us), so
+that the TAP set-up, the traffic and the second test do not dilute it. The
+table gives sign-off's figures from the whole sign-off of commit 42367a2
+and the BIST runs of the same ``make signoff``.
 
 ===========================  ==========  ==========  ==========  ======
 case                         power, mW   worst VDD   worst VSS   limit
 ===========================  ==========  ==========  ==========  ======
-``tormentil``, workload      251.6       0.265%      0.234%      0.6%
-``tormentil``, memory BIST   159.2       0.167%      0.148%      0.6%
-``rxlink``, workload         51.0        0.042%      0.021%      1.0%
-``rxlink``, memory BIST      30.55       0.035%      0.020%      1.0%
+``tormentil``, workload      328.9       0.37%       0.31%       0.6%
+``tormentil``, memory BIST   158.85      0.18%       0.15%       0.6%
+``rxlink``, workload         66.5        0.05%       0.04%       1.0%
+``rxlink``, memory BIST      30.62       0.03%       0.03%       1.0%
 ===========================  ==========  ==========  ==========  ======
 
-The top's worst drop lies over the middle partitions, 3.18 mV on VDD over
-``u_link1`` and 2.81 mV on VSS over ``u_link2`` for the workload.
+The top's worst drop lay over the middle partitions on the layouts of commit 98472a0 (3.18 mV on VDD over ``u_link1``); it was not located again on the closure layouts.
 
 Scan
 ====

@@ -147,15 +147,15 @@ the taps, so the drop in the chip's rings comes on top.
 ==========================  ==========  ==========  ==========  ======  ==================================
 case                        power, mW   worst VDD   worst VSS   limit   run
 ==========================  ==========  ==========  ==========  ======  ==================================
-top, workload               251.6       0.265%      0.234%      0.6%    whole sign-off of the top, layouts
-                                                                        of commit 98472a0
-top, memory BIST            159.2       0.167%      0.148%      0.6%    static IR drop at both levels,
-                                                                        layouts of commit 98472a0
-partition, workload         51.0        0.042%      0.021%      1.0%    whole sign-off of the partition,
-                                                                        commit 98472a0
-partition, memory BIST      30.55       0.035%      0.020%      1.0%    static IR drop at both levels,
-                                                                        layouts of commit 98472a0
+top, workload               328.9       0.37%       0.31%       0.6%    whole sign-off of commit 42367a2
+top, memory BIST            158.85      0.18%       0.15%       0.6%    BIST run of the same ``make signoff``
+partition, workload         66.5        0.05%       0.04%       1.0%    whole sign-off of commit 42367a2
+partition, memory BIST      30.62       0.03%       0.03%       1.0%    BIST run of the same ``make signoff``
 ==========================  ==========  ==========  ==========  ======  ==================================
+
+The top draws each partition at the power of the partition's own run: its
+workload run, and its BIST run, whose figure ``make signoff`` carries into
+``signoff/rxlink_bist_power.toml``.
 
 Clocks
 ======
@@ -179,9 +179,9 @@ at 25 MHz from its own port.
 The block has one clock tree per clock, from its port. Balance the chip's
 tree at each clock port against the insertion delay in the table, which the
 Liberty views also give. Sign-off measured the mean latency of ``clk`` at
-the top's registers as 3.295 ns with 0.299 ns of skew, and 1.978 ns with
-0.291 ns of skew inside a partition (whole sign-off of each level, layouts
-of commit 98472a0).
+the top's registers as 3.339 ns with 0.339 ns of skew, and 2.056 ns with
+0.269 ns of skew inside a partition (whole sign-off of each level, commit
+42367a2).
 
 .. include:: generated/clocks.rst
 
@@ -230,11 +230,14 @@ two-entry skid buffer, so ``tready`` is registered. A block starts only when
 all four references and all four receive streams have delivered it and every
 link has room for its output, so one stalled stream stalls every link.
 
-At the workload's back-to-back input the block time is 4,733 ``clk``
-cycles (see Open items). A source at exactly the carrier rate, a sample every
-25 cycles, needs an upstream buffer of about 95 samples on each input to run
-without loss, as *tormentil-sic: specification and plan*, section Cycle
-budget, derives. Your sources must follow ``tready``.
+At the workload's back-to-back input the block time is 3,185 ``clk``
+cycles (``block_cycles`` of the testbench's workload run, whole sign-off of
+commit 42367a2), under the 3,200 cycles in which a source at exactly the
+carrier rate, a sample every 25 cycles, delivers a block. The margin is
+15 cycles on average, and single gaps between block starts reach about
+3,240 cycles in the top's unit bench, so a source at the carrier rate
+waits now and then for a sample or two. Your sources must follow
+``tready``.
 
 Resets
 ======
@@ -321,9 +324,8 @@ Test access port.
 
 From the Update-DR of step 3 to the first status read that shows DONE, the
 test took 5,256 ``clk`` cycles (42.0 us) in the testbench's BIST run on the
-RTL (whole sign-off of the partition, layouts of commit 98472a0, RTL of
-commit 28388f8) and 5,244 cycles on the final netlist (``make verify`` on
-the same layouts), against the specification's 40,000. At 10 MHz steps 2
+RTL (whole sign-off of commit 42367a2) and 5,244 cycles on the final
+netlist (``make verify`` in the same ``make signoff``), against the specification's 40,000. At 10 MHz steps 2
 and 3 take 1.6 us before the test starts, and each status read takes 3.7 us.
 
 Scan
@@ -359,25 +361,22 @@ of the top's segment.
 Open items
 ==========
 
-The block is not signed off. These items are open, with their figures:
+Both levels are signed off: the whole sign-off of commit 42367a2 ended
+SIGNOFF PASS for ``rxlink`` and for ``tormentil``. These items stay open,
+with their figures:
 
 =====================================  ==========================================  ==================================
 item                                   figure                                      run
 =====================================  ==========================================  ==================================
-block time, ``block_cycles``           4,733 cycles against the specification's    testbench workload run, whole
-                                       3,200, because LANES is 1 and a butterfly   sign-off of both levels, layouts
-                                       takes three multiplier cycles               of commit 98472a0
-partition outline goal                 die 2,357,929 um2 against at most           base build, layouts of commit
-                                       2,350,000 um2 (0.34% over)                  82f8b83, not yet judged by
-                                                                                   sign-off
-top outline goal                       die 12,588,162 um2 against at most          base build, layouts of commit
-                                       12,660,000 um2                              82f8b83, not yet judged by
-                                                                                   sign-off
-corner parasitics of the views         one RC model at every corner, where         ``make views``, commit 2e29ee1
-                                       sign-off uses about 11% more at slow and
-                                       less at fast
-view against flat timing               up to 23.0 ps less setup on ``ref0_tdata``  ``make views-check``, base
-                                                                                   layouts of commit 82f8b83
+flow against sign-off timing           the flow's setup slack at the top spreads   ``make correlation`` in the whole
+                                       53 ps around sign-off's over its 200        sign-off of commit 42367a2
+                                       worst endpoints, against the project's
+                                       own bound of 50 ps; it bears on the
+                                       repairs, not on the block's timing
+block time margin                      3,185 cycles against 3,200; single gaps     workload run; top's unit bench
+                                       between block starts reach about 3,240
+view against flat timing               up to 23.0 ps less setup on ``ref0_tdata``  ``make views-check``, commit
+                                                                                   42367a2
 scan patterns                          none generated, and the one-domain rule     not run
                                        applies
 =====================================  ==========================================  ==================================

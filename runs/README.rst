@@ -7,7 +7,8 @@ too. Slack is the worst setup slack in ``func`` at the slow corner with 5%
 derates and 3% uncertainty, as the flow's own report gives it at that stage.
 Hold is the worst hold slack at the fast corner where the stage reports it.
 Overflow is global route's count of tracks over the adjusted capacity. Area
-is the die. Each row names the commit whose files made it.
+is the die. Each row names the commit whose files made it. Rows of a
+sign-off run give sign-off's own setup and hold over every mode and corner.
 
 .. list-table::
    :header-rows: 1
@@ -313,3 +314,64 @@ is the die. Each row names the commit whose files made it.
      - 
      - 0
      - 4,625 x 2,748
+   * - `Flow timing against sign-off timing <flow_correlation.rst>`_
+     - 9d36b76
+     - both, 1
+     - ECO layouts, flow sessions against sign-off
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `Global routing overflow of the top <global_route_overflow.rst>`_
+     - 583af55
+     - tormentil, 1
+     - routing
+     - 
+     - 
+     - 
+     - 0
+     - 0
+     - 4,625 x 2,718
+   * - `Whole sign-off, closure, first run <signoff_closure.rst>`_
+     - be23fac
+     - rxlink, 1
+     - sign-off, SIGNOFF PASS
+     - +0.352
+     - 0
+     - +0.163
+     - 100
+     - 0
+     - 1,100 x 2,136
+   * - `Whole sign-off, closure, first run <signoff_closure.rst>`_
+     - be23fac
+     - tormentil, 1
+     - sign-off, SIGNOFF FAIL (electrical, one pin 0.6 fF over)
+     - +0.147
+     - 0
+     - +0.071
+     - 0
+     - 0
+     - 4,625 x 2,718
+   * - `Whole sign-off, closure <signoff_closure.rst>`_
+     - 42367a2
+     - rxlink, 1
+     - sign-off, SIGNOFF PASS
+     - +0.352
+     - 0
+     - +0.163
+     - 100
+     - 0
+     - 1,100 x 2,136
+   * - `Whole sign-off, closure <signoff_closure.rst>`_
+     - 42367a2
+     - tormentil, 1
+     - sign-off, SIGNOFF PASS; own correlation check fails on the spread (53 ps)
+     - +0.147
+     - 0
+     - +0.071
+     - 0
+     - 0
+     - 4,625 x 2,718
+{{RELEASEROWS}}

@@ -68,3 +68,16 @@ fails when ``block_cycles`` is over 3,200.
 The trace came from a monitor bound into the bench outside the repository,
 printing the top's pass state, its transform start and end and link 0's
 sequencer state with their cycle numbers; it is not part of any check.
+
+Outline after the closure flow
+==============================
+
+The flow was then brought to time the layout as sign-off does (record
+"Flow timing against sign-off timing"), which changed the repairs and so
+the measured growth: 1.118 in the partition and 1.121 at the top
+(``make floorplan-check`` on the closure build). With those factors and
+62%, ``make signoff`` at commit 42367a2 (clean checkout, THREADS = 4)
+builds dies of 1,100.16 x 2,135.70 um (2,349,612 um2, 62.0%) and
+4,625.28 x 2,717.82 um (12,570,686 um2, 62.1%), both within their goals of
+2,350,000 and 12,660,000 um2, which sign-off's goals check passed at both
+levels; the two rows left signoff/pending.

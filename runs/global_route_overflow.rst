@@ -68,7 +68,9 @@ Fix and check
 - The partition keeps back 30% on Metal2 and Metal3 and 5% on Metal5, in
   place of 65%, 50% and 15% on Metal2 to Metal5. Its overflow fell from
   3,131 tracks to 151 (first pass) and 156 (second), at the west strip
-  beside the weight SRAMs; detailed routing took 14 s and ended clean.
+  beside the weight SRAMs; detailed routing took 14 s and ended clean. On
+  the closure layouts, with a diode beside each input pin, it reads 82 and
+  100 (``make signoff`` at commits be23fac and 42367a2).
   This remainder is accepted in the partition's settings
   (``route_overflow accepted``) and printed by the check below; it is
   listed as open in the README.
