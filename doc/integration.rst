@@ -361,13 +361,19 @@ of the top's segment.
 Open items
 ==========
 
-Both levels are signed off: the whole sign-off of commit 42367a2 ended
-SIGNOFF PASS for ``rxlink`` and for ``tormentil``. These items stay open,
-with their figures:
+The whole sign-off of commit 42367a2 ended SIGNOFF PASS for ``rxlink`` and
+for ``tormentil``. The release run on the same commit and layouts (release
+1.0) ended SIGNOFF FAIL at both levels on one item, the first below, so the
+block is not signed off at the release bars. These items stay open, with
+their figures:
 
 =====================================  ==========================================  ==================================
 item                                   figure                                      run
 =====================================  ==========================================  ==================================
+release bar on mutants                 the design's own bench kills 25 of the      release run of commit 42367a2
+                                       partition's 30 mutants (83.3%, bar 85%);
+                                       its port bench, which the release does
+                                       not count, kills three more
 flow against sign-off timing           the flow's setup slack at the top spreads   ``make correlation`` in the whole
                                        53 ps around sign-off's over its 200        sign-off of commit 42367a2
                                        worst endpoints, against the project's

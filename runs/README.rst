@@ -374,4 +374,23 @@ sign-off run give sign-off's own setup and hold over every mode and corner.
      - 0
      - 0
      - 4,625 x 2,718
-{{RELEASEROWS}}
+   * - `Release 1.0 <release_1_0.rst>`_
+     - 42367a2
+     - rxlink, 1
+     - release run, SIGNOFF FAIL (mutants 83.3%, own bench)
+     - +0.352
+     - 0
+     - +0.163
+     - 
+     - 0
+     - 1,100 x 2,136
+   * - `Release 1.0 <release_1_0.rst>`_
+     - 42367a2
+     - tormentil, 1
+     - release run, SIGNOFF FAIL (levels: the partition's release)
+     - +0.147
+     - 0
+     - +0.071
+     - 
+     - 0
+     - 4,625 x 2,718
