@@ -26,6 +26,10 @@ lint = gatesyn lint --top $(1) --rules chip --empty-blackboxes $(foreach model,$
 # $(call layout,SCRIPT,LOG)
 layout = laypnr -exit -no_splash -threads $(THREADS) -log $(2) $(1)
 export LAYOUT_HOOK := tools/layout_hook.tcl
+# The extraction engine that flow/extract.tcl selects
+export EXTRACTION_HOOK := tools/extraction.tcl
+# Router files whose content the layout stages' keys include
+LAYOUT_TOOL_FILES := $(LAYOUT_HOOK) $(EXTRACTION_HOOK)
 
 # Simulation
 SIMULATE = poppy sim
