@@ -81,7 +81,7 @@ PARAMETERS := $(if $(LANES),LANES=$(LANES))
 
 # Flow files that every stage reads
 STAGE_SCRIPTS := $(foreach stage,$(STAGES) views check,flow/$(stage).tcl) flow/gds.py
-FLOW_COMMON := $(filter-out $(STAGE_SCRIPTS),$(sort $(shell find flow -type f 2>/dev/null)))
+FLOW_COMMON := $(filter-out $(STAGE_SCRIPTS),$(sort $(shell find flow -type f 2>/dev/null))) $(LAYOUT_TOOL_FILES)
 
 # Partition views at the top
 PARTITION_VIEWS_rxlink :=

@@ -3,15 +3,19 @@
 # Extract the routed wires and read them at each corner as sign-off does
 # Sign-off extracts with the technology LEF's cut resistances and the
 # platform's rules, and scales capacitance to 1.12 of that at its slow
-# corner and 0.88 at its fast one. The router's own extraction reads
-# 3.25% more capacitance than sign-off's on the same layout, so the
-# factors here are sign-off's over 1.0325 (extraction_c_factor in the
-# route settings). The platform's wire settings write cut resistances of a
-# tenth of the LEF's into the database, where extraction reads them, so
-# the LEF's are put back first and the wire settings again afterwards,
-# for the estimates of later repairs. Writes $spef at the nominal
-# capacitance, and for each corner in the dictionary $corners the file
-# that it names, which is then read for that corner.
+# corner and 0.88 at its fast one. The extraction here runs on the
+# router's engine for timing (the router file that EXTRACTION_HOOK
+# names) at the context depth of the route settings, and the router's
+# default engine is selected again afterwards. So run, it reads 0.7%
+# more capacitance than sign-off's on the same layouts, and the factors
+# are sign-off's over 1.007 (extraction_c_factor in the route settings).
+# The platform's wire settings write cut resistances of a tenth of the
+# LEF's into the database, where extraction reads them, so the LEF's are
+# put back first and the wire settings again afterwards, for the
+# estimates of later repairs. Writes $spef at the nominal capacitance,
+# and for each corner in the dictionary $corners the file that it names,
+# which is then read for that corner.
+source $::env(EXTRACTION_HOOK)
 proc extract_corners {spef corners} {
   global platform extraction_c_factor
   set file [open $platform/lef/sg13g2_tech.lef]
@@ -38,7 +42,10 @@ proc extract_corners {spef corners} {
     [[ord::get_db_tech] findLayer $layer] setResistance $ohms
   }
   set cuts [dict size $cuts]
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  global extraction_context_depth
+  set engine [extraction_engine timing]
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -context_depth $extraction_context_depth
+  extraction_engine default
   write_spef $spef
   set file [open $spef]
   set text [read $file]
@@ -59,5 +66,5 @@ proc extract_corners {spef corners} {
     }
   }
   source $platform/setRC.tcl
-  puts "layout: extracted $spef with $cuts cut resistances from the LEF, read at [join [dict keys $corners] {, }]"
+  puts "layout: extracted $spef by engine $engine at context depth $extraction_context_depth with $cuts cut resistances from the LEF, read at [join [dict keys $corners] {, }]"
 }

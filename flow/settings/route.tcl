@@ -40,11 +40,20 @@ set eco_slew_margin 20
 # margin of 0.05 ns, and the rerouted and extracted layout read -0.052 ns.
 set eco_setup_margin 0.15
 
-# Capacitance factors on the router's extraction, by corner
-# Sign-off scales its extraction by 1.12 at the slow corner and 0.88 at
-# the fast one; the router's extraction of the same layout reads 1.0325
-# times sign-off's capacitance (mean over 17,616 nets of the partition).
-set extraction_c_factor {slow 1.085 typ 0.969 fast 0.852}
+# Extraction context depth and capacitance factors by corner
+# On the layouts of commit 42367a2, the router's default engine read
+# small nets up to 17% over sign-off's extraction and the largest 2%
+# under, and the clock tree's leaf nets 11% over: a uniform factor left
+# the top's setup difference over the 200 worst endpoints at a spread of
+# 53 ps. The router's engine for timing (flow/extract.tcl) at a context
+# depth of one layer reads leaf nets within 1%, the per-net residual
+# falls from 1.03 to 0.72 fF, and its total is 1.0114 times sign-off's at
+# the top and 1.0023 in the partition (flow-to-sign-off correlation
+# record, second table). Sign-off scales its extraction by 1.12 at the
+# slow corner and 0.88 at the fast one; the factors here are those over
+# 1.007.
+set extraction_context_depth 1
+set extraction_c_factor {slow 1.112 typ 0.993 fast 0.874}
 
 # Limits after the ECO's routing
 # A driver whose extracted load or edge comes within this share of its
