@@ -579,6 +579,7 @@ module tormentil_tb;
   // Register port
 
   realtime last_ack_time = 0;
+  longint  last_ack_cycle = 0;
   bit      previous_ack = 1'b0;
   bit      previous_req = 1'b0;
   bit      previous_we = 1'b0;
@@ -643,6 +644,7 @@ module tormentil_tb;
     end
     read_data = reg_rdata;
     last_ack_time = $realtime;
+    last_ack_cycle = cycle;
     reg_req <= 1'b0;
     waited = 0;
     forever begin
@@ -691,13 +693,22 @@ module tormentil_tb;
     reg_expect(ADDR_DELTA, shadow[4]);
   endtask
 
+  // The acknowledges of the last read that did not match and of the one
+  // that did bound the cycle in which STATUS changed.
+  longint status_before_cycle = 0;
+  longint status_seen_cycle = 0;
+
   task automatic wait_status(bit [31:0] mask, bit [31:0] value, int limit_cycles);
     bit [31:0] data;
     longint start = cycle;
+    status_before_cycle = cycle;
     forever begin
       reg_read(ADDR_STATUS, data);
-      if ((data & mask) == value)
+      if ((data & mask) == value) begin
+        status_seen_cycle = last_ack_cycle;
         return;
+      end
+      status_before_cycle = last_ack_cycle;
       if (cycle - start > limit_cycles) begin
         fail($sformatf("STATUS reads 0x%08h, still not 0x%08h under mask 0x%08h after %0d cycles",
                        data, value, mask, limit_cycles));
@@ -1509,14 +1520,18 @@ module tormentil_tb;
     end
   endtask
 
-  // Pulse rst_n, raise START and count cycles to BIST_DONE
-  task automatic bist_after_reset(output longint cycles);
+  // Pulse rst_n, raise START and bound the cycle of BIST_DONE
+  // BIST_DONE rose after the acknowledge of the last STATUS read that
+  // showed it low (first) and by that of the read that showed it high
+  // (last), counted from the release of rst_n.
+  task automatic bist_after_reset(output longint first, output longint last);
     longint released;
     pulse_resets(1'b1, 1'b0, 1'b0, 100.0, 0.0, 0.0);
     released = cycle;
     set_start(1'b1);
     wait_status(STATUS_BIST_DONE, STATUS_BIST_DONE, 20000);
-    cycles = cycle - released;
+    first = status_before_cycle - released;
+    last = status_seen_cycle - released;
   endtask
 
   // Reset in test mode, in the middle of the transforms and of memory BIST
@@ -1525,8 +1540,10 @@ module tormentil_tb;
     bit [31:0] data;
     bit [31:0] status;
     longint start;
-    longint bist_plain;
-    longint bist_cut;
+    longint plain_first;
+    longint plain_last;
+    longint cut_first;
+    longint cut_last;
 
     bring_up();
     fork
@@ -1561,13 +1578,15 @@ module tormentil_tb;
     wait_cycles(3000);
     set_start(1'b0);
     #(clk_period_ns / 4.0);
-    bist_after_reset(bist_plain);
-    $display("memory BIST done %0d cycles after rst_n in idle", bist_plain);
+    bist_after_reset(plain_first, plain_last);
+    $display("memory BIST done %0d to %0d cycles after rst_n in idle", plain_first, plain_last);
 
     // Reset at several points of block 1. A reset must stop every engine, so
-    // memory BIST started right after it ends as early as after one in idle.
-    // The 64 cycles allowed cover the STATUS polling, and a link engine left
-    // running adds about 130.
+    // memory BIST started right after it ends in the same cycle as after one
+    // in idle: the two spans that the STATUS reads give must overlap. Four
+    // cycles are allowed for the synchronizers between clk and reg_clk. A
+    // link's transform engine left running by a lost reset ends the test
+    // about 40 cycles later, and a read of STATUS takes about 16.
     foreach (reset_delays[p]) begin
       $display("rst_n %0d cycles after block 0 ends", reset_delays[p]);
       @(posedge clk);
@@ -1578,10 +1597,11 @@ module tormentil_tb;
       wait_received(1, 12000);
       wait_cycles(reset_delays[p]);
       #(clk_period_ns / 4.0);
-      bist_after_reset(bist_cut);
-      $display("memory BIST done %0d cycles after this rst_n", bist_cut);
-      if (bist_cut > bist_plain + 64 || bist_cut < bist_plain - 64)
-        fail($sformatf("memory BIST done %0d cycles after rst_n, against %0d after rst_n in idle", bist_cut, bist_plain));
+      bist_after_reset(cut_first, cut_last);
+      $display("memory BIST done %0d to %0d cycles after this rst_n", cut_first, cut_last);
+      if (cut_first >= plain_last + 4 || cut_last + 4 <= plain_first)
+        fail($sformatf("memory BIST done %0d to %0d cycles after rst_n, against %0d to %0d after rst_n in idle",
+                       cut_first, cut_last, plain_first, plain_last));
       @(posedge clk);
       #(clk_period_ns / 4.0);
       pulse_resets(1'b1, 1'b0, 1'b0, 100.0, 0.0, 0.0);
