@@ -59,17 +59,19 @@ at -40 C. The fast views pair the two.
 ======  ====================  ====================  ==========================================
 view    cells                 SRAMs                 parasitics
 ======  ====================  ====================  ==========================================
-slow    1.08 V, 125 C         1.08 V, 125 C         the extraction, capacitance times 1.085
-typ     1.20 V, 25 C          1.20 V, 25 C          the extraction, capacitance times 0.969
-fast    1.32 V, -40 C         1.32 V, -55 C         the extraction, capacitance times 0.852
+slow    1.08 V, 125 C         1.08 V, 125 C         the extraction, capacitance times 1.112
+typ     1.20 V, 25 C          1.20 V, 25 C          the extraction, capacitance times 0.993
+fast    1.32 V, -40 C         1.32 V, -55 C         the extraction, capacitance times 0.874
 ======  ====================  ====================  ==========================================
 
 The extraction rules hold one nominal model. Sign-off reads it at 1.12
-times its capacitance at the slow corner and 0.88 at the fast one; the
-router's extraction reads 3.25% more capacitance than sign-off's on the
-same layout, so the views scale it by sign-off's factors over 1.0325, and
-the wires' resistance uses the technology LEF's cut resistances, as
-sign-off's does (run record "Flow timing against sign-off timing"). The
+times its capacitance at the slow corner and 0.88 at the fast one. The
+views are extracted on the router's extraction engine for timing at a
+context depth of one layer, which reads 0.7% more capacitance than
+sign-off's on the same layouts, so they scale it by sign-off's factors
+over 1.007, and the wires' resistance uses the technology LEF's cut
+resistances, as sign-off's does (run record "Flow timing against sign-off
+timing"). The
 cells' Liberty is the flow platform's (revision 0.1.3), which sign-off
 reads; the kit's ``libs.ref`` copy is a later revision with slower tables.
 Every port of the block is registered, so the port timing below rests on

@@ -110,6 +110,73 @@ corner, and the likeliest reading is that this arrival mixes the corners,
 but that was not traced. The hold margin of 0.15 ns stays for that
 reason.
 
+Second table: the extraction engine
+===================================
+
+The whole sign-off of commit 42367a2 (its own record) ended with the top's
+setup difference at a mean of -0.004 ns and a spread of 0.053 ns, over the
+check's bound of 0.05 (the partition: -0.015 and 0.043). With sign-off's
+own SPEF read into the same flow session, the top's spread is 0.013 ns, so
+the cause lies in the extraction. Per net, on the top's layout of that run,
+the router's default engine set against sign-off's extraction (both at a
+capacitance unit of 1) reads:
+
+==========================  ========  ========  ========  ========  ========  =========  ===========
+engine, context depth       < 5 fF    5-10 fF   10-20 fF  20-50 fF  > 50 fF   clock      residual
+                                                                              leaf nets  per net
+==========================  ========  ========  ========  ========  ========  =========  ===========
+default, default            1.169     1.060     1.048     1.028     1.019     1.109      1.03 fF
+e6c046fa, default           1.127     1.033     1.026     1.017     1.017     1.030      0.74 fF
+e6c046fa, 1 layer           1.110     1.017     1.011     1.002     1.004     1.009      0.72 fF
+==========================  ========  ========  ========  ========  ========  =========  ===========
+
+The columns are the mean ratio of the router's net capacitance to
+sign-off's, by sign-off's net capacitance, and the standard deviation of
+the difference after the total is scaled to match. The default engine
+reads the clock tree's 1,191 leaf nets 11% over, against 5% for signal
+nets of their size, so every clock path came out long by a share that
+varies with its branch: on the top's worst path through
+``u_smem1.rdata[38]``, the launch clock read 3.580 ns against sign-off's
+3.532. The resistance of each net agrees within 0.5% on every engine.
+The router's engines ``164eeb49`` and ``79f63564`` read exactly as
+``e6c046fa``, and ``f48ff27f`` as the default; the options ``-max_res``,
+``-coupling_threshold`` and ``-cc_model`` and a process corner changed
+nothing.
+
+Setup on the same layouts, slow corner, 200 worst endpoints of sign-off,
+each variant in a session with the slow corner alone and its capacitance
+factor over the engine's total excess:
+
+=========  ========================================  ======  ======  ======  ======
+level      extraction                                mean    spread  min     max
+=========  ========================================  ======  ======  ======  ======
+rxlink     default engine, factor 1.085              -0.015  0.043   -0.075  +0.143
+rxlink     e6c046fa, factor 1.098                    -0.013  0.024   -0.061  +0.069
+rxlink     e6c046fa, depth 1, factor 1.112           -0.012  0.021   -0.056  +0.063
+rxlink     sign-off's SPEF                           -0.002  0.005   -0.026  +0.001
+tormentil  default engine, factor 1.082              +0.002  0.054   -0.112  +0.160
+tormentil  e6c046fa, factor 1.098                    -0.011  0.038   -0.088  +0.131
+tormentil  e6c046fa, depth 1, factor 1.112           -0.009  0.037   -0.079  +0.142
+tormentil  sign-off's SPEF                           -0.002  0.013   -0.030  +0.075
+=========  ========================================  ======  ======  ======  ======
+
+The engine ``e6c046fa`` at a context depth of one layer reads 1.0114
+times sign-off's capacitance in total at the top and 1.0023 in the
+partition; the flow now takes 1.007 for both, so its factors are 1.112
+slow, 0.993 typical and 0.874 fast (the router file ``tools/extraction.tcl``
+selects the engine, the routing settings give the depth and the factors).
+``make correlation``'s own scripts with that flow (commit 4fc3df6), run
+on the layouts and sign-off runs of 42367a2, read setup at a mean of
+-0.012 ns and a spread of 0.021 ns in the partition and -0.009 and 0.037
+at the top, both within the bound; hold reads +0.000 with a spread of
+0.000 and 0.001 ns. The largest remaining differences at the top are the
+transform's multiplier (flow up to 0.07 ns pessimistic) and its
+butterfly, the S SRAM BIST pins and the links' ``out_tready`` (flow up to
+0.15 ns optimistic); with sign-off's SPEF they shrink to under 0.01 ns
+except ``out_tready`` (0.075 ns), so they too lie in the extraction, in
+part in the clock tree's nets with their non-default rule, which the
+engine reads with a spread of 8% per net.
+
 The check
 =========
 
