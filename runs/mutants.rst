@@ -229,3 +229,72 @@ block counter's wrap after 127 blocks and the power read that enabled both S
 SRAMs are not drawn on this RTL; the BIST start during the broadcast's drain
 is survivor 104. No test at the ports was written for it, and no probe run
 confirmed the reading.
+
+Survivors at the release bars
+=============================
+
+At a release, sign-off counts only the mutants that the design's own bench
+kills (``tb/tormentil_tb.sv``, through which the partition is tested as
+each of the four links), not those of the partition's port bench
+(``[[extra_bench]]``). Release 1.0 (its own record) failed on this: the own
+bench caught 25 of the partition's 30 mutants over all modules (83.3%
+against 85%). Of the survivors, mutant 28 (``xform.sv:247``,
+``u_xform.busy_q`` never reset) describes a reachable state: a reset while
+a link's transform engine runs leaves the engine running a job from the
+reset values. The port bench caught it by timing ``sts_idle``; at the top
+the only port-level trace is that memory BIST, which waits for every link
+to be idle, starts later.
+
+The top bench's ``test_mode`` run already reset at seven points of a block
+and compared when memory BIST ended with its end after a reset in idle,
+but allowed 64 cycles either way. A build of the bench with the mutants
+compiled in (sign-off's own ``mutated.v`` of that release run, run with
+``+signoff_mutant=28``) showed the test ending 40 to 45 cycles late after
+six of the seven resets, inside the allowance. The run now bounds each end
+between the acknowledges of the last STATUS read that showed BIST_DONE low
+and the first that showed it high (a read takes about 20 cycles), and
+fails unless the bounds after a reset in a block overlap those after a
+reset in idle within 4 cycles. On the RTL the run passes with seeds 1 to 7
+(the spans overlap by 1 to 5 cycles); with mutant 28 it fails six times.
+The other survivors (6, 22, 25, 29, 102, 106) and the earlier ones (96,
+107) were run through all eleven runs of that build and none failed.
+
+``signoff run signoff/rxlink.toml --only lock,design,bench,mutants -j 3``
+at commit 9d42386 (the bench change) then gave::
+
+    PASS  bench        14 of 14 items passed, 98 s
+    PASS  mutants      2 of 2 items passed, 475 s
+            note: all: 86.7% by the design's own bench alone, which is what binds at a release
+            note: survivor 6 (all): rtl/link/link_seq.sv:254: 'launched && xf_done' stuck at 1 ... in the logic of u_seq.jobs_finished
+            note: survivor 22 (all): rtl/common/sram_sp512x64.sv:23: '!we' stuck at 1 at pin A_REN of u_wmem0.u_macro
+            note: survivor 25 (all): rtl/common/mbist.sv:177: ... in the logic of u_mbist.tp_busy
+            note: survivor 29 (all): rtl/link/wunit_correction.sv:137: u_wunit.u_correction.start stuck at 0 ... in the logic of u_wunit.u_correction.wr_word
+            note: control: 80.0% by the design's own bench alone, which is what binds at a release
+            note: survivor 102 (control): rtl/common/mbist.sv:160: '!tp_second' stuck at 0 in 'tp_paired && !tp_second', in the logic of u_mbist.tp_read
+            note: survivor 106 (control): rtl/link/rxlink.sv:355: xform_tail[2] stuck at 0 in 'xform_tail - 4'd1', in the logic of xform_tail
+    figures: bench_block_cycles=3185 bench_mbist_cycles=5256
+
+so the own bench now reaches 26 of 30 (86.7%) and 16 of 20 (80.0%), over
+both release bars. The bench's figures are unchanged.
+
+Readings redone on the block schedule RTL:
+
+- Mutant 6 sets ``jobs_finished`` in every cycle of J2 when adaptation is
+  off, not only at J2's end. The flag is read only in ``block_finish``,
+  with ``norm_finished``, and a block's normalized pass starts only after
+  ``sts_e_ready``, which rises when its J2 ends. If the flag is still set
+  from the block before, nothing changes; if that block's ``block_finish``
+  falls in a J2 cycle, the mutant keeps the flag set where the design
+  clears it and sets it again at J2's end, before the block's own
+  ``norm_finished`` can rise. ``block_finish``, ``blocks_open`` and
+  ``sts_idle`` are the same in every cycle.
+- Mutant 29 drops the clear of ``wr_word`` at a correction's start. The
+  counter wraps from 127 to 0 at a row's last write, a reset clears it, a
+  correction starts only from J4 after the previous one reported done, and
+  memory BIST waits for idle, which waits for the correction; so the
+  counter is zero at every start.
+- Mutants 22, 25, 102 and 106 keep the readings above (22 and 106 were not
+  re-examined on the new schedule; 25 and 102 are caught by the
+  ``mbist_fault`` defect case, outside sign-off's count).
+
+No proof was made that mutants 6, 22, 29 and 106 change no output.
