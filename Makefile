@@ -234,7 +234,11 @@ $(foreach level,$(LEVELS),$(eval $(call sdc_rules,$(level))))
 # Hand-off views of both levels in one folder, with their manifest
 HANDOFF := $(BUILD)/handoff
 SDC_ALL := $(foreach level,$(LEVELS),$(BUILD)/$(level)/sdc/$(level)_func.sdc)
-views: gds $(foreach level,$(LEVELS),$(BUILD)/$(level)/views/$(level).lef) $(SDC_ALL)
+# The manifest is written again only when a view, a GDS, a constraint file
+# or the collecting scripts are newer, so that later steps (the record of a
+# sign-off run) leave the commit that it names as it was.
+views: $(HANDOFF)/MANIFEST
+$(HANDOFF)/MANIFEST: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds $(BUILD)/$(level)/views/$(level).lef) $(SDC_ALL) scripts/handoff.py scripts/view_files.py
 	python3 scripts/handoff.py --build $(BUILD) --out $(HANDOFF) --stage $(VIEW_STAGE) $(LEVELS)
 
 # Views against the layouts they came from, and the integration notes'
@@ -288,7 +292,7 @@ verify-bad: $(VIEWS_ALL) views
 # SIGNOFF_FLAGS passes options to both levels' runs, such as --record to
 # write the figures into signoff/ or --release for a release run.
 SIGNOFF_FLAGS ?=
-signoff: gds $(PARTITION_VIEWS_tormentil)
+signoff: gds views $(PARTITION_VIEWS_tormentil)
 	$(SIGNOFF) signoff/rxlink.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rxlink
 	$(SIGNOFF) signoff/tormentil.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/tormentil
 	$(SIGNOFF) signoff/rxlink_bist.toml --only power,ir --out $(BUILD)/signoff/rxlink_bist
