@@ -3,16 +3,16 @@ rxlink,bench_block_cycles,3185
 rxlink,bench_mbist_cycles,5256
 rxlink,bench_mbist_end_ns,113783
 rxlink,bench_mbist_start_ns,72433
-rxlink,cell_area_um2,729748
+rxlink,cell_area_um2,729741
 rxlink,core_area_um2,2.28206e+06
 rxlink,die_area_um2,2.34961e+06
 rxlink,excepted_endpoints,16
 rxlink,exceptions,10
-rxlink,hold_slack_ns,0.163289
+rxlink,hold_slack_ns,0.163291
 rxlink,max_delays_ns,8
 rxlink,period_ns,8
-rxlink,power_mw,66.5074
-rxlink,setup_slack_ns,0.351744
+rxlink,power_mw,66.5114
+rxlink,setup_slack_ns,0.35296
 rxlink,synth_cells,35136
 rxlink,timed_endpoints,52044
 rxlink,wire_length_um,3.05409e+06
@@ -20,16 +20,16 @@ tormentil,bench_block_cycles,3185
 tormentil,bench_mbist_cycles,5256
 tormentil,bench_mbist_end_ns,113783
 tormentil,bench_mbist_start_ns,72433
-tormentil,cell_area_um2,790968
+tormentil,cell_area_um2,790113
 tormentil,core_area_um2,1.18078e+07
 tormentil,die_area_um2,1.25707e+07
-tormentil,excepted_endpoints,1540
+tormentil,excepted_endpoints,1556
 tormentil,exceptions,16
-tormentil,hold_slack_ns,0.07102
+tormentil,hold_slack_ns,0.161959
 tormentil,max_delays_ns,8
 tormentil,period_ns,8
-tormentil,power_mw,328.898
-tormentil,setup_slack_ns,0.146732
+tormentil,power_mw,329.122
+tormentil,setup_slack_ns,0.106887
 tormentil,synth_cells,37270
-tormentil,timed_endpoints,60062
-tormentil,wire_length_um,3.60629e+06
+tormentil,timed_endpoints,60074
+tormentil,wire_length_um,3.67014e+06
