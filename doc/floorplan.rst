@@ -253,19 +253,22 @@ The BIST figures count activity over the first test of the bench's BIST
 run alone, over the window that the bench's run reports
 (``bench_mbist_start_ns`` to ``bench_mbist_end_ns``, 72.4 to 113.8 us), so
 that the TAP set-up, the traffic and the second test do not dilute it. The
-table gives sign-off's figures from the whole sign-off of commit 42367a2
+table gives sign-off's figures from the whole sign-off of commit 42b63fd
 and the BIST runs of the same ``make signoff``.
 
 ===========================  ==========  ==========  ==========  ======
 case                         power, mW   worst VDD   worst VSS   limit
 ===========================  ==========  ==========  ==========  ======
-``tormentil``, workload      328.9       0.37%       0.31%       0.6%
-``tormentil``, memory BIST   158.85      0.18%       0.15%       0.6%
+``tormentil``, workload      329.1       0.37%       0.31%       0.6%
+``tormentil``, memory BIST   159.27      0.18%       0.15%       0.6%
 ``rxlink``, workload         66.5        0.05%       0.04%       1.0%
 ``rxlink``, memory BIST      30.62       0.03%       0.03%       1.0%
 ===========================  ==========  ==========  ==========  ======
 
-The top's worst drop lay over the middle partitions on the layouts of commit 98472a0 (3.18 mV on VDD over ``u_link1``); it was not located again on the closure layouts.
+The top's worst drop lies over the middle partitions: 4.44 mV on VDD over
+``u_link1`` and 3.77 mV on VSS over ``u_link2`` in the whole sign-off of
+commit 42b63fd (3.18 mV on VDD over ``u_link1`` on the layouts of commit
+98472a0).
 
 Scan
 ====

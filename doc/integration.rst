@@ -90,12 +90,12 @@ hold at every input, clock to output at every output), and must agree
 within 50 ps. The generated tables of these notes are compared with what the
 layout gives.
 
-In the whole sign-off of commit be23fac (``make signoff``, whose own checks
+In the whole sign-off of commit 42b63fd (``make signoff``, whose own checks
 run ``make views-check``) every part passed. The partition's views agree
-with flat timing within 3.9 ps at every corner. The top's agree within
-12.5 ps, except the setup of the ``ref0_tdata`` inputs, where the view asks
-up to 23.0 ps less than flat timing. The difference is the same at every
-corner, and that pin's wire to its input buffer carries about 0.3 pF, which
+with flat timing within 4.1 ps at every corner. The top's agree within
+13.1 ps, except the setup of the ``ref0_tdata`` and ``ref1_tdata`` inputs,
+where the view asks up to 23.1 ps and 17.8 ps less than flat timing. The
+difference is the same at every corner, and the ``ref0_tdata`` pins' wire to its input buffer carries about 0.3 pF, which
 the view gives as pin capacitance. It is most likely the wire's own delay,
 which the view leaves out; that was not traced further. Keep that margin on
 the reference inputs.
@@ -149,9 +149,9 @@ the taps, so the drop in the chip's rings comes on top.
 ==========================  ==========  ==========  ==========  ======  ==================================
 case                        power, mW   worst VDD   worst VSS   limit   run
 ==========================  ==========  ==========  ==========  ======  ==================================
-top, workload               328.9       0.37%       0.31%       0.6%    whole sign-off of commit 42367a2
-top, memory BIST            158.85      0.18%       0.15%       0.6%    BIST run of the same ``make signoff``
-partition, workload         66.5        0.05%       0.04%       1.0%    whole sign-off of commit 42367a2
+top, workload               329.1       0.37%       0.31%       0.6%    whole sign-off of commit 42b63fd
+top, memory BIST            159.27      0.18%       0.15%       0.6%    BIST run of the same ``make signoff``
+partition, workload         66.5        0.05%       0.04%       1.0%    whole sign-off of commit 42b63fd
 partition, memory BIST      30.62       0.03%       0.03%       1.0%    BIST run of the same ``make signoff``
 ==========================  ==========  ==========  ==========  ======  ==================================
 
@@ -181,9 +181,9 @@ at 25 MHz from its own port.
 The block has one clock tree per clock, from its port. Balance the chip's
 tree at each clock port against the insertion delay in the table, which the
 Liberty views also give. Sign-off measured the mean latency of ``clk`` at
-the top's registers as 3.339 ns with 0.339 ns of skew, and 2.056 ns with
-0.269 ns of skew inside a partition (whole sign-off of each level, commit
-42367a2).
+the top's registers as 3.239 ns with 0.450 ns of skew, and 2.057 ns with
+0.254 ns of skew inside a partition (whole sign-off of each level, commit
+42b63fd).
 
 .. include:: generated/clocks.rst
 
@@ -234,7 +234,7 @@ link has room for its output, so one stalled stream stalls every link.
 
 At the workload's back-to-back input the block time is 3,185 ``clk``
 cycles (``block_cycles`` of the testbench's workload run, whole sign-off of
-commit 42367a2), under the 3,200 cycles in which a source at exactly the
+commit 42b63fd), under the 3,200 cycles in which a source at exactly the
 carrier rate, a sample every 25 cycles, delivers a block. The margin is
 15 cycles on average, and single gaps between block starts reach about
 3,240 cycles in the top's unit bench, so a source at the carrier rate
@@ -326,7 +326,7 @@ Test access port.
 
 From the Update-DR of step 3 to the first status read that shows DONE, the
 test took 5,256 ``clk`` cycles (42.0 us) in the testbench's BIST run on the
-RTL (whole sign-off of commit 42367a2) and 5,244 cycles on the final
+RTL (whole sign-off of commit 42b63fd) and 5,244 cycles on the final
 netlist (``make verify`` in the same ``make signoff``), against the specification's 40,000. At 10 MHz steps 2
 and 3 take 1.6 us before the test starts, and each status read takes 3.7 us.
 
@@ -363,28 +363,26 @@ of the top's segment.
 Open items
 ==========
 
-The whole sign-off of commit 42367a2 ended SIGNOFF PASS for ``rxlink`` and
-for ``tormentil``. The release run on the same commit and layouts (release
-1.0) ended SIGNOFF FAIL at both levels on one item, the first below, so the
-block is not signed off at the release bars. These items stay open, with
-their figures:
+The whole sign-off of commit 42b63fd ended SIGNOFF PASS for ``rxlink`` and
+for ``tormentil``, with every own check of ``make signoff`` passing. The
+release run on the same commit and layouts (release 1.1) ended
+SIGNOFF PASS at both levels, so the block is signed off at the release
+bars. These items stay open, with their figures:
 
 =====================================  ==========================================  ==================================
 item                                   figure                                      run
 =====================================  ==========================================  ==================================
-release bar on mutants                 the design's own bench kills 25 of the      release run of commit 42367a2
-                                       partition's 30 mutants (83.3%, bar 85%);
-                                       its port bench, which the release does
-                                       not count, kills three more
-flow against sign-off timing           the flow's setup slack at the top spreads   ``make correlation`` in the whole
-                                       53 ps around sign-off's over its 200        sign-off of commit 42367a2
-                                       worst endpoints, against the project's
-                                       own bound of 50 ps; it bears on the
-                                       repairs, not on the block's timing
+mutant survivors                       the design's own bench kills 26 of the      release run of commit 42b63fd
+                                       partition's 30 mutants (86.7%, bar 85%)
+                                       and 16 of its 20 control mutants (80.0%,
+                                       bar 70%); six survive every bench
 block time margin                      3,185 cycles against 3,200; single gaps     workload run; top's unit bench
                                        between block starts reach about 3,240
-view against flat timing               up to 23.0 ps less setup on ``ref0_tdata``  ``make views-check``, commit
-                                                                                   42367a2
+view against flat timing               up to 23.1 ps less setup on ``ref0_tdata``  ``make views-check``, commit
+                                       and 17.8 ps on ``ref1_tdata``               42b63fd
 scan patterns                          none generated, and the one-domain rule     not run
                                        applies
+density                                not checked by either sign-off run, and no  DRC notes of the whole sign-off
+                                       density fill in the layouts: the chip's     and of release 1.1
+                                       fill has to cover the block
 =====================================  ==========================================  ==================================

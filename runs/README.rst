@@ -354,7 +354,7 @@ sign-off run give sign-off's own setup and hold over every mode and corner.
      - 0
      - 0
      - 4,625 x 2,718
-   * - `Whole sign-off, closure <signoff_closure.rst>`_
+   * - `Whole sign-off, closure, second run <signoff_closure.rst>`_
      - 42367a2
      - rxlink, 1
      - sign-off, SIGNOFF PASS
@@ -364,13 +364,33 @@ sign-off run give sign-off's own setup and hold over every mode and corner.
      - 100
      - 0
      - 1,100 x 2,136
-   * - `Whole sign-off, closure <signoff_closure.rst>`_
+   * - `Whole sign-off, closure, second run <signoff_closure.rst>`_
      - 42367a2
      - tormentil, 1
      - sign-off, SIGNOFF PASS; own correlation check fails on the spread (53 ps)
      - +0.147
      - 0
      - +0.071
+     - 0
+     - 0
+     - 4,625 x 2,718
+   * - `Whole sign-off, closure, third run <signoff_closure.rst>`_
+     - 42b63fd
+     - rxlink, 1
+     - sign-off, SIGNOFF PASS; every own check passes
+     - +0.353
+     - 0
+     - +0.163
+     - 100
+     - 0
+     - 1,100 x 2,136
+   * - `Whole sign-off, closure, third run <signoff_closure.rst>`_
+     - 42b63fd
+     - tormentil, 1
+     - sign-off, SIGNOFF PASS; every own check passes, correlation spread 32 ps
+     - +0.107
+     - 0
+     - +0.162
      - 0
      - 0
      - 4,625 x 2,718
@@ -391,6 +411,26 @@ sign-off run give sign-off's own setup and hold over every mode and corner.
      - +0.147
      - 0
      - +0.071
+     - 
+     - 0
+     - 4,625 x 2,718
+   * - `Release 1.1 <release_1_1.rst>`_
+     - 42b63fd
+     - rxlink, 1
+     - release run, SIGNOFF PASS (mutants 86.7%, own bench)
+     - +0.353
+     - 0
+     - +0.163
+     - 
+     - 0
+     - 1,100 x 2,136
+   * - `Release 1.1 <release_1_1.rst>`_
+     - 42b63fd
+     - tormentil, 1
+     - release run, SIGNOFF PASS
+     - +0.107
+     - 0
+     - +0.162
      - 
      - 0
      - 4,625 x 2,718

@@ -188,5 +188,20 @@ extraction) and sets it against the sign-off run of the same build
 setup difference over sign-off's 200 worst endpoints is over 0.05 ns. On
 the figures above it refuses the flow as it was (spread 0.091 and 0.139)
 and passes the fix (0.037 and 0.036); ``tests/cases/correlation_bad``
-refuses made-up slacks off in their mean or their spread. The figures on
-the final layouts stand in the record of the whole sign-off.
+refuses made-up slacks off in their mean or their spread.
+
+On the final layouts, in the whole sign-off of commit 42b63fd (its third
+run in the closure record), the check passed at both levels:
+
+=========  =====================  ======  ======  ======  ======
+level      slack                  mean    spread  min     max
+=========  =====================  ======  ======  ======  ======
+rxlink     setup, slow, ``func``  -0.012  0.021   -0.055  +0.064
+rxlink     hold, fast, ``func``   +0.000  0.000   -0.001  +0.002
+tormentil  setup, slow, ``func``  -0.003  0.032   -0.085  +0.109
+tormentil  hold, fast, ``func``   +0.000  0.001   -0.015  +0.002
+=========  =====================  ======  ======  ======  ======
+
+Flow minus sign-off, ns, over sign-off's 200 worst endpoints; the flow read
+the worst setup at +0.416 ns in the partition (sign-off +0.353) and +0.152
+ns at the top (sign-off +0.107).

@@ -276,6 +276,8 @@ at commit 9d42386 (the bench change) then gave::
 
 so the own bench now reaches 26 of 30 (86.7%) and 16 of 20 (80.0%), over
 both release bars. The bench's figures are unchanged.
+The release run of commit 42b63fd (release 1.1, its own record) read the
+same 26 of 30 and 16 of 20 and passed.
 
 Readings redone on the block schedule RTL:
 

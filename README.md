@@ -12,24 +12,22 @@ constraint. The design holds 30 SRAMs, six in each level.
 
 <img src="doc/images/tormentil_routed.png" width="480" alt="routed tormentil top level">
 
-The routed top level (ECO layout of commit 42367a2), with the four
-partitions in a row along the south edge and the top's band of logic and
-SRAMs along the north edge.
+The routed top level (ECO layout of the whole sign-off of commit 42b63fd),
+with the four partitions in a row along the south edge and the top's band
+of logic and SRAMs along the north edge.
 
 ## Status
 
-**Both levels are signed off: the whole sign-off of commit 42367a2, made
+**Both levels are signed off: the whole sign-off of commit 42b63fd, made
 from a clean checkout with `make signoff SIGNOFF_FLAGS=--record`, ended
 SIGNOFF PASS for `rxlink` (29 checks) and for `tormentil` (30 checks, the
-partition's passing run among them)**
-([whole sign-off, closure](runs/signoff_closure.rst)). The same target's
-own checks after the sign-off runs (scan shift, four-state control
-outputs, netlist memory BIST, flat timing, the views against their
-layouts, the IR drop under memory BIST) passed, except one: the flow's
-setup slack at the top spreads 53 ps around sign-off's over its 200 worst
-endpoints, against the 50 ps that `make correlation` allows (mean 4 ps),
-so `make signoff` ends with an error at that last step. It is listed
-under Open items.
+partition's passing run among them); the static IR drop under memory BIST
+at both levels and every own check that the target runs after them passed
+(scan shift, four-state control outputs, netlist memory BIST, flat timing,
+the views against their layouts, and the flow-to-sign-off correlation)**
+([whole sign-off, closure, third run](runs/signoff_closure.rst)). The test
+command, `make ci`, passed from a fresh clone of the same commit with an
+empty HOME in 1,753 s.
 
 - The block time is 3,185 cycles in the workload run against the
   specification's 3,200, with LANES = 1, on the RTL frozen at commit
@@ -37,20 +35,18 @@ under Open items.
 - Both dies meet their goals at 62% of the counted core:
   2,349,612 um2 (goal at most 2,350,000) and 12,570,678 um2 (at most
   12,660,000).
-- The flow now times the layout as sign-off does (its cell Liberty, the
-  LEF's via resistance, sign-off's corner factors), and its setup slack
-  agrees with sign-off's within a few ps on average
+- The flow times the layout as sign-off does (its cell Liberty, the LEF's
+  via resistance, the router's extraction engine and sign-off's corner
+  factors): its setup slack agrees with sign-off's within 12 ps on average
+  and 32 ps of spread over the 200 worst endpoints of each level
   ([flow timing against sign-off](runs/flow_correlation.rst)).
 - The top's global routes end with no overflow, which a check after the
   routing stage holds ([global routing overflow](runs/global_route_overflow.rst)).
-- Release 1.0 was run at the release bars on the same commit and layouts
-  and ended SIGNOFF FAIL at both levels for one cause: at a release only
-  the design's own bench counts for mutants, and it kills 25 of the
-  partition's 30 (83.3% against 85%); the partition's bench at its own
-  ports, which the whole sign-off counts, kills three more. The top passes
-  every release bar of its own and fails only on the partition's verdict
-  ([release 1.0](runs/release_1_0.rst)). **The design is therefore signed
-  off by the whole sign-off, but not at the release bars.**
+- Release 1.1 was run at the release bars on the same commit and layouts
+  and ended **SIGNOFF PASS at both levels**: the design's own bench now
+  kills 26 of the partition's 30 mutants (86.7%, bar 85%)
+  ([release 1.1](runs/release_1_1.rst)). Release 1.0 (commit 42367a2)
+  had failed on that score (83.3%).
 
 [doc/integration.rst](doc/integration.rst) is written for the chip's
 integrator and lists what stays open with its figures.
@@ -59,38 +55,38 @@ integrator and lists what stays open with its figures.
 
 The limits and goals are the specification's, as `signoff/rxlink.limits.toml`
 and `signoff/tormentil.limits.toml` hold them. Unless a row says otherwise,
-every figure comes from the whole sign-off of commit 42367a2, run as
+every figure comes from the whole sign-off of commit 42b63fd, run as
 `make signoff SIGNOFF_FLAGS=--record` from a clean checkout with an empty
-build folder (THREADS = 4), whose record is
+build folder (THREADS = 4), whose record is the third run of
 [runs/signoff_closure.rst](runs/signoff_closure.rst) and whose figures are in
 [runs/signoff.csv](runs/signoff.csv).
 
 | target | limit or goal | measured | commit, run |
 |---|---|---|---|
-| partition cells, planned 24,000 | at most 72,000 | 35,136 synthesized | 42367a2, whole sign-off |
-| top own cells, planned 26,000 | at most 78,000 | 37,270 synthesized | 42367a2, whole sign-off |
+| partition cells, planned 24,000 | at most 72,000 | 35,136 synthesized | 42b63fd, whole sign-off |
+| top own cells, planned 26,000 | at most 78,000 | 37,270 synthesized | 42b63fd, whole sign-off |
 | LANES | 1 to 3, set by the first count | 1 | 91bc643, [first synthesis](runs/lanes.rst) |
-| block time, `block_cycles` | at most 3,200 cycles | 3,185 | 42367a2, bench workload run in the whole sign-off |
-| memory BIST, `mbist_cycles` | under 40,000 cycles | 5,256 (RTL), 5,244 (final netlist) | 42367a2, bench BIST run and `make verify` |
-| bench, both levels | every run passes | 14 of 14 (partition), 16 of 16 (top) items | 42367a2, whole sign-off |
-| coverage, lines and branches | 90% | partition 99.2% and 97.6%, top 99.4% and 97.4% | 42367a2, whole sign-off |
-| mutants, all and control | 85%, 70% | partition 86.7% and 90.0%, top 93.3% and 95.0% | 42367a2, whole sign-off ([mutants](runs/mutants.rst)) |
-| setup / hold, sign-off, every mode and corner | 0 or better | partition +0.352 / +0.163 ns, top +0.147 / +0.071 ns | 42367a2, whole sign-off |
-| flat timing across the levels | 0 or better | `func` setup +0.153 ns, hold +0.072 ns; every mode passes | 42367a2, `make verify` in the whole sign-off |
-| utilization of the counted core | 62%, within one point | partition 62.0%, top 62.1% (band 62.9%) | 42367a2 layouts, `make floorplan-check` ([floorplan](doc/floorplan.rst)) |
-| partition die, `die_area_um2` | at most 2,350,000 um2 | 2,349,612 um2 (1,100.16 x 2,135.70 um) | 42367a2, whole sign-off |
-| top die, `die_area_um2` | at most 12,660,000 um2 | 12,570,678 um2 (4,625.28 x 2,717.82 um) | 42367a2, whole sign-off |
-| static IR drop, workload | partition 1.0%, top 0.6% | partition 0.05%, top 0.37% | 42367a2, whole sign-off |
-| static IR drop, memory BIST | as above | partition 0.03%, top 0.18% | 42367a2, BIST runs of `make signoff` |
-| scan chains, 16 within 3% | 3% of the mean | 1,871 to 1,875 flops, shift through every chain passes | 42367a2, `make verify` |
-| global route overflow, top | none (own check) | 0 tracks in both passes | 42367a2, routing stage |
-| equivalence, routed netlists | proved | both levels | 42367a2, whole sign-off (`equiv`) and `make equiv-routed` |
-| DRC and LVS | clean | clean at both levels | 42367a2, whole sign-off |
-| hand-off views against the layout | agree within 50 ps | every part passes; Liberty within 3.9 ps of flat timing in the partition, 23.0 ps at the top (`ref0_tdata`) | 42367a2, `make views-check` in `make verify` |
-| flow against sign-off, setup, 200 worst endpoints | mean and spread within 50 ps (own check) | partition -15 / 43 ps, **top -4 / 53 ps (miss)** | 42367a2, `make correlation` |
-| power, workload | | partition 66.5 mW, whole block 328.9 mW | 42367a2, whole sign-off |
-| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels | 42367a2, `make signoff` |
-| release | `signoff run --release` at both levels | SIGNOFF FAIL at both levels: partition mutants 83.3% with the own bench (bar 85%); the top fails only on the partition's verdict | 42367a2, [release 1.0](runs/release_1_0.rst) |
+| block time, `block_cycles` | at most 3,200 cycles | 3,185 | 42b63fd, bench workload run in the whole sign-off |
+| memory BIST, `mbist_cycles` | under 40,000 cycles | 5,256 (RTL), 5,244 (final netlist) | 42b63fd, bench BIST run and `make verify` |
+| bench, both levels | every run passes | 14 of 14 (partition), 16 of 16 (top) items | 42b63fd, whole sign-off |
+| coverage, lines and branches | 90% | partition 99.2% and 97.6%, top 99.4% and 97.4% | 42b63fd, whole sign-off |
+| mutants, all and control | 85%, 70% | partition 86.7% and 90.0% (own bench alone 86.7% and 80.0%), top 93.3% and 95.0% | 42b63fd, whole sign-off ([mutants](runs/mutants.rst)) |
+| setup / hold, sign-off, every mode and corner | 0 or better | partition +0.353 / +0.163 ns, top +0.107 / +0.162 ns | 42b63fd, whole sign-off |
+| flat timing across the levels | 0 or better | `func` setup +0.149 ns, hold +0.151 ns; every mode passes | 42b63fd, `make verify` in the whole sign-off |
+| utilization of the counted core | 62%, within one point | partition 62.0%, top 62.1% (band 62.9%) | 42b63fd layouts, `make floorplan-check` ([floorplan](doc/floorplan.rst)) |
+| partition die, `die_area_um2` | at most 2,350,000 um2 | 2,349,612 um2 (1,100.16 x 2,135.70 um) | 42b63fd, whole sign-off |
+| top die, `die_area_um2` | at most 12,660,000 um2 | 12,570,678 um2 (4,625.28 x 2,717.82 um) | 42b63fd, whole sign-off |
+| static IR drop, workload | partition 1.0%, top 0.6% | partition 0.05%, top 0.37% | 42b63fd, whole sign-off |
+| static IR drop, memory BIST | as above | partition 0.03%, top 0.18% | 42b63fd, BIST runs of `make signoff` |
+| scan chains, 16 within 3% | 3% of the mean | 1,871 to 1,876 flops, shift through every chain passes | 42b63fd, `make verify` |
+| global route overflow, top | none (own check) | 0 tracks in both passes | 42b63fd, routing stage |
+| equivalence, routed netlists | proved | both levels | 42b63fd, whole sign-off (`equiv`) and `make equiv-routed` in `make ci` |
+| DRC and LVS | clean | clean at both levels | 42b63fd, whole sign-off |
+| hand-off views against the layout | agree within 50 ps | every part passes; Liberty within 4.1 ps of flat timing in the partition, 23.1 ps at the top (`ref0_tdata`) | 42b63fd, `make views-check` in `make verify` |
+| flow against sign-off, setup, 200 worst endpoints | mean and spread within 50 ps (own check) | partition -12 / 21 ps, top -3 / 32 ps | 42b63fd, `make correlation` |
+| power, workload | | partition 66.5 mW, whole block 329.1 mW | 42b63fd, whole sign-off |
+| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, every own check passes | 42b63fd, `make signoff` |
+| release | `signoff run --release` at both levels | SIGNOFF PASS at both levels: partition 30 checks (mutants 86.7% and 80.0% with the own bench), top 31 | 42b63fd, [release 1.1](runs/release_1_1.rst) |
 
 ## Building and checking
 
@@ -136,19 +132,14 @@ KLayout.
 
 ## Open items
 
-- Release bar on mutants: at a release only the design's own bench counts,
-  and it kills 25 of the partition's 30 mutants (83.3% against 85%). The
-  partition's port bench (`tests/rxlink_ports`) kills three more
-  (`u_xform.busy_q` and `u_mbist.state` never reset, an inversion in
-  `u_wunit.slot_early`), which count only in the whole sign-off. The
-  survivors need better tests in the design's own bench.
-- The flow-to-sign-off correlation check (`make correlation`) fails at the
-  top: setup spread 53 ps over sign-off's 200 worst endpoints against the
-  50 ps it allows (mean -4 ps; from -117 to +146 ps); the partition passes
-  at 43 ps. The spread comes from the router's extraction, whose
-  capacitance differs from sign-off's net by net around its mean excess of
-  3.25%. `make signoff` therefore ends with an error after every other
-  step passed.
+- Mutant survivors: the design's own bench kills 26 of the partition's 30
+  mutants over all modules (86.7%, bar 85%) and 16 of its 20 control
+  mutants (80.0%, bar 70%); 6, 22, 25, 29 (all) and 102, 106 (control)
+  survive it and the partition's port bench, and need better tests. Their
+  status and readings are in [runs/mutants.rst](runs/mutants.rst); the
+  readings of 22 and 106 were carried over from the earlier RTL without
+  being redone, and no proof was made that 6, 22, 29 and 106 change no
+  output. The top's survivors are 18, 27 and 104.
 - In a session that holds both corners the flow reads the hold of some
   input port paths of the partition up to 0.12 ns better than sign-off;
   the flow keeps 0.15 ns of hold margin for that, and the cause was not
@@ -159,32 +150,38 @@ KLayout.
   clean.
 - The block time's margin is 15 cycles on average, and single gaps between
   block starts reach about 3,240 cycles.
-- Mutant survivors are listed with their status in
-  [runs/mutants.rst](runs/mutants.rst); several readings were carried over
-  from the earlier RTL without being redone.
 - The reference data inputs carry up to 0.3 pF of wire to their first
-  buffer, and the top's Liberty asks up to 23 ps less setup than flat
-  timing on `ref0_tdata`.
+  buffer, and the top's Liberty asks up to 23.1 ps less setup than flat
+  timing on `ref0_tdata` (17.8 ps on `ref1_tdata`).
 - A lockup latch behind a falling-edge flop borrows time, so flat timing and
   the flow can read a setup of 0 ns on it.
+- The layout stages' keys include the build folder's path, so a build in
+  another folder runs every stage again (with the same results at the
+  same thread count).
+- Neither sign-off run checks metal or active density ("density was not
+  checked" in the DRC notes of both levels), and the layouts hold no
+  density fill; the chip's fill has to cover the block.
 - No scan patterns are generated in this project.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 42367a2, the commit of the closure's whole sign-off
-(SIGNOFF PASS at both levels). Its release run (`signoff run --release`
-at both levels, partition first, on that run's build) ended **SIGNOFF FAIL**
-at both levels, so release 1.0 is **not signed off at the release bars**:
-the partition's mutant score with the design's own bench is 83.3% against
-85%, and the top fails only because of the partition's verdict. Lines and
-verdicts are in [runs/release_1_0.rst](runs/release_1_0.rst).
+Release 1.1 is commit 42b63fd, the commit of the closure's final whole
+sign-off (SIGNOFF PASS at both levels, every own check passing). Its
+release run (`signoff run --release` at both levels, partition first, on
+that run's build) ended **SIGNOFF PASS** at both levels, so release 1.1
+is **signed off at the release bars**. Lines and verdicts are in
+[runs/release_1_1.rst](runs/release_1_1.rst). Release 1.0 (commit 42367a2)
+failed the release bars on the partition's mutant score with the design's
+own bench (83.3%, [runs/release_1_0.rst](runs/release_1_0.rst)); the bench
+now kills the unreset transform engine flag as well.
 
 | item | value |
 |---|---|
-| commit | 42367a2 |
-| whole sign-off | SIGNOFF PASS, `rxlink` 29 checks, `tormentil` 30 checks ([record](runs/signoff_closure.rst)) |
-| release run | SIGNOFF FAIL: `rxlink` on mutants (83.3%, bar 85%), `tormentil` on levels |
-| own checks (`make verify`) | pass; `make correlation` fails at the top (spread 53 ps against 50 ps) |
+| commit | 42b63fd |
+| whole sign-off | SIGNOFF PASS, `rxlink` 29 checks, `tormentil` 30 checks ([record](runs/signoff_closure.rst), third run) |
+| release run | SIGNOFF PASS: `rxlink` 30 checks, `tormentil` 31 checks |
+| own checks (`make verify`, `make correlation`) | pass |
+| hand-off `MANIFEST` | names commit 42b63fd without local changes |
 
 The release contains the repository at its commit (RTL, testbench,
 constraints by mode, flow scripts, pin orders, sign-off configurations and
@@ -192,5 +189,4 @@ documents) and the hand-off views that `make views` builds from its
 layouts: GDS of the top with the partitions merged and of the partition
 alone, abstract LEF, Liberty and SPEF at the slow, typical and fast corners,
 the routed netlist, the SDC of each mode and the `MANIFEST`. Views are
-built, not committed. What stays open is listed under Open items, the
-release bar on mutants first.
+built, not committed. What stays open is listed under Open items.
