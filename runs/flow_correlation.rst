@@ -205,3 +205,24 @@ tormentil  hold, fast, ``func``   +0.000  0.001   -0.015  +0.002
 Flow minus sign-off, ns, over sign-off's 200 worst endpoints; the flow read
 the worst setup at +0.416 ns in the partition (sign-off +0.353) and +0.152
 ns at the top (sign-off +0.107).
+
+Hold over every endpoint. The check's own reader (``scripts/correlation.py``
+with ``--worst`` above the endpoint count, and the same reader functions
+listing the largest differences) on the same build: in the partition the
+flow's hold slack at the fast corner lies from -0.073 to +0.008 ns of
+sign-off's over all 12,652 hold endpoints (mean -0.001, spread 0.006), and
+the input port paths that read up to 0.119 ns better in the flow before
+(``u_rx_slice``, ``bc_addr_q``, ``bc_data_q``) are now within 8 ps; at the
+top it lies from -0.061 to +0.041 ns over 14,249 endpoints (mean -0.001,
+spread 0.009), the most optimistic being ``u_bank2.cfg_mu[2]`` at 1.166 ns
+of slack. Which of the flow's changes removed the 0.119 ns reading was not
+traced; the hold margin of 0.15 ns stays. Over every setup endpoint the
+partition reads from -0.157 to +0.086 ns (mean +0.002, spread 0.018). At
+the top 127 of 14,256 setup endpoints differ by more than 0.2 ns, all in
+``u_regif`` (96) and ``u_tap`` (31), up to 86.9 ns on ``u_tap.dr_shift``:
+there sign-off's worst path is the clock crossing from ``clk`` under its
+8 ns ``set_max_delay`` (7.0 ns of slack, from ``u_mbist_ctl.status``),
+while the flow's slack at the same pin is that of the ``tck`` path (93.9
+ns). The crossing's delay was not read from the flow's session; these
+endpoints have 7 ns of slack or more in sign-off and lie far outside the
+check's 200 worst.

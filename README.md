@@ -140,10 +140,12 @@ KLayout.
   readings of 22 and 106 were carried over from the earlier RTL without
   being redone, and no proof was made that 6, 22, 29 and 106 change no
   output. The top's survivors are 18, 27 and 104.
-- In a session that holds both corners the flow reads the hold of some
-  input port paths of the partition up to 0.12 ns better than sign-off;
-  the flow keeps 0.15 ns of hold margin for that, and the cause was not
-  traced.
+- On earlier layouts the flow read the hold of some input port paths of
+  the partition up to 0.12 ns better than sign-off. On the final layouts
+  its hold over every endpoint is at most 8 ps (partition) and 41 ps (top)
+  better than sign-off's; what removed the difference was not traced, and
+  the flow keeps its 0.15 ns hold margin
+  ([flow timing against sign-off](runs/flow_correlation.rst)).
 - The partition's global routes end with 82 and 100 tracks over the
   capacity that its layer adjustments keep back, beside the weight SRAMs;
   its settings accept it, the check prints it, and detailed routing ends
