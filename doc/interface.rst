@@ -195,11 +195,39 @@ value in place.
      - 0
      - cycles in which a block was due but a stream had not delivered it or
        an output had no room
+   * - 0x02C
+     - BLOCK_GAP
+     - RO, write clears
+     - 0
+     - bits 15:0 longest interval between two block starts, in ``clk``
+       cycles, saturating at 65,535 (below)
 
 Every other address, including one whose bits 1:0 are not zero, reads as zero
-and ignores writes. A write to a read-only register is ignored. CTRL, MU,
-ALPHA and DELTA are sampled when a block starts and hold for the whole block,
-power update included.
+and ignores writes. A write to a read-only register is ignored, except that
+any write to BLOCK_GAP clears it. CTRL, MU, ALPHA and DELTA are sampled when
+a block starts and hold for the whole block, power update included.
+
+Block interval
+--------------
+
+BLOCK_GAP shows how close the canceller runs to its block time in the
+system. A block start, for this register, is the ``clk`` cycle in which
+BLOCKS first shows its new value. An interval runs from one block start to
+the next, so starts in cycles t0 and t1 give an interval of t1 - t0 cycles.
+The register file records an interval at its second start, and BLOCK_GAP
+keeps the longest one recorded. An interval longer than 65,535 cycles is
+recorded as 65,535.
+
+An interval is recorded only if CTRL.RUN reads 1 and STATUS.HOLD reads 0 in
+every ``clk`` cycle from its first start to its second, both included. A
+start in a cycle in which RUN is 0 or HOLD is 1 begins no interval, so the
+first start after RUN returns to 1 begins a new one. Stall cycles count,
+because a stall only delays the next start.
+
+``rst_n`` clears BLOCK_GAP, and so does a write of any value to 0x02C.
+``reg_rst_n`` and ``trst_n`` leave it as it is. BLOCK_GAP reads 0 until
+the first interval is recorded, which takes two starts, and bits 31:16
+always read 0.
 
 Test access port
 ================
@@ -210,7 +238,7 @@ loads IDCODE.
 ============  ====  =========  ==========================================================
 instruction   code  DR length  data register
 ============  ====  =========  ==========================================================
-IDCODE        0x1   32         0x17AE1001
+IDCODE        0x1   32         0x27AE1001 (version 2 in bits 31:28, part 0x7AE1, maker 0x001)
 MBIST_CTRL    0x8   1          START, loaded at Update-DR, cleared by ``trst_n`` and
                                Test-Logic-Reset
 MBIST_STATUS  0x9   32         test status and fail bits, below
@@ -351,6 +379,34 @@ When requests meet
        has room, so every link stalls. The other inputs accept data until
        their buffers are full, and the other outputs send what they hold.
        STALLS counts the cycles of the stall.
+   * - BLOCK_GAP write in the cycle of a block start
+     - The write wins. BLOCK_GAP reads 0 afterwards, and the interval that
+       ends at that start is not recorded. The interval that begins at that
+       start is recorded at the next start as usual.
+   * - BLOCK_GAP read in the cycle of a block start
+     - The read returns the value before the start's interval is recorded.
+       A read returns the value of one ``clk`` cycle, never a mix of two.
+   * - BLOCK_GAP write during an interval
+     - The interval in progress is still recorded at its second start,
+       since it ends after the write.
+   * - CTRL.RUN cleared, then set again
+     - The interval in progress is not recorded. A block that starts in the
+       first cycles after the write that clears RUN (the order is free, as
+       for any register write) begins no interval. The first start after
+       RUN is set again begins a new interval, and BLOCK_GAP keeps its
+       value throughout.
+   * - Stalled stream or stalled output
+     - The stall delays the next block start, and the interval that ends
+       there includes every stall cycle. STALLS and BLOCK_GAP both grow.
+   * - Memory BIST requested, BLOCK_GAP
+     - HOLD ends the interval in progress without recording it, and no
+       block starts until ``rst_n``, which clears BLOCK_GAP.
+   * - ``rst_n`` alone, BLOCK_GAP
+     - BLOCK_GAP reads 0 after the reset. The first block after the clear
+       begins a new interval, and the second records it.
+   * - ``reg_rst_n`` or ``trst_n`` alone, BLOCK_GAP
+     - BLOCK_GAP keeps its value and goes on recording. A read raised in
+       the first ``reg_clk`` cycle after ``reg_rst_n`` ends returns it.
    * - Memory BIST requested during traffic
      - The inputs are held, the top starts no further block and the block in
        progress completes. Each output sends the samples already read from

@@ -568,19 +568,21 @@ holds all four until ``reg_ack`` rises; for a read, ``reg_rdata`` is valid while
 ``reg_ack`` is high. It then lowers ``reg_req`` and waits for ``reg_ack`` to fall
 before the next request. Addresses are byte addresses of 32-bit registers.
 
-=======  ========  ======  ==========  ==========================================================
-address  name      access  reset       fields
-=======  ========  ======  ==========  ==========================================================
-0x000    ID        RO      0x544F5231  identification
-0x004    CTRL      RW      0x3         bit 0 RUN (start blocks), bit 1 ADAPT (update weights)
-0x008    MU        RW      3           bits 4:0 step shift mu
-0x00C    ALPHA     RW      3           bits 3:0 power smoothing shift a
-0x010    DELTA     RW      256         bits 31:0 regularization delta; 0 is stored as 1
-0x020    STATUS    RO      0           bit 0 READY, bit 1 HOLD (memory BIST requested), bit 2 BIST_DONE
-0x024    BLOCKS    RO      0           blocks started since reset (wraps)
-0x028    STALLS    RO      0           cycles in which a block was due but a stream had not delivered it
-                                       or an output had no room (wraps)
-=======  ========  ======  ==========  ==========================================================
+=======  =========  ======  ==========  ==========================================================
+address  name       access  reset       fields
+=======  =========  ======  ==========  ==========================================================
+0x000    ID         RO      0x544F5231  identification
+0x004    CTRL       RW      0x3         bit 0 RUN (start blocks), bit 1 ADAPT (update weights)
+0x008    MU         RW      3           bits 4:0 step shift mu
+0x00C    ALPHA      RW      3           bits 3:0 power smoothing shift a
+0x010    DELTA      RW      256         bits 31:0 regularization delta; 0 is stored as 1
+0x020    STATUS     RO      0           bit 0 READY, bit 1 HOLD (memory BIST requested), bit 2 BIST_DONE
+0x024    BLOCKS     RO      0           blocks started since reset (wraps)
+0x028    STALLS     RO      0           cycles in which a block was due but a stream had not delivered it
+                                        or an output had no room (wraps)
+0x02C    BLOCK_GAP  RO      0           bits 15:0 longest interval between block starts, in clk cycles
+                                        (saturates); a write of any value clears it
+=======  =========  ======  ==========  ==========================================================
 
 Other addresses read as zero and ignore writes, and unused bits of a
 register read as zero. A block is due in a cycle where RUN and READY are set,
@@ -593,6 +595,20 @@ request is not served again. CTRL, MU, ALPHA and DELTA are
 sampled at the start of each block, so a write during a block takes effect in
 the next one.
 
+BLOCK_GAP records the longest interval between two block starts since
+``rst_n`` or the last write to 0x02C, so that software can see how much of
+the block time is left in the system. A start is the cycle in which BLOCKS
+first shows its new value. The register file sees it as a change of the
+lowest bit of BLOCKS, counts ``clk`` cycles from each start in a saturating
+16-bit counter, and at the next start keeps the count if it is the larger.
+An interval counts only if RUN was 1 and HOLD 0 in every cycle from its
+first start to its second. A write to 0x02C clears the register and wins
+over an interval recorded in the same cycle, which is lost. The cases in
+which a write, a reset, RUN or HOLD meet an interval are listed in
+*tormentil-sic ports and registers*, section When requests meet. BLOCK_GAP
+came with release 1.2 as an ECO on the released top, together with version
+2 of the IDCODE; release 1.1 has neither.
+
 Test access port
 ================
 
@@ -602,7 +618,7 @@ IDCODE in Test-Logic-Reset.
 ============  ======  =========  ================================================================
 instruction   code    DR         length  data register
 ============  ======  =========  ================================================================
-IDCODE        0x1     32         0x17AE1001
+IDCODE        0x1     32         0x27AE1001 (version 2 in bits 31:28; release 1.1 reads 0x17AE1001)
 MBIST_CTRL    0x8     1          START, loaded at Update-DR, captured as its value, cleared by trst_n
                                  and Test-Logic-Reset
 MBIST_STATUS  0x9     32         bit 0 DONE, bit 1 PASS, bits 7:2 top SRAMs (u_smem0, u_smem1,
