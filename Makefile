@@ -38,7 +38,8 @@
 #
 # A stage runs again only when the content of one of its inputs or its
 # command changes. The hash of both stands in build/<level>/<stage>.key,
-# which is rewritten only when it differs.
+# which is rewritten only when it differs. Neither the checkout's path nor
+# the build folder's enters a key.
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
@@ -88,7 +89,10 @@ PARTITION_VIEWS_rxlink :=
 PARTITION_VIEWS_tormentil := $(BUILD)/rxlink/views/rxlink.lef $(BUILD)/rxlink/views/rxlink_slow.lib $(BUILD)/rxlink/views/rxlink_fast.lib
 
 # Content stamp: the hash of the input files and the command
-stamp = @mkdir -p $(@D); { echo '$(2)'; sha256sum $(1); } | sha256sum > $@.new; \
+# Paths in the build folder are written relative to it, and each file is
+# hashed by its content alone, so that a checkout at another path, or
+# another name for the same build folder, finds the same keys.
+stamp = @mkdir -p $(@D); { echo '$(subst $(BUILD)/,BUILD/,$(1) | $(2))'; for file in $(1); do sha256sum < $$file; done; } | sha256sum > $@.new; \
   if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "changed: $@"; fi
 
 .PHONY: all rtl lint bench synth equiv floorplan pdn place cts route final gds views early signoff ci clean size model-test floorplan-check FORCE
@@ -234,11 +238,14 @@ $(foreach level,$(LEVELS),$(eval $(call sdc_rules,$(level))))
 # Hand-off views of both levels in one folder, with their manifest
 HANDOFF := $(BUILD)/handoff
 SDC_ALL := $(foreach level,$(LEVELS),$(BUILD)/$(level)/sdc/$(level)_func.sdc)
-# The manifest is written again only when a view, a GDS, a constraint file
-# or the collecting scripts are newer, so that later steps (the record of a
-# sign-off run) leave the commit that it names as it was.
+# The manifest is written again only when the content of a view, a GDS, a
+# constraint file or the collecting scripts changes, so that later steps
+# (the record of a sign-off run) leave the commit that it names as it was.
 views: $(HANDOFF)/MANIFEST
-$(HANDOFF)/MANIFEST: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds $(BUILD)/$(level)/views/$(level).lef) $(SDC_ALL) scripts/handoff.py scripts/view_files.py
+$(BUILD)/handoff.key: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds $(BUILD)/$(level)/views.key $(BUILD)/$(level)/sdc.key) $(SDC_ALL) scripts/handoff.py scripts/view_files.py FORCE
+	$(call stamp,$(filter-out FORCE,$^),handoff $(LEVELS) $(VIEW_STAGE))
+
+$(HANDOFF)/MANIFEST: $(BUILD)/handoff.key
 	python3 scripts/handoff.py --build $(BUILD) --out $(HANDOFF) --stage $(VIEW_STAGE) $(LEVELS)
 
 # Views against the layouts they came from, and the integration notes'
@@ -334,3 +341,4 @@ ci:
 
 clean:
 	rm -rf $(BUILD)/*
+
