@@ -9,7 +9,12 @@ module netlist_bist_tb;
   localparam bit [3:0] IR_IDCODE = 4'h1;
   localparam bit [3:0] IR_MBIST_CTRL = 4'h8;
   localparam bit [3:0] IR_MBIST_STATUS = 4'h9;
+  // Version 2 of the IDCODE comes with the block interval ECO
+`ifdef IDCODE_VERSION_2
+  localparam bit [31:0] IDCODE_VALUE = 32'h27AE1001;
+`else
   localparam bit [31:0] IDCODE_VALUE = 32'h17AE1001;
+`endif
   localparam bit [11:0] ADDR_STATUS = 12'h020;
   localparam int LIMIT_CYCLES = 40000;
   localparam int WATCHDOG_CYCLES = 80000;
