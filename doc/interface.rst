@@ -225,9 +225,10 @@ first start after RUN returns to 1 begins a new one. Stall cycles count,
 because a stall only delays the next start.
 
 ``rst_n`` clears BLOCK_GAP, and so does a write of any value to 0x02C.
-``reg_rst_n`` and ``trst_n`` leave it as it is. BLOCK_GAP reads 0 until
-the first interval is recorded, which takes two starts, and bits 31:16
-always read 0.
+``reg_rst_n`` and ``trst_n`` leave it as it is. After ``rst_n``, BLOCK_GAP
+reads 0 until the second block start records the first interval. After a
+write, it reads 0 until the next start that ends a counted interval, which
+can be the first start after the write. Bits 31:16 always read 0.
 
 Test access port
 ================
@@ -238,7 +239,8 @@ loads IDCODE.
 ============  ====  =========  ==========================================================
 instruction   code  DR length  data register
 ============  ====  =========  ==========================================================
-IDCODE        0x1   32         0x27AE1001 (version 2 in bits 31:28, part 0x7AE1, maker 0x001)
+IDCODE        0x1   32         0x27AE1001: version 2 (bits 31:28), part 0x7AE1 (27:12),
+                               manufacturer 0x000 (11:1), bit 0 set
 MBIST_CTRL    0x8   1          START, loaded at Update-DR, cleared by ``trst_n`` and
                                Test-Logic-Reset
 MBIST_STATUS  0x9   32         test status and fail bits, below
@@ -277,7 +279,8 @@ You run March C- on all 30 SRAMs at once through the TAP:
 5. Assert ``rst_n`` before the canceller carries traffic again.
 
 The request sets STATUS.HOLD. Every input lowers ``tready``, the top starts no
-further block, and each output sends only the samples already read from its
+further block (one whose start was decided in the cycle in which HOLD is set
+still starts, up to two cycles later), and each output sends only the samples already read from its
 SRAM and then keeps ``tvalid`` low until ``rst_n``. The rest of each output
 buffer is discarded, and the test does not wait for ``out<i>_tready``. When the
 top and every link are idle, the five engines run the test together. DONE,
@@ -344,8 +347,10 @@ When requests meet
    * - Write and read of one register
      - The port serves one transfer at a time, in the order of the master. A
        read that follows the acknowledge of a write returns the written
-       value (1 for a write of 0 to DELTA). A read of BLOCKS or STALLS
-       returns the value of one ``clk`` cycle, never a mix of two.
+       value (1 for a write of 0 to DELTA). A write to BLOCK_GAP clears it,
+       so a read that follows returns 0 or an interval recorded since the
+       write. A read of BLOCKS or STALLS returns the value of one ``clk``
+       cycle, never a mix of two.
    * - ``rst_n`` during a register transfer
      - The request is held and served after ``rst_n`` ends. A write then
        takes effect after the reset values are loaded, and a read returns
@@ -390,17 +395,19 @@ When requests meet
      - The interval in progress is still recorded at its second start,
        since it ends after the write.
    * - CTRL.RUN cleared, then set again
-     - The interval in progress is not recorded. A block that starts in the
-       first cycles after the write that clears RUN (the order is free, as
-       for any register write) begins no interval. The first start after
-       RUN is set again begins a new interval, and BLOCK_GAP keeps its
-       value throughout.
+     - The interval in progress is not recorded. One block can still start
+       up to two cycles after RUN first reads 0, and it begins no interval.
+       The first start after RUN is set again begins a new interval, and
+       BLOCK_GAP keeps its value throughout.
    * - Stalled stream or stalled output
      - The stall delays the next block start, and the interval that ends
-       there includes every stall cycle. STALLS and BLOCK_GAP both grow.
+       there includes every stall cycle. STALLS counts the stall, and
+       BLOCK_GAP takes the interval if it is the longest recorded.
    * - Memory BIST requested, BLOCK_GAP
-     - HOLD ends the interval in progress without recording it, and no
-       block starts until ``rst_n``, which clears BLOCK_GAP.
+     - HOLD ends the interval in progress without recording it. One block
+       can still start up to two cycles after HOLD first reads 1, and it
+       begins no interval. No later block starts until ``rst_n``, which
+       clears BLOCK_GAP.
    * - ``rst_n`` alone, BLOCK_GAP
      - BLOCK_GAP reads 0 after the reset. The first block after the clear
        begins a new interval, and the second records it.
@@ -408,8 +415,9 @@ When requests meet
      - BLOCK_GAP keeps its value and goes on recording. A read raised in
        the first ``reg_clk`` cycle after ``reg_rst_n`` ends returns it.
    * - Memory BIST requested during traffic
-     - The inputs are held, the top starts no further block and the block in
-       progress completes. Each output sends the samples already read from
+     - The inputs are held, and the block in progress completes. A block
+       whose start was decided in the cycle in which HOLD is set still
+       starts, up to two cycles later. No further block starts. Each output sends the samples already read from
        its SRAM, then keeps ``tvalid`` low until ``rst_n``, and the rest of
        its buffer is discarded. The test then runs, and ``rst_n`` is
        required before traffic resumes.

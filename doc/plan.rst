@@ -637,7 +637,8 @@ A rising edge of START, seen in the ``clk`` domain, requests the test. The
 synchronizer and the edge detector of START reset to 1, so that a START left
 high through a reset of ``clk`` does not start the test again. The request
 raises HOLD: every input stream lowers ``tready``, the top starts no further
-transform or block, and each output stream sends only the samples already read
+transform or block (a block whose start was decided in the cycle in which HOLD
+is set still starts, up to two cycles later), and each output stream sends only the samples already read
 from its SRAM and then keeps ``tvalid`` low until ``rst_n``. The samples of the
 output buffer that were not sent are discarded, and so is a block that the top
 has transformed but not started. When the top and every link are idle,
