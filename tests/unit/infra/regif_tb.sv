@@ -10,6 +10,7 @@ module regif_tb;
   localparam logic [11:0] ADDR_MU     = 12'h008;
   localparam logic [11:0] ADDR_ALPHA  = 12'h00C;
   localparam logic [11:0] ADDR_DELTA  = 12'h010;
+  localparam logic [4:0]  MU_RESET    = 5'd3;
   localparam logic [11:0] ADDR_STATUS = 12'h020;
   localparam logic [11:0] ADDR_BLOCKS = 12'h024;
   localparam logic [11:0] ADDR_STALLS = 12'h028;
@@ -180,7 +181,7 @@ module regif_tb;
   task automatic expect_reset_values(input string what);
     expect_read(ADDR_ID, 32'h544F5231, what);
     expect_read(ADDR_CTRL, 32'h3, what);
-    expect_read(ADDR_MU, 32'd10, what);
+    expect_read(ADDR_MU, {27'd0, MU_RESET}, what);
     expect_read(ADDR_ALPHA, 32'd3, what);
     expect_read(ADDR_DELTA, 32'd256, what);
   endtask
@@ -292,7 +293,7 @@ module regif_tb;
           expect_read(ADDR_CTRL, 32'h3, "ctrl after reset");
           expect_read(ADDR_DELTA, 32'd256, "delta after reset");
         end
-        write(ADDR_MU, 32'd10);
+        write(ADDR_MU, {27'd0, MU_RESET});
       end
     end
 
@@ -302,8 +303,8 @@ module regif_tb;
       int write_case;
       write_case = step % 2;
       mu = 5'($urandom_range(0, 31));
-      if (mu == 5'd10) begin
-        mu = 5'd11;
+      if (mu == MU_RESET) begin
+        mu = MU_RESET + 5'd1;
       end
       if (!write_case) begin
         write(ADDR_MU, {27'd0, mu});
@@ -338,12 +339,12 @@ module regif_tb;
       end
       outcome[late_takes != 0 ? 1 : 0]++;
       if (write_case) begin
-        expect_read(ADDR_MU, (late_takes != 0) ? {27'd0, mu} : 32'd10, "write across rst_n");
-      end else if (data !== ((late_takes != 0) ? 32'd10 : {27'd0, mu})) begin
+        expect_read(ADDR_MU, (late_takes != 0) ? {27'd0, mu} : {27'd0, MU_RESET}, "write across rst_n");
+      end else if (data !== ((late_takes != 0) ? {27'd0, MU_RESET} : {27'd0, mu})) begin
         $display("ERROR: read across rst_n returned %h at step %0d", data, step);
         errors++;
       end
-      write(ADDR_MU, 32'd10);
+      write(ADDR_MU, {27'd0, MU_RESET});
     end
     $display("regif: %0d served before rst_n, %0d served after it", outcome[0], outcome[1]);
 
