@@ -25,6 +25,12 @@ EQUIV_ENV = SLOW_LIBS="$(SLOW_LIBS)" THREADS=$(THREADS)
 equivalence_routed = $(EQUIV_ENV) RTL_FILES="$(RTL_$(1))" BLACKBOXES="$(BOXES_$(1))" \
   tools/equiv.sh $(1) $(BUILD)/$(1) $(2) "$(CLOCKS_$(1))" routed
 
+# The same for a netlist built in another folder from other RTL files,
+# such as an ECO's
+# $(call equivalence_routed_in,LEVEL,FOLDER,NETLIST,RTL_FILES)
+equivalence_routed_in = $(EQUIV_ENV) RTL_FILES="$(4)" BLACKBOXES="$(BOXES_$(1))" \
+  tools/equiv.sh $(1) $(2) $(3) "$(CLOCKS_$(1))" routed
+
 # Routed equivalence on a netlist with one gate changed
 equiv_bad = $(EQUIV_ENV) RTL_FILES="$(RTL_rxlink)" BUILD=$(BUILD) EQUIVALENCE=tools/equiv.sh tests/equiv_routed/run_bad.sh
 
