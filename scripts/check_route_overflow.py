@@ -8,6 +8,8 @@ with overflow. The level's settings (flow/settings/LEVEL.tcl) say
 'set route_overflow none' or 'set route_overflow accepted'. With none,
 any overflow fails; with accepted, the figures are printed. A log with no
 congestion table, or a settings file without the rule, fails too.
+An overflow that the rule forbids passes only while signoff/pending lists
+NAME_route_overflow, NAME being the level unless a third word gives it.
 """
 import re
 import sys
@@ -18,10 +20,19 @@ def fail(message):
     sys.exit(1)
 
 
+def pending_keys(path):
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        fail(f"cannot read {path}: {error}")
+    return {line.split()[0] for line in lines if line.strip() and not line.lstrip().startswith("#")}
+
+
 def main():
-    if len(sys.argv) != 3:
-        fail("usage: check_route_overflow.py LEVEL ROUTE_LOG")
-    level, log = sys.argv[1:]
+    if len(sys.argv) not in (3, 4):
+        fail("usage: check_route_overflow.py LEVEL ROUTE_LOG [NAME]")
+    level, log = sys.argv[1:3]
+    name = sys.argv[3] if len(sys.argv) == 4 else level
     try:
         settings = open(f"flow/settings/{level}.tcl").read()
     except OSError as error:
@@ -60,7 +71,11 @@ def main():
         print(f"route overflow: {level} {figures}; accepted by the level's settings")
         return
     if any(tables) or any(left):
-        fail(f"{level} {figures}; the level's settings allow none")
+        key = f"{name}_route_overflow"
+        if key in pending_keys("signoff/pending"):
+            print(f"route overflow: {name} {figures}; the level's settings allow none, and {key} is in signoff/pending")
+            return
+        fail(f"{name} {figures}; the level's settings allow none")
     print(f"route overflow: {level} {figures}")
 
 
