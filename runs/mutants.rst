@@ -300,3 +300,307 @@ Readings redone on the block schedule RTL:
   ``mbist_fault`` defect case, outside sign-off's count).
 
 No proof was made that mutants 6, 22, 29 and 106 change no output.
+
+Survivors answered on the frozen RTL
+====================================
+
+The nine survivors of the last function runs (partition 6, 22, 25, 29, 102
+and 106, top 18, 27 and 104) were traced to what they change at the ports,
+caught by a defect case or proved. Every run here used the RTL of commit
+41471f4 and the bench of commit 9d42386, which HEAD carries unchanged
+(a192ef4 for the first runs, fdbfb2e for the re-runs). Two function runs
+gave the survivors and the mutated designs that the traces below use::
+
+    signoff run signoff/rxlink.toml --only lock,design,bench,mutants -j 3
+    PASS  mutants      2 of 2 items passed, 429 s
+            note: all: 86.7% by the design's own bench alone, which is what binds at a release
+            note: survivor 6 (all): rtl/link/link_seq.sv:254: 'launched && xf_done' stuck at 1 as the condition of 'if (launched && xf_done) begin', in the logic of u_seq.jobs_finished
+            note: survivor 22 (all): rtl/common/sram_sp512x64.sv:23: '!we' stuck at 1 at pin A_REN of u_wmem0.u_macro
+            note: survivor 25 (all): rtl/common/mbist.sv:177: the value after 'tp_addr <= tp_down ? tp_addr - 8'd1 : tp_addr + 8'd1;' stuck at 0 in 'tp_second <= 1'b1;', in the logic of u_mbist.tp_busy
+            note: survivor 29 (all): rtl/link/wunit_correction.sv:137: u_wunit.u_correction.start stuck at 0 as the condition of 'if (start) begin', in the logic of u_wunit.u_correction.wr_word
+            note: control: 80.0% by the design's own bench alone, which is what binds at a release
+            note: survivor 102 (control): rtl/common/mbist.sv:160: '!tp_second' stuck at 0 in 'tp_paired && !tp_second', in the logic of u_mbist.tp_read
+            note: survivor 106 (control): rtl/link/rxlink.sv:355: xform_tail[2] stuck at 0 in 'xform_tail - 4'd1', in the logic of xform_tail (Yosys's $sub, pin A, bit 2 of 4)
+
+    signoff run signoff/tormentil.toml --only lock,design,bench,mutants -j 3
+    PASS  mutants      2 of 2 items passed, 826 s
+            note: survivor 18 (all): rtl/link/rxlink.sv:353: 'job_start || xf_busy || xf_done' stuck at 0 as the condition of 'xform_tail <= 4'd15;', in the logic of u_link2.xform_tail
+            note: survivor 27 (all): rtl/top/ref_in.sv:125: u_ref_in.last_ref[0] stuck at 1 in 'if (|grant) begin', in the logic of u_ref_in.last_ref (Yosys's $mux, pin A, bit 0 of 2)
+            note: survivor 104 (control): rtl/top/top_seq.sv:336: u_bcast.active stuck at 0 in '!bc_active', in the logic of u_mbist_ctl.idle
+
+Outcome
+-------
+
+======  =============================================  ==================================================
+mutant  status                                         shown by
+======  =============================================  ==================================================
+6       not observable at the ports                    reading, traces of all eleven runs
+22      not observable at the ports                    reading, traces of all eleven runs
+25      caught by the ``mbist_fault`` defect case,     ``tests/mutants/run_mbist_mutants.sh``
+        outside sign-off's count
+29      proved to change no output                     ``tests/mutants/run_proofs.sh``
+102     caught by the ``mbist_fault`` defect case,     ``tests/mutants/run_mbist_mutants.sh``
+        outside sign-off's count
+106     engine control proved independent of the       ``tests/mutants/run_proofs.sh`` (control), traces,
+        tail, so no delay of any job; write data by    engine clock enable
+        reading and traces
+18      as 106                                         as 106
+27      changes only the ``tready`` pattern of the     traces; the pattern is not specified
+        references, which is left free
+104     not observable at the ports                    reading, traces, BIST starts
+======  =============================================  ==================================================
+
+No run or case at the ports kills any of the nine, so the bench
+(``tb/tormentil_tb.sv``) is unchanged and its figures stay as recorded. The
+additions are a script that runs the defect case on the two BIST mutants,
+proofs for mutant 29 and for the engine control under any clock tail
+(mutants 106 and 18), and an option of the defect case's script
+(``MBIST_RTL``) that runs it on another copy of the BIST engine.
+
+Traces
+------
+
+Sign-off's mutated design of each level was built with the bench's own
+command line (``mutants/bench0/build.log.cmd`` of each run) and one more
+file that binds probes to the SRAM macros, the clock gate cells and the
+ports of each link (partition build) or of the top (top build). The probes
+reach into the design, which sign-off forbids in the bench, so the file and
+the builds stayed in a scratch folder outside the repository and are not part of
+the repository. Each of the eleven runs (``+test=NAME +seed=N`` as in the
+design files, ``+verilator+seed+1 +period_ns=8``) ran once with
+``+signoff_mutant=150`` (no mutant) and once with each survivor, and the
+two traces were compared line by line. A trace holds every functional read
+address and masked write word of the 30 SRAMs (BIST accesses left out),
+every change of the ports and every change of a clock gate enable, about
+650,000 lines in the workload run. The partition's port bench
+(``rxlink_ports_tb``, seed 1) was traced in the same way for 6, 22, 29 and
+106.
+
+======  =========================================================================
+mutant  difference from the unmutated run, in all eleven runs
+======  =========================================================================
+6       none
+22      none but the mutated pin (A_REN of ``u_wmem0`` high during writes)
+25      none outside BIST accesses
+29      none
+102     none outside BIST accesses
+106     none but the enables of the links' engine clock gates (in the
+        workload run, link 0's falls 8 cycles earlier after an idle job end
+        and rises in the same cycle)
+18      none but the enable of link 2's engine clock gate
+27      the order in which the S SRAM takes reference samples, and with it
+        which reference's ``tready`` is low in a cycle; every ``out``,
+        register port and TAP output the same in every cycle
+104     none; BIST_EN of ``u_smem0`` rises in the same cycle at all 12 BIST
+        starts (two in ``mbist``, one in ``bist_traffic``, nine in ``test_mode``)
+======  =========================================================================
+
+The port bench's traces were identical for 6, 22 and 29, and for 106 but
+for the gate enable.
+
+BIST mutants 25 and 102
+-----------------------
+
+Both weaken the two-port part of March C- (25 ends it at its first paired
+step, 102 reads only in the last element) and leave the test's length and
+its verdict on fault-free SRAMs unchanged, because the single-port sequence
+sets the length. The bench's SRAMs are the kit's fault-free models, so no
+run at the ports can show them. ``tests/mutants/run_mbist_mutants.sh``
+applies each change to a copy of ``rtl/common/mbist.sv`` as sign-off
+describes it, runs ``tests/cases/mbist_fault/run.sh`` on the copy and
+requires the case to fail, and to pass on the released engine::
+
+    mbist mutants: released engine passes the defect case
+    mbist mutants: m25
+      mbist_fault: case tp0_bit0_low FAILED
+      mbist_fault: case tp1_bit31_high FAILED
+      mbist_fault: case tp2_bit7_high FAILED
+      mbist_fault: case tp3_bit20_low FAILED
+      mbist_fault: case tp1_port_a_read FAILED
+      mbist_fault: case tp2_port_b_read FAILED
+    mbist mutants: m25 caught
+    mbist mutants: m102
+      mbist_fault: case tp0_bit0_low FAILED
+      mbist_fault: case tp3_bit20_low FAILED
+      mbist_fault: case tp2_port_b_read FAILED
+    mbist mutants: m102 caught
+    mbist mutants: PASS
+
+A copy of the script whose change for 102 leaves the source as it is
+reported ``m102 passes the defect case, so the case does not catch it`` and
+ended FAIL. Under 102 the stuck-at-1 cells are still found by the final
+read element, as March C- predicts.
+
+Proof of mutant 29
+------------------
+
+The mutant keeps ``wr_word`` at a correction's start instead of clearing
+it, so it changes nothing if every start finds ``wr_word`` at zero and no
+write due (``w_wr`` low). ``tests/mutants/correction_clear.sv`` joins
+``link_seq`` and ``wunit_correction`` as the partition does, with every
+other input free, a reset in the first cycle and a reset at any later time.
+It asserts that a start finds the count at zero and no write due, that the
+idle unit has no read or C word in flight, and the count relations of one
+row that the induction needs. ``tests/mutants/run_proofs.sh`` runs it
+(``sby``, k-induction of depth 4 on ``smtbmc yices``; no 64-bit sum lies in
+its cone) and requires PASS, then runs it on a copy of ``wunit_correction``
+whose ``issued`` register has lost its reset and requires FAIL::
+
+    proofs: correction_clear PASS, as it should
+    proofs: correction_clear_bad FAIL, as it should
+    proofs: PASS
+
+The bad copy fails in step 1 of the base case. The partition clocks the
+weight unit through a clock gate whose enable holds the start, ``busy`` and
+``done``, and the proof clocks it on every edge. The second assertion shows
+that an idle unit changes no register on an edge but the bank selects of
+its C reads, which are loaded again before a push uses them, so the gated
+unit goes through the same states. A cover of the first correction start
+(about 400 cycles deep) was started and stopped at step 81 for time.
+
+Engine clock tail, mutants 106 and 18
+-------------------------------------
+
+Mutant 106 makes the tail count 15, 10, 9, 8, 7, 2, 1, 0 (7 cycles), and
+mutant 18 never loads the tail, so link 2's engine clock stops in the
+cycle after ``xf_done`` falls. The question was whether a shorter or absent
+tail delays the first butterfly of the next job. It does not. In the
+workload run the enable of link 0's engine gate fell 8 cycles earlier under
+106 after 18 of its 20 idle periods (the other two lie in the power-up
+pulse) and rose in the same cycle every time. Under 18, link 2's engine
+clock stopped 40 times instead of 21. Each of the 19 extra stops lasted one
+cycle, between the end of a job and the start of the next (J1 to J2, J3 to
+J4), where the tail had kept the clock running. In all eleven runs every
+store read of every job, the first included, came in the same cycle as on
+the unmutated design, so no cycle-count assertion was added.
+
+By the RTL, the extra edges that the tail gives fall in cycles where
+``job_start``, ``xf_busy`` and ``xf_done`` are low. ``done_q`` rises only
+once ``own_b >> 1`` is zero, ``own_a`` and ``own_m`` empty within three
+cycles of the last issue, and ``pipe_valid``, ``pipe_words``, ``st_rd_en_q``
+and ``st_wr_en_q`` are zero by the cycle after ``done_q``. The reservations
+``resv_a`` and ``resv_b`` shift in ``link_store`` on the ungated clock, so
+no stale reservation holds back the next issue. What an extra edge still
+moves (``pipe_stage``, ``pipe_bfly``, ``pipe_turns``, ``read_bank[1:2]``
+and the data pipeline) carries no valid bit, and each butterfly loads its
+own values into these registers on its way down the pipeline before any
+output uses them.
+
+``tests/mutants/xform_tail.sv`` proves the control part of this. It holds
+two copies of the engine (LANES = 1, TOP = 0, as in the partition) with the
+same inputs. The proof script gives every register of each copy a clock
+enable in place of the gate (the sources are rewritten into the build
+folder, and the rewrite is checked to reach every register block), forced
+on with ``job_start``, ``busy`` or ``done`` and free in every other cycle,
+so that each copy may have any tail, the released one, 106's, none (18) or
+any other. Jobs come as the sequencer issues them (never while busy, no
+``XS_TOP`` or ``XD_SMEM``). The proof asserts that both copies give the
+same ``busy``, ``done``, store read enables and addresses and store write
+enables and addresses in every cycle after reset, with the job and issue
+state equal and nothing in flight in an idle engine as support::
+
+    proofs: xform_tail PASS, as it should
+    proofs: xform_tail_bad FAIL, as it should
+
+It passes by k-induction of depth 20 (``smtbmc yices``, 12 s; no 64-bit sum
+lies in its cone). The bad input is the rewritten engine with an idle edge
+that inverts the read address register, which fails on the read address in
+step 3. The proof takes resets at the clock edge, where the partition's
+reset is asynchronous, which makes no difference to cycles outside reset.
+A run with the store write data added to the assertions, and with it the
+multipliers of both copies, was stopped undecided after 40 minutes: its
+base case passed at depth 12 after 22 minutes, and its induction step then
+waited 17 minutes on the solver without an answer. It is not part of the
+script.
+
+Mutants 6, 22, 27 and 104
+-------------------------
+
+Mutant 6 keeps the reading above. The early ``jobs_finished`` matters only
+while ``norm_finished`` is set, that is from the end of a block's normalized
+pass to its ``block_finish``. When J2 of block b runs, block b-1 has
+finished (its normalized pass ended before block b started, and its
+correction before part 2 of block b), and the normalized pass of block b
+starts only after ``sts_e_ready``, which J2's end raises. A test would have
+to send the normalized pass during J2, which the partition interface rules
+out.
+
+Mutant 22 raises A_REN of weight SRAM 0 during writes, so the wrapper's
+flop holds the written word from the cycle after a write's data. By the
+RTL, each consumer of ``wmem0_rdata`` (the filter operand, the held weight
+of an early read, the update's and the correction's old weight) takes a
+read's data in the cycle that it first appears in the flop, which the
+mutant leaves as it is. Every later SRAM access and port was the same in
+every run.
+
+Mutant 27 changes where the round robin of the reference write port
+resumes after a cycle without a grant. The traces show the references'
+``tready`` low in other cycles and the S SRAM taking the samples in
+another order, each at its own address, with every other output the same.
+The interface specification leaves that pattern free (a source must follow
+``tready`` and must not expect a fixed pattern), so a test of it would
+check more than is stated.
+
+Mutant 104 drops ``bc_active`` from the idle condition of memory BIST. A
+beat in the broadcast belongs to a block that every link has counted open
+since its ``bc_start``, and a link reports ``sts_idle`` only after it has
+taken the block's last normalized beat, so ``links_idle`` at the top
+rises after ``bc_active`` has fallen. At the start of a block the pass
+state holds the condition. The removed term is never the last to clear,
+which the 12 BIST starts in the traces agree with.
+
+Re-run of the function checks
+-----------------------------
+
+With the scripts above in place and the bench unchanged, the function
+checks were run again on HEAD fdbfb2e (RTL 41471f4, bench 9d42386), the
+partition first::
+
+    signoff run signoff/rxlink.toml --only lock,design,bench,coverage,mutants -j 3
+    PASS  bench        14 of 14 items passed, 221 s
+    PASS  coverage     3 of 3 items passed, 222 s
+            note: lines: 98.9% by the design's own bench alone, which is what binds at a release
+            note: branches: 97.3% by the design's own bench alone, which is what binds at a release
+    PASS  mutants      2 of 2 items passed, 519 s
+            note: all: 86.7% by the design's own bench alone, which is what binds at a release
+            note: survivor 6 (all): rtl/link/link_seq.sv:254: ...
+            note: survivor 22 (all): rtl/common/sram_sp512x64.sv:23: ...
+            note: survivor 25 (all): rtl/common/mbist.sv:177: ...
+            note: survivor 29 (all): rtl/link/wunit_correction.sv:137: ...
+            note: control: 80.0% by the design's own bench alone, which is what binds at a release
+            note: survivor 102 (control): rtl/common/mbist.sv:160: ...
+            note: survivor 106 (control): rtl/link/rxlink.sv:355: ...
+    figures: bench_block_cycles=3185 bench_mbist_cycles=5256 bench_mbist_start_ns=72433 bench_mbist_end_ns=1.1378e+05
+
+    signoff run signoff/tormentil.toml --only lock,design,bench,coverage,mutants -j 3
+    PASS  bench        16 of 16 items passed, 143 s
+    PASS  coverage     3 of 3 items passed, 155 s
+    PASS  mutants      2 of 2 items passed, 903 s
+            note: all: set aside by rule, without proof, and redrawn: 19. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+            note: survivor 18 (all): rtl/link/rxlink.sv:353: ...
+            note: survivor 27 (all): rtl/top/ref_in.sv:125: ...
+            note: control: set aside by rule, without proof, and redrawn: 91, 101. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+            note: survivor 104 (control): rtl/top/top_seq.sv:336: ...
+    figures: bench_block_cycles=3185 bench_mbist_cycles=5256 bench_mbist_start_ns=72433 bench_mbist_end_ns=1.1378e+05
+
+The survivors and the scores are those of the first runs, as they must be
+with the bench unchanged. Sign-off's count does not take the defect case or
+the proofs, so the own bench still kills 26 of the partition's 30 mutants
+(86.7%) and 16 of its 20 control mutants (80.0%).
+
+Not done
+--------
+
+- No run at the ports kills any of the nine survivors, and none was added
+  to the bench.
+- Mutants 6, 22, 27 and 104 rest on the readings above and on the traces of
+  the eleven runs (and, for 6 and 22, of the port bench's one run). No
+  proof was made for them.
+- The BIST mutant copies are written from sign-off's description of each
+  mutant, not taken from its mutated design, which holds the whole
+  partition.
+- The proof of mutant 29 runs the weight unit on every edge, and its link
+  to the gated unit is the argument given with it. A cover of the first
+  correction start was stopped before it reached it.
+- The engine's store write data under mutants 106 and 18 rests on the
+  reading and the traces; the proof covers the engine's control outputs.

@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # Memory BIST defect test
 #
-# BUILD_DIR and THREADS override the defaults below.
+# BUILD_DIR and THREADS override the defaults below, and MBIST_RTL runs the
+# cases on another copy of the BIST engine.
 
 set -euo pipefail
 
@@ -12,7 +13,7 @@ threads=${THREADS:-2}
 mkdir -p "$build"
 
 rtl=(
-  "$root/rtl/common/mbist.sv"
+  "${MBIST_RTL:-$root/rtl/common/mbist.sv}"
   "$root/rtl/common/sram_sp512x64.sv"
   "$root/rtl/common/sram_tp256x32.sv"
 )
