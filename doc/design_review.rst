@@ -7,7 +7,10 @@ concrete cases through it step by step and recomputing its budgets. Findings
 R1 to R14 come from the first review, S1 to S6 from a second review of the
 revised plan, and T1 to T8 from a third review of the block schedule for
 3,200 cycles at one lane (doc/plan.rst, sections Broadcast, Block schedule
-and Cycle budget), made before its RTL. Each finding was shown with its failing case. The plan and the
+and Cycle budget), made before its RTL, and U1 to U7 from a review of the
+block interval register and IDCODE version 2 (release 1.2), which worked the
+specification's new text and its RTL patch cycle by cycle in a simulation of
+the register file with the top sequencer. Each finding was shown with its failing case. The plan and the
 specification were then fixed, or the row gives the reason for no change. A
 later change to the architecture is reviewed the same way and adds its rows
 here.
@@ -304,3 +307,58 @@ here.
        rewritten for the two sequences; the start rule with ``START_LEAD`` is
        gone.
      - Reading of the plan
+   * - U1
+     - A memory BIST request whose HOLD rises in the cycle in which the top
+       sequencer decides a start still lets that block start up to two
+       cycles later, while HOLD reads 1. The text said that no block starts
+       after HOLD, in the BLOCK_GAP row and in the released BIST text.
+     - medium
+     - The specification states the one late start in both places. It
+       begins no interval, which the RTL already did.
+     - ``+test=block_gap`` (HOLD from a memory BIST request mid-interval),
+       ``+test=bist_traffic``
+   * - U2
+     - After a clearing write, the next start can already record an
+       interval that began before the write, so BLOCK_GAP is not 0 until two
+       starts have passed, as the text claimed for both the write and
+       ``rst_n``.
+     - medium
+     - The text gives the two cases apart: two starts after ``rst_n``, the
+       next start that ends a counted interval after a write.
+     - ``+test=block_gap`` (write during an interval, write in a start's
+       cycle and the cycle before)
+   * - U3
+     - The integration notes and three testbenches still held release 1.1's
+       IDCODE, and the register file's unit bench called 0x02C unmapped.
+     - medium
+     - The ECO's bench patch expects 0x27AE1001, the netlist BIST check
+       expects it for the ECO's netlist, and the integration notes are
+       generated from the ECO's layout. The unit benches under
+       ``tests/unit`` test release 1.1's register file and TAP and are run
+       by hand, not by make; they were not patched.
+     - ``+test=mbist`` (IDCODE), netlist memory BIST of the ECO's netlist
+   * - U4
+     - The row for RUN cleared called the start of a block just after the
+       write an order left free, but the RTL fixes it: one block can still
+       start up to two cycles after RUN first reads 0.
+     - low
+     - The row states the late start and that it begins no interval.
+     - ``+test=block_gap`` (RUN toggled mid-traffic)
+   * - U5
+     - The stalled stream row said that BLOCK_GAP grows with a stall, which
+       holds only when the stalled interval is the longest.
+     - low
+     - Reworded.
+     - ``+test=block_gap`` (stalled input and stalled output)
+   * - U6
+     - The IDCODE note named the manufacturer field as 0x001, which includes
+       the fixed bit 0.
+     - low
+     - The fields are given with their bits.
+     - ``+test=mbist``
+   * - U7
+     - The row for a write and read of one register promised that a read
+       returns the written value, which BLOCK_GAP breaks.
+     - low
+     - The row names BLOCK_GAP's clear as the exception.
+     - ``+test=block_gap``
