@@ -251,11 +251,13 @@ $(HANDOFF)/MANIFEST: $(BUILD)/handoff.key
 # Views against the layouts they came from, and the integration notes'
 # tables against the views
 .PHONY: views-check integration-tables
+# The integration notes' tables describe release 1.2, so they are checked
+# with its views (verify-block-gap).
 views-check: views
-	$(VERIFY_ENV) scripts/views_check.sh
+	$(VERIFY_ENV) scripts/views_check.sh lef sdc liberty
 
-integration-tables: views
-	python3 scripts/integration_tables.py --build $(BUILD) --handoff $(HANDOFF) --out doc/generated
+integration-tables: release-1-2-folder
+	python3 scripts/integration_tables.py --build $(RELEASE_1_2) --handoff $(RELEASE_1_2)/handoff --out doc/generated
 
 # Constraints and taps on each level's placed layout
 early: $(foreach level,$(LEVELS),$(BUILD)/$(level)/place.def)
@@ -296,17 +298,39 @@ verify-bad: $(VIEWS_ALL) views
 # the static IR drop of both levels under memory BIST. The top draws each
 # partition at the power of the partition's own BIST run, which
 # scripts/bist_power.py carries into signoff/rxlink_bist_power.toml.
-# SIGNOFF_FLAGS passes options to both levels' runs, such as --record to
+# SIGNOFF_FLAGS passes options to every level's run, such as --record to
 # write the figures into signoff/ or --release for a release run.
+# The ECO'd top (release 1.2) is signed off after the released top, with
+# the same own checks on its layout. Every step runs even when one before
+# it fails, and the target fails at its end with the list of failed steps.
 SIGNOFF_FLAGS ?=
-signoff: gds views $(PARTITION_VIEWS_tormentil)
-	$(SIGNOFF) signoff/rxlink.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rxlink
-	$(SIGNOFF) signoff/tormentil.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/tormentil
-	$(SIGNOFF) signoff/rxlink_bist.toml --only power,ir --out $(BUILD)/signoff/rxlink_bist
-	python3 scripts/bist_power.py $(BUILD)/signoff/rxlink_bist/report.json signoff/rxlink_bist_power.toml
-	$(SIGNOFF) signoff/tormentil_bist.toml --only power,ir --out $(BUILD)/signoff/tormentil_bist
-	$(MAKE) --no-print-directory verify
-	$(MAKE) --no-print-directory correlation
+SIGNOFF_FAILED = $(BUILD)/signoff/failed_steps
+signoff: gds views $(PARTITION_VIEWS_tormentil) block-gap
+	@mkdir -p $(BUILD)/signoff
+	@rm -f $(SIGNOFF_FAILED)
+	$(SIGNOFF) signoff/rxlink.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rxlink || echo "rxlink sign-off" >> $(SIGNOFF_FAILED)
+	$(SIGNOFF) signoff/tormentil.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/tormentil || echo "tormentil sign-off" >> $(SIGNOFF_FAILED)
+	$(SIGNOFF) signoff/rxlink_bist.toml --only power,ir --out $(BUILD)/signoff/rxlink_bist || echo "rxlink IR under BIST" >> $(SIGNOFF_FAILED)
+	python3 scripts/bist_power.py $(BUILD)/signoff/rxlink_bist/report.json signoff/rxlink_bist_power.toml || echo "partition BIST power" >> $(SIGNOFF_FAILED)
+	$(SIGNOFF) signoff/tormentil_bist.toml --only power,ir --out $(BUILD)/signoff/tormentil_bist || echo "tormentil IR under BIST" >> $(SIGNOFF_FAILED)
+	$(SIGNOFF) signoff/tormentil_block_gap.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/tormentil_block_gap || echo "tormentil_block_gap sign-off" >> $(SIGNOFF_FAILED)
+	$(SIGNOFF) signoff/tormentil_block_gap_bist.toml --only power,ir --out $(BUILD)/signoff/tormentil_block_gap_bist || echo "tormentil_block_gap IR under BIST" >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory verify || echo "make verify" >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory correlation || echo "make correlation" >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory verify-block-gap || echo "make verify-block-gap" >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory correlation-block-gap || echo "make correlation-block-gap" >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory survivors || echo "make survivors" >> $(SIGNOFF_FAILED)
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed steps:"; sed 's/^/signoff:   /' $(SIGNOFF_FAILED); exit 1; fi
+	@echo "signoff: every step passed"
+
+# Tests and proofs for the surviving mutants of the released RTL, and the
+# proof of the block interval ECO's flag
+.PHONY: survivors
+survivors: block-gap-src
+	BUILD_DIR=$(BUILD)/mutants/proofs THREADS=$(THREADS) tests/mutants/run_proofs.sh
+	BUILD_DIR=$(BUILD)/mutants/mbist THREADS=$(THREADS) tests/mutants/run_mbist_mutants.sh
+	BUILD=$(BUILD) scripts/prove_block_gap.sh good
+	BUILD=$(BUILD) scripts/prove_block_gap.sh bad
 
 # Flow timing against the sign-off runs of the same layouts, endpoint by
 # endpoint (run after make signoff)
@@ -322,23 +346,84 @@ correlation: $(foreach level,$(LEVELS),$(BUILD)/$(level)/eco.odb)
 	  python3 scripts/correlation.py $$level $(BUILD)/correlation/$$level.tsv $(BUILD)/signoff/$$level || exit 1; \
 	done
 
+# Own checks on release 1.2, the released partition with the ECO'd top
+# The checks find a level's files in build/<level>/, so they read a folder
+# of links in which tormentil is the ECO's folder. Its hand-off views go to
+# a hand-off folder of their own, from which the integration notes' tables
+# are taken.
+RELEASE_1_2 := $(BUILD)/release_1_2
+RELEASE_1_2_ENV = $(VERIFY_ENV) BUILD=$(RELEASE_1_2)
+.PHONY: release-1-2-folder verify-block-gap correlation-block-gap
+release-1-2-folder: block-gap
+	@mkdir -p $(RELEASE_1_2)
+	@ln -sfn ../rxlink $(RELEASE_1_2)/rxlink
+	@ln -sfn ../block_gap $(RELEASE_1_2)/tormentil
+	python3 scripts/handoff.py --build $(RELEASE_1_2) --out $(RELEASE_1_2)/handoff --stage $(VIEW_STAGE) $(LEVELS)
+
+verify-block-gap: release-1-2-folder
+	$(RELEASE_1_2_ENV) scripts/scan_shift.sh tormentil
+	$(RELEASE_1_2_ENV) scripts/xcheck.sh tormentil
+	$(RELEASE_1_2_ENV) BENCH_DEFINES=IDCODE_VERSION_2 scripts/netlist_bist.sh tormentil
+	$(RELEASE_1_2_ENV) scripts/flat_timing.sh tormentil
+	$(RELEASE_1_2_ENV) HANDOFF=$(RELEASE_1_2)/handoff scripts/views_check.sh
+
+correlation-block-gap: block-gap
+	@mkdir -p $(BUILD)/correlation
+	@echo "correlation: tormentil with the block interval ECO"
+	LEVEL=tormentil SDC=constraints/tormentil.sdc BUILD_DIR=$(BLOCK_GAP) CORRELATION_MODE=func \
+	  CORRELATION_OUT=$(BUILD)/correlation/tormentil_block_gap.tsv \
+	  RXLINK_LEF=$(word 1,$(PARTITION_VIEWS_tormentil)) RXLINK_LIB=$(word 2,$(PARTITION_VIEWS_tormentil)) \
+	  $(call layout,scripts/correlation.tcl,$(BUILD)/correlation/tormentil_block_gap.log) > /dev/null
+	python3 scripts/correlation.py tormentil $(BUILD)/correlation/tormentil_block_gap.tsv $(BUILD)/signoff/tormentil_block_gap
+
+# Function checks and routed equivalence of the block interval ECO
+.PHONY: bench-block-gap equiv-routed-block-gap
+bench-block-gap: block-gap-src
+	$(SIGNOFF) signoff/tormentil_block_gap.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/bench/tormentil_block_gap
+
+equiv-routed-block-gap: $(BLOCK_GAP)/views/tormentil.lef
+	$(call equivalence_routed_in,tormentil,$(BLOCK_GAP),$(BLOCK_GAP)/views/tormentil.v,$(BLOCK_GAP_RTL))
+
 # Continuous integration
-# Both levels go through detailed routing and their ECO stage, and the
-# partition's ECO layout gives the top its views. The routed netlists are
-# then proved against the RTL.
+# The function checks (bench, coverage and mutants of both levels and of
+# the ECO's patched sources, and the tests and proofs of the surviving
+# mutants) run beside the layout checks: both levels
+# through detailed routing and their ECO stage, whose partition layout
+# gives the top its views, then the block interval ECO on the top's
+# layout through its routing and repair. The synthesized and routed
+# netlists are proved against their RTL. The function checks' output is
+# shown once both have ended.
+.PHONY: ci-function ci-layout
 ci:
-	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory bench && \
-	$(MAKE) --no-print-directory equiv && \
-	$(MAKE) --no-print-directory $(BUILD)/rxlink/eco.odb $(BUILD)/tormentil/eco.odb && \
-	for level in $(LEVELS); do \
+	@start=$$(date +%s); mkdir -p $(BUILD); \
+	$(MAKE) --no-print-directory ci-function > $(BUILD)/ci_function.log 2>&1 & function=$$!; \
+	layout_status=0; $(MAKE) --no-print-directory ci-layout || layout_status=$$?; \
+	function_status=0; wait $$function || function_status=$$?; \
+	sed 's/^/ci function: /' $(BUILD)/ci_function.log; \
+	if [ $$layout_status -ne 0 ] || [ $$function_status -ne 0 ]; then \
+	  echo "ci: failed (function checks exit $$function_status, layout checks exit $$layout_status)"; exit 1; \
+	fi; \
+	echo "ci: passed in $$(( $$(date +%s) - start )) s"
+
+ci-function:
+	$(MAKE) --no-print-directory bench
+	$(MAKE) --no-print-directory bench-block-gap
+	$(MAKE) --no-print-directory survivors
+
+ci-layout:
+	$(MAKE) --no-print-directory equiv
+	$(MAKE) --no-print-directory $(BUILD)/rxlink/eco.odb $(BUILD)/tormentil/eco.odb
+	@for level in $(LEVELS); do \
 	  python3 scripts/check_stage_slack.py $$level place $(BUILD)/$$level/place.log && \
 	  python3 scripts/check_stage_slack.py $$level eco $(BUILD)/$$level/eco.log || exit 1; \
-	done && \
-	$(MAKE) --no-print-directory equiv-routed && \
-	$(MAKE) --no-print-directory early floorplan-check && \
-	echo "ci: passed in $$(( $$(date +%s) - start )) s"
+	done
+	$(MAKE) --no-print-directory equiv-routed
+	$(MAKE) --no-print-directory early floorplan-check
+	$(MAKE) --no-print-directory block-gap-route $(BLOCK_GAP)/eco.odb
+	python3 scripts/check_stage_slack.py block_gap eco $(BLOCK_GAP)/eco.log
+	$(MAKE) --no-print-directory equiv-routed-block-gap
 
 clean:
 	rm -rf $(BUILD)/*
 
+include eco/eco.mk
