@@ -360,12 +360,16 @@ release-1-2-folder: block-gap
 	@ln -sfn ../block_gap $(RELEASE_1_2)/tormentil
 	python3 scripts/handoff.py --build $(RELEASE_1_2) --out $(RELEASE_1_2)/handoff --stage $(VIEW_STAGE) $(LEVELS)
 
+# Each check runs even when one before it fails.
 verify-block-gap: release-1-2-folder
-	$(RELEASE_1_2_ENV) scripts/scan_shift.sh tormentil
-	$(RELEASE_1_2_ENV) scripts/xcheck.sh tormentil
-	$(RELEASE_1_2_ENV) BENCH_DEFINES=IDCODE_VERSION_2 scripts/netlist_bist.sh tormentil
-	$(RELEASE_1_2_ENV) scripts/flat_timing.sh tormentil
-	$(RELEASE_1_2_ENV) HANDOFF=$(RELEASE_1_2)/handoff scripts/views_check.sh
+	@failed=""; \
+	$(RELEASE_1_2_ENV) scripts/scan_shift.sh tormentil || failed="$$failed scan-shift"; \
+	$(RELEASE_1_2_ENV) scripts/xcheck.sh tormentil || failed="$$failed xcheck"; \
+	$(RELEASE_1_2_ENV) BENCH_DEFINES=IDCODE_VERSION_2 scripts/netlist_bist.sh tormentil || failed="$$failed netlist-bist"; \
+	$(RELEASE_1_2_ENV) scripts/flat_timing.sh tormentil || failed="$$failed flat-timing"; \
+	$(RELEASE_1_2_ENV) HANDOFF=$(RELEASE_1_2)/handoff scripts/views_check.sh || failed="$$failed views-check"; \
+	if [ -n "$$failed" ]; then echo "verify-block-gap: failed:$$failed"; exit 1; fi; \
+	echo "verify-block-gap: every check passed"
 
 correlation-block-gap: block-gap
 	@mkdir -p $(BUILD)/correlation

@@ -239,7 +239,10 @@ carrier rate, a sample every 25 cycles, delivers a block. The margin is
 15 cycles on average, and single gaps between block starts reach about
 3,240 cycles in the top's unit bench, so a source at the carrier rate
 waits now and then for a sample or two. Your sources must follow
-``tready``.
+``tready``. From release 1.2 on, the register BLOCK_GAP (0x02C) holds the
+longest interval between two block starts since ``rst_n`` or its last
+write, so your software can read how close the system runs to the block
+time. The bench's workload run reads 3,240 cycles there.
 
 Resets
 ======
@@ -279,7 +282,8 @@ TAP and memory BIST
 ===================
 
 The TAP is an IEEE 1149.1 port with a 4-bit instruction register. Its
-IDCODE is 0x17AE1001, and the instruction register loads IDCODE in
+IDCODE is 0x27AE1001 (version 2, release 1.2; release 1.1 reads
+0x17AE1001), and the instruction register loads IDCODE in
 Test-Logic-Reset and captures binary 0001. You can chain it with the chip's
 other TAPs or place it behind the chip's TAP selection. The block has no
 output enable for ``tdo``, so any enable on the chip's TDO pin must come
@@ -288,7 +292,7 @@ from the chip's own TAP state.
 ============  ====  =========  ==============================================
 instruction   code  DR length  data register
 ============  ====  =========  ==============================================
-IDCODE        0x1   32         0x17AE1001
+IDCODE        0x1   32         0x27AE1001
 MBIST_CTRL    0x8   1          START
 MBIST_STATUS  0x9   32         bit 0 DONE, bit 1 PASS, bits 31:2 one fail bit
                                per SRAM
