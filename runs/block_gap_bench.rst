@@ -115,7 +115,7 @@ write and read swept over a start       below
 interval after the swept writes         recorded as usual
 saturation                              an interval of 65,602 cycles reads 65,535, and a shorter
                                         one after it leaves 65,535
-HOLD against a held start              START is raised at a fixed point of ``tck`` and the last
+HOLD against a held start               START is raised at a fixed point of ``tck`` and the last
                                         ``rx0`` sample of block 1 released 0 to 128 cycles later.
                                         A search over eight releases finds the last one at which
                                         block 1 still starts (76). There BLOCK_GAP reads 0, as the
@@ -158,14 +158,20 @@ The RTL patch changed while this work ran: its second version counts with
 an explicit carry chain and keeps a flag for "count above the maximum"
 instead of a magnitude compare. The bench passes on both versions. The runs
 below are on the second version and the final bench patch, from
-``/work/main``, with both patches applied to ``build/block_gap/src``::
+the checkout, with both patches applied to ``build/block_gap/src``::
 
     signoff run signoff/tormentil_block_gap.toml --only lock,design,bench -j 3 --out /var/cache/tormentil/bench_dev/bench
     signoff run signoff/tormentil_block_gap.toml --only lock,design,bench,coverage,mutants -j 3 --out /var/cache/tormentil/bench_dev/mutants
 
-The first command was last run on the first RTL version and the bench before
-the HOLD search (17 of 17 bench items passed, 61 s). The second, on the
-final state, took 14 minutes::
+The first::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  bench        17 of 17 items passed, 69 s
+    figures: bench_block_cycles=3185 bench_mbist_cycles=5256 bench_mbist_start_ns=72433 bench_mbist_end_ns=1.1378e+05
+    SIGNOFF PARTIAL tormentil_block_gap (not signed off): 3 passed; not run: coverage, mutants, gatesim, ...
+
+The second took 14 minutes::
 
     PASS  lock         1 of 1 items passed, 0 s
     PASS  design       14 of 14 items passed, 1 s
@@ -210,51 +216,54 @@ Bad inputs
 ==========
 
 Each new check was run once against a design that breaks it, outside the
-repository in ``/tmp/bg/faults``. These runs were made on the first version
-of the RTL patch, with the bench before the HOLD search, except where the
-table says otherwise. The release 1.1 RTL ran with the patched
+repository, in a scratch folder. The release 1.1 RTL ran with the patched
 bench. The other faults are one edit each to the patched
-``rtl/top/regif.sv``, or to the model. Three of them (``write_loses``,
-``read_new``, ``no_saturation``) were built as copies of their own. Since
-each build took about five minutes on the loaded machine, the others went
-into a single copy that selects the fault by a ``+fault=N`` plusarg, a
-system task that only that copy has, and with no fault it passes. Each
-build used the sign-off bench's own simulator command line (from its
-``build.log.cmd``) on the copy's sources, and each run was
-``bench +verilator+seed+1 +test=block_gap +seed=12 +period_ns=8`` from the
-project's root, plus the other runs named in the table.
+``rtl/top/regif.sv``, or to the model. Because each build took about five
+minutes on the loaded machine, the faults share one copy that selects them
+by a ``+fault=N`` plusarg (a system task that only that copy has), and with
+no fault it passes. The build used the sign-off bench's own simulator
+command line (from its ``build.log.cmd``) on the copy's sources, and each
+run was ``bench +verilator+seed+1 +test=block_gap +seed=12 +period_ns=8``
+from the project's root, plus the other runs that the table names. The
+table gives the runs on the second RTL version with the final bench. The
+same faults on the first RTL version, with the bench before the HOLD
+search, failed with the same first errors, except fault 10, which that
+bench did not catch, and fault 9, which it caught at "HOLD set".
+``write_loses``, ``read_new`` and ``no_saturation`` were also built as
+copies of their own there, with the same first errors.
 
-=======================  ========================================  ==============================================================
-fault                    edit                                      first error, run ``block_gap`` unless named
-=======================  ========================================  ==============================================================
-release 1.1 RTL          none of the ECO                           ``workload``: BLOCK_GAP reads 0, the model allows 3,203 to
-                                                                   3,277. ``block_gap``: reads 0 after three starts, and
-                                                                   IDCODE after ``trst_n`` reads 0x17AE1001. ``mbist``,
-                                                                   ``resets``, ``minimum_reset``: IDCODE reads 0x17ae1001,
-                                                                   expected 0x27ae1001
-``write_loses``          an interval recorded in a write's cycle   after a write landing 0 cycles after a start: BLOCK_GAP
-                         wins over the write                       reads 3,771, the model allows 0
-``read_new``             a read in a start's cycle returns the     read landing 0 cycles after a start: BLOCK_GAP reads 3,771,
-                         new value                                 the model allows 0
-``no_saturation``        the count wraps past 65,535               after 65,600 cycles: BLOCK_GAP reads 66, the model allows
-                                                                   65,535
-1 (``write_loses``)      as above, in the single copy              same error as the copy of its own
-2 (``no_saturation``)    as above, in the single copy              same error as the copy of its own
-3 ``run_ignored``        RUN 0 does not stop an interval           two blocks after RUN was set: 6,657, the model allows 3,203
-                                                                   to 3,277
-4 ``count_short``        the count starts at 0                     after the second start: 4,101, the model allows 4,102
-5 (``read_new``)         as above, in the single copy              same error as the copy of its own
-6 ``port_reset_clears``  ``reg_rst_n`` clears BLOCK_GAP            first access after ``reg_rst_n``: 0, the model allows 4,302
-7 ``write_zero_kept``    a write of 0 does not clear               with RUN cleared: 7,148, the model allows 3,203 to 3,277
-8 ``first_start``        the first start after ``rst_n`` records   after three starts: 3,677, the model allows 3,203 to 3,277
-                         the cycles since the reset
-9 ``hold_clears``        HOLD clears BLOCK_GAP                     HOLD set: 0, the model allows 3,203 to 3,277
-10 ``hold_ignored``      HOLD 1 does not stop an interval          none, BENCH PASS (see below)
-11 ``rst_kept``          ``rst_n`` leaves BLOCK_GAP                first access after ``rst_n``: 3,240, the model allows 0
-model fault              a write in a start's cycle loses in the   model case write in a start's cycle: 200, expected 0
-                         model
-none (``+fault=0``)      the single copy with no fault             BENCH PASS
-=======================  ========================================  ==============================================================
+======  ====================================  ===============================================================
+fault   edit                                  first error, run ``block_gap`` unless named
+======  ====================================  ===============================================================
+1.1     release 1.1 RTL, none of the ECO      ``workload``: BLOCK_GAP reads 0, the model allows 3,203 to
+                                              3,277. ``block_gap``: reads 0 after three starts, and IDCODE
+                                              after ``trst_n`` reads 0x17AE1001. ``mbist``, ``resets``,
+                                              ``minimum_reset``: IDCODE reads 0x17ae1001, expected
+                                              0x27ae1001
+0       none                                  BENCH PASS
+1       an interval recorded in a write's     after a write landing 0 cycles after a start: BLOCK_GAP reads
+        cycle wins over the write             3,771, the model allows 0
+2       the count wraps past 65,535           after 65,600 cycles: BLOCK_GAP reads 66, the model allows
+                                              65,535
+3       RUN 0 does not stop an interval       two blocks after RUN was set: 6,657, the model allows 3,203
+                                              to 3,277
+4       the count starts at 0                 after the second start: 4,101, the model allows 4,102
+5       a read in a start's cycle returns     read landing 0 cycles after a start: 3,771, the model
+        the new value                         allows 0
+6       ``reg_rst_n`` clears BLOCK_GAP        first access after ``reg_rst_n``: 0, the model allows 4,302
+7       a write of 0 does not clear           with RUN cleared: 7,148, the model allows 3,203 to 3,277
+8       the first start after ``rst_n``       after three starts: 3,677, the model allows 3,203 to 3,277
+        records the cycles since the reset
+9       HOLD clears BLOCK_GAP                 an interval that ended before the memory BIST request was
+                                              not recorded
+10      HOLD 1 does not stop an interval      the block that started with the memory BIST request
+                                              recorded an interval of 3,583
+11      ``rst_n`` leaves BLOCK_GAP            first access after ``rst_n``: 3,240, the model allows 0
+12      the "above the maximum" flag is       after three starts: 2,807, the model allows 3,203 to 3,277
+        never set by the count reaching it
+model   a write in a start's cycle loses in   model case write in a start's cycle: 200, expected 0
+        the model
+======  ====================================  ===============================================================
 
 No fault was placed for ``trst_n``, because the register file does not see
 it. Its check is the IDCODE and register reads after it, and the IDCODE part
@@ -268,11 +277,11 @@ What was not tested
   takes that start to be the one decided in HOLD's first cycle. That holds
   while the ``rx0`` path (8 cycles) is longer than the two cycles the
   specification allows, and the scratch probe saw that start two cycles
-  after HOLD rose. Only one phase of ``tck`` against ``clk`` was tried.
+  after HOLD rose (on the first RTL version). Only one phase of ``tck`` against ``clk`` was tried.
 - RUN cannot read 0 in a start's cycle alone, because a write to CTRL takes
   a whole transfer and RUN then reads 0 for at least that long. The case in
-  which one block still starts up to two cycles after RUN first reads 0, or
-  HOLD first reads 1, is therefore seen only together with the RUN 0 cycles
+  which one block still starts up to two cycles after RUN first reads 0 is
+  therefore seen only together with the RUN 0 cycles
   after it, which already keep its interval out. The model's own case covers
   RUN 0 in a start's cycle alone.
 - Start cycles are exact only for held starts. In back-to-back traffic, in
