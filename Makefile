@@ -385,7 +385,7 @@ correlation-block-gap: block-gap
 bench-block-gap: block-gap-src
 	$(SIGNOFF) signoff/tormentil_block_gap.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/bench/tormentil_block_gap
 
-equiv-routed-block-gap: $(BLOCK_GAP)/views/tormentil.lef
+equiv-routed-block-gap: $(BUILD)/block_gap/views/tormentil.lef
 	$(call equivalence_routed_in,tormentil,$(BLOCK_GAP),$(BLOCK_GAP)/views/tormentil.v,$(BLOCK_GAP_RTL))
 
 # Continuous integration
