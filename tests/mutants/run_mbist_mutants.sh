@@ -8,7 +8,7 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build=${BUILD_DIR:-$root/build/mutants/mbist}
+build=$(realpath -m "${BUILD_DIR:-$root/build/mutants/mbist}")
 case_script="$root/tests/cases/mbist_fault/run.sh"
 mkdir -p "$build"
 

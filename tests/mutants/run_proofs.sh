@@ -8,7 +8,7 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 here="$root/tests/mutants"
-build=${BUILD_DIR:-$root/build/mutants/proofs}
+build=$(realpath -m "${BUILD_DIR:-$root/build/mutants/proofs}")
 mkdir -p "$build"
 failed=0
 
