@@ -434,3 +434,53 @@ sign-off run give sign-off's own setup and hold over every mode and corner.
      - 
      - 0
      - 4,625 x 2,718
+   * - `Stage keys by content <stage_keys.rst>`_
+     - bd052af
+     - both, 1
+     - GDS and views, then a second checkout: no stage ran
+     - 
+     - 
+     - 
+     - 0 (top)
+     - 0
+     - 
+   * - `Block interval ECO, attempt 1 <block_gap_eco.rst>`_
+     - uncommitted
+     - tormentil ECO, 1
+     - ECO stage; new cells at their centroids
+     - -1.105
+     - 
+     - +0.151
+     - 81
+     - 0
+     - 4,625 x 2,718
+   * - `Block interval ECO, attempt 2 <block_gap_eco.rst>`_
+     - uncommitted
+     - tormentil ECO, 1
+     - ECO stage; flag in place of the compare, cells in one channel
+     - -1.445
+     - -27.714
+     - +0.150
+     - 42
+     - 0
+     - 4,625 x 2,718
+   * - `Block interval ECO, attempt 3 <block_gap_eco.rst>`_
+     - 1e64c46
+     - tormentil ECO, 1
+     - ECO stage; count carries as ANDs, flops between the SRAM halos
+     - -0.072
+     - -0.072
+     - +0.151
+     - 96
+     - 0
+     - 4,625 x 2,718
+   * - `Block interval ECO, attempt 4 <block_gap_eco.rst>`_
+     - uncommitted
+     - tormentil ECO, 1
+     - ECO stage; as 3, released nets open to buffers
+     - -0.707
+     - 
+     - +0.151
+     - 96
+     - 0
+     - 4,625 x 2,718
