@@ -18,10 +18,13 @@ to place, power, time and test the block in the chip.
 The tables under ``doc/generated/`` are written by
 ``scripts/integration_tables.py`` from the top's ECO layout and its hand-off
 views, and each names the commit of the ``make views`` run that made them.
-``make integration-tables`` writes them again, and ``make views-check``
-fails when a committed table differs from the layout. In this revision they
-come from the closure layouts of commit be23fac (RTL frozen at commit
-41471f4), the layouts that the whole sign-off of that commit judged.
+``make integration-tables`` writes them again, and the views check of
+``make verify-block-gap`` fails when a committed table differs from the
+layout. In this revision they come from the ECO layout of release 1.2 (the
+block interval ECO on the released top, RTL frozen at commit 41471f4 with
+the patches in ``eco/block_gap/``), as the whole sign-off of commit 71e80b3
+built and checked it. Release 1.2 is not signed off (see Open items); the
+figures of release 1.1 are in the records of commit 42b63fd.
 
 Hand-off views
 ==============
@@ -368,18 +371,29 @@ Open items
 ==========
 
 The whole sign-off of commit 42b63fd ended SIGNOFF PASS for ``rxlink`` and
-for ``tormentil``, with every own check of ``make signoff`` passing. The
-release run on the same commit and layouts (release 1.1) ended
-SIGNOFF PASS at both levels, so the block is signed off at the release
-bars. These items stay open, with their figures:
+for ``tormentil``, and release 1.1 passed its release run, so release 1.1 is
+signed off at the release bars. The whole sign-off of commit 71e80b3
+rebuilt both levels byte for byte and passed them again, but ended SIGNOFF
+FAIL for the ECO'd top of release 1.2, so release 1.2 is not signed off.
+These items stay open, with their figures:
 
 =====================================  ==========================================  ==================================
 item                                   figure                                      run
 =====================================  ==========================================  ==================================
+release 1.2 setup                      -0.067 ns on a released path of the top's   whole sign-off of commit 71e80b3
+                                       transform engine, slowed by the ECO's
+                                       rerouting; flat timing -0.072 ns
+release 1.2 clock edge                 153.4 ps at one new flop against 150 ps,    whole sign-off of commit 71e80b3
+                                       typical corner
+release 1.2 ECO goals                  832 cells added (goal 800), 3,208 nets      whole sign-off of commit 71e80b3
+                                       rerouted (goal 1,500), global route 96
+                                       tracks over capacity
 mutant survivors                       the design's own bench kills 26 of the      release run of commit 42b63fd
                                        partition's 30 mutants (86.7%, bar 85%)
                                        and 16 of its 20 control mutants (80.0%,
-                                       bar 70%); six survive every bench
+                                       bar 70%); the six survivors are proved,
+                                       caught by the BIST defect case or shown
+                                       unseen at the ports
 block time margin                      3,185 cycles against 3,200; single gaps     workload run; top's unit bench
                                        between block starts reach about 3,240
 view against flat timing               up to 23.1 ps less setup on ``ref0_tdata``  ``make views-check``, commit

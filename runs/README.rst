@@ -484,3 +484,33 @@ sign-off run give sign-off's own setup and hold over every mode and corner.
      - 96
      - 0
      - 4,625 x 2,718
+   * - `Whole sign-off with the ECO <signoff_block_gap.rst>`_
+     - 71e80b3
+     - rxlink, 1
+     - SIGNOFF PASS
+     - +0.353
+     - 0
+     - +0.163
+     - 82 and 100 (accepted)
+     - 0
+     - 1,100 x 2,136
+   * - `Whole sign-off with the ECO <signoff_block_gap.rst>`_
+     - 71e80b3
+     - tormentil, 1
+     - SIGNOFF PASS
+     - +0.107
+     - 0
+     - +0.162
+     - 0
+     - 0
+     - 4,625 x 2,718
+   * - `Whole sign-off with the ECO <signoff_block_gap.rst>`_
+     - 71e80b3
+     - tormentil ECO, 1
+     - SIGNOFF FAIL (clocks; slack and goals open)
+     - -0.067
+     - -0.123
+     - +0.162
+     - 96
+     - 0
+     - 4,625 x 2,718

@@ -8,6 +8,14 @@ as they are: ``make`` rebuilds release 1.1's top to its ``eco`` stage, and
 the ECO's own stages (``eco/eco.mk``) start from that database. The
 partition keeps its released layout and views.
 
+.. image:: ../doc/images/block_gap_routed.png
+   :width: 480
+   :alt: routed top level with the block interval ECO
+
+The ECO layout of the whole sign-off of commit 71e80b3. The new cells lie in
+the band's west end, between the register file and the free rows between
+the SRAM halos east of ``u_tmem0`` and ``u_tmem1``.
+
 What the patch changes
 ======================
 
@@ -93,8 +101,9 @@ Figures of attempt 3
 ====================
 
 From the development build of attempt 3 (``make block-gap``, THREADS = 4,
-on the released database of commit bd052af). The final figures are those of
-the whole sign-off, in the README and runs/signoff.csv.
+on the released database of commit bd052af). The whole sign-off of commit
+71e80b3 rebuilt the same ECO layout byte for byte, and its sign-off figures
+are in the README and runs/signoff.csv.
 
 ========================================  ==========================================
 figure                                    value

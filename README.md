@@ -18,35 +18,50 @@ of logic and SRAMs along the north edge.
 
 ## Status
 
-**Both levels are signed off: the whole sign-off of commit 42b63fd, made
-from a clean checkout with `make signoff SIGNOFF_FLAGS=--record`, ended
-SIGNOFF PASS for `rxlink` (29 checks) and for `tormentil` (30 checks, the
-partition's passing run among them); the static IR drop under memory BIST
-at both levels and every own check that the target runs after them passed
-(scan shift, four-state control outputs, netlist memory BIST, flat timing,
-the views against their layouts, and the flow-to-sign-off correlation)**
-([whole sign-off, closure, third run](runs/signoff_closure.rst)). The test
-command, `make ci`, passed from a fresh clone of the same commit with an
-empty HOME in 1,753 s.
+**Release 1.1 (commit 42b63fd) is signed off at both levels. Release 1.2,
+the block interval ECO on the released top, is built and checked but not
+signed off.**
 
-- The block time is 3,185 cycles in the workload run against the
-  specification's 3,200, with LANES = 1, on the RTL frozen at commit
-  41471f4 ([block time](runs/block_time.rst)).
-- Both dies meet their goals at 62% of the counted core:
-  2,349,612 um2 (goal at most 2,350,000) and 12,570,678 um2 (at most
-  12,660,000).
-- The flow times the layout as sign-off does (its cell Liberty, the LEF's
-  via resistance, the router's extraction engine and sign-off's corner
-  factors): its setup slack agrees with sign-off's within 12 ps on average
-  and 32 ps of spread over the 200 worst endpoints of each level
-  ([flow timing against sign-off](runs/flow_correlation.rst)).
-- The top's global routes end with no overflow, which a check after the
-  routing stage holds ([global routing overflow](runs/global_route_overflow.rst)).
-- Release 1.1 was run at the release bars on the same commit and layouts
-  and ended **SIGNOFF PASS at both levels**: the design's own bench now
-  kills 26 of the partition's 30 mutants (86.7%, bar 85%)
-  ([release 1.1](runs/release_1_1.rst)). Release 1.0 (commit 42367a2)
-  had failed on that score (83.3%).
+The whole sign-off of commit 71e80b3, made from a clean checkout with
+`make signoff SIGNOFF_FLAGS=--record` (THREADS = 4, 119 minutes), ended
+([record](runs/signoff_block_gap.rst)):
+
+- SIGNOFF PASS for `rxlink` (29 checks) and for the released `tormentil`
+  (30 checks), whose routed layouts are byte for byte those of release
+  1.1, with every own check on them passing (scan shift, four-state control
+  outputs, netlist memory BIST, flat timing, the views against their
+  layouts, flow-to-sign-off correlation).
+- **SIGNOFF FAIL for the ECO'd top (`tormentil_block_gap`)**: 28 checks
+  pass, DRC, LVS, equivalence, frozen, bench (12 runs with the new
+  `block_gap` run), coverage and mutants among them; setup misses by
+  0.067 ns on a released path of the top's transform engine that the ECO's
+  rerouting slowed, one new flop's clock edge reads 153.4 ps against
+  150 ps at the typical corner (not listed before the run), and the ECO's
+  own goals for cells added (832, goal 800) and nets rerouted (3,208, goal
+  1,500) are missed. On release 1.2 scan shift, four-state outputs,
+  netlist memory BIST (IDCODE 0x27AE1001) and the views check pass, and
+  flat timing fails on the same path (-0.072 ns).
+
+The test command, `make ci`, passed from a fresh clone of commit adcd7b9
+with an empty HOME in 1,765 s; the commits after it change only records
+and documents.
+
+- The ECO adds BLOCK_GAP at 0x02C and IDCODE version 2 as patches in
+  `eco/block_gap/`, applied to a copy, so `rtl/` and `tb/` keep release
+  1.1 and make rebuilds its database exactly. Its layout stages start from
+  the released top's database ([ECO record](runs/block_gap_eco.rst), four
+  attempts); the frozen check passes with no released cell moved or
+  resized.
+- The ECO's bench checks BLOCK_GAP against the model in the workload run
+  (3,240 cycles, within the 3,203 to 3,277 that the run's own interval
+  figures allow) and in every case that the specification lists
+  ([bench record](runs/block_gap_bench.rst)).
+- Every surviving mutant of the released RTL now has a proof, a defect
+  case or a written reason ([mutants](runs/mutants.rst)); none could be
+  killed at the ports, so the mutant scores are unchanged.
+- Layout stages are keyed by content alone: a second checkout at another
+  path, given the same build folder, runs no stage
+  ([stage keys](runs/stage_keys.rst)).
 
 [doc/integration.rst](doc/integration.rst) is written for the chip's
 integrator and lists what stays open with its figures.
@@ -55,11 +70,17 @@ integrator and lists what stays open with its figures.
 
 The limits and goals are the specification's, as `signoff/rxlink.limits.toml`
 and `signoff/tormentil.limits.toml` hold them. Unless a row says otherwise,
-every figure comes from the whole sign-off of commit 42b63fd, run as
-`make signoff SIGNOFF_FLAGS=--record` from a clean checkout with an empty
-build folder (THREADS = 4), whose record is the third run of
-[runs/signoff_closure.rst](runs/signoff_closure.rst) and whose figures are in
-[runs/signoff.csv](runs/signoff.csv).
+the rows of the partition and the released top come from the whole
+sign-off of commit 42b63fd, run as `make signoff SIGNOFF_FLAGS=--record`
+from a clean checkout with an empty build folder (THREADS = 4), whose record
+is the third run of [runs/signoff_closure.rst](runs/signoff_closure.rst).
+The whole sign-off of commit 71e80b3 rebuilt the same layouts byte for byte
+and gave the same figures. The ECO's rows come from the ECO layout
+(`build/block_gap/`) of that run of commit 71e80b3
+([record](runs/signoff_block_gap.rst)). The figures of both runs are in
+[runs/signoff.csv](runs/signoff.csv). The ECO's goals for cells added,
+cells moved and nets rerouted are its own, set from the estimate of the
+change before its first run.
 
 | target | limit or goal | measured | commit, run |
 |---|---|---|---|
@@ -87,17 +108,34 @@ build folder (THREADS = 4), whose record is the third run of
 | power, workload | | partition 66.5 mW, whole block 329.1 mW | 42b63fd, whole sign-off |
 | sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, every own check passes | 42b63fd, `make signoff` |
 | release | `signoff run --release` at both levels | SIGNOFF PASS at both levels: partition 30 checks (mutants 86.7% and 80.0% with the own bench), top 31 | 42b63fd, [release 1.1](runs/release_1_1.rst) |
+| ECO: sign-off of the ECO'd top | SIGNOFF PASS | **SIGNOFF FAIL**: 28 of 31 checks pass; clocks failed, slack and goals open | 71e80b3, ECO layout, whole sign-off |
+| ECO: setup / hold, sign-off | 0 or better | **-0.067** / +0.162 ns (2 endpoints in `u_xform`, released cells) | 71e80b3, ECO layout |
+| ECO: clock edges | at most 150 ps | **153.4 ps** at `u_regif.gap_count[4]`, typical corner | 71e80b3, ECO layout |
+| ECO: flat timing with the partitions | 0 or better | **-0.072 ns** setup (`func`, `bist`), hold +0.379 ns | 71e80b3, ECO layout, `make verify-block-gap` |
+| ECO: cells added | at most 800 (own goal) | **832** | 71e80b3, ECO layout, frozen check |
+| ECO: cells moved / resized / removed | moved 0 (own goal) | 0 / 0 / 304 | 71e80b3, ECO layout, frozen check |
+| ECO: nets rerouted | at most 1,500 (own goal) | **3,208** | 71e80b3, ECO layout, frozen check |
+| ECO: kept ports, pins, pin order, outline, placement | unchanged | unchanged | 71e80b3, ECO layout, frozen check |
+| ECO: global route overflow | none (own check) | **96 tracks**, listed in signoff/pending | 71e80b3, ECO route stage |
+| ECO: bench, coverage, mutants | every run, 90%, 85% and 70% | 12 of 12 runs, 99.4% and 97.5%, 93.3% and 95.0% | 71e80b3, ECO's whole sign-off |
+| ECO: BLOCK_GAP in the workload run | within the run's own intervals | 3,240 (3,203 to 3,277 allowed) | 71e80b3, bench |
+| ECO: scan chains, 16 within 3% | 3% of the mean | 399 to 404 flops of the top's own (mean 401.4), shift through every chain passes | 71e80b3, ECO layout, `make verify-block-gap` |
+| ECO: netlist memory BIST | IDCODE 0x27AE1001, under 40,000 cycles | 0x27AE1001, 5,244 cycles | 71e80b3, ECO layout |
+| ECO: DRC, LVS, equivalence, IR drop | clean, 0.6% | clean, routed netlist proved, 0.37% workload and 0.18% memory BIST | 71e80b3, ECO layout |
+| ECO: flow against sign-off, setup | within 50 ps (own check) | mean -20 ps, spread 38 ps | 71e80b3, `make correlation-block-gap` |
 
 ## Building and checking
 
 Make `build/` a link to a folder outside the checkout before a long run. A
-stage runs again only when the content of one of its inputs changes, and a
-fixed thread count repeats a layout exactly. Give layout runs `THREADS=4`,
+stage runs again only when the content of one of its inputs changes, whatever
+the paths of the checkout and of the build folder
+([stage keys](runs/stage_keys.rst)), and a fixed thread count repeats a
+layout exactly. Give layout runs `THREADS=4`,
 which CI uses.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the sign-off command's lock, design, bench, coverage and mutant checks at both levels, equivalence of the synthesized netlists, both levels through detailed routing and the ECO stage with the global routing overflow check, the stage slack floors, equivalence of the routed netlists, the early sign-off on each placed layout and the floorplan and scan check |
+| `make ci` | the test command: the sign-off command's lock, design, bench, coverage and mutant checks at both levels and on the ECO's patched sources, `make survivors`, equivalence of the synthesized netlists, both levels through detailed routing and the ECO stage with the global routing overflow check, the stage slack floors, equivalence of the routed netlists, the early sign-off on each placed layout, the floorplan and scan check, and the block interval ECO through its repair stage with its overflow and stage slack checks and the equivalence of its routed netlist with the patched RTL. CI leaves the ECO's GDS, its sign-off and its own checks to `make signoff` |
 | `make synth`, `make floorplan` to `make eco` | synthesis and each layout stage of both levels |
 | `make gds` | the final GDS of both levels, the top with the partitions merged |
 | `make views` | every hand-off view of both levels in `build/handoff/` with its `MANIFEST` |
@@ -107,8 +145,13 @@ which CI uses.
 | `make verify-bad` | each of those checks, the flow-to-sign-off correlation and the routing overflow check on bad inputs, which they must reject |
 | `make floorplan-check` | the routed layouts against the floorplan and scan targets |
 | `make early` | the early sign-off on each placed layout |
-| `make signoff` | every level from a clean checkout to GDS, the sign-off command at both levels (partition first), the IR drop under memory BIST, `make verify` and `make correlation`; `SIGNOFF_FLAGS=--record` writes the figures into `runs/signoff.csv`, `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make signoff` | every level from a clean checkout to GDS, the ECO included, the sign-off command on the partition, the released top and the ECO'd top, the IR drop under memory BIST of each, `make verify`, `make correlation`, `make verify-block-gap`, `make correlation-block-gap` and `make survivors`; every step runs, and the target fails at its end with the list of failed steps. `SIGNOFF_FLAGS=--record` writes the figures into `runs/signoff.csv`, `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make correlation` | the flow's slack of every endpoint against the last sign-off run of the same build |
+| `make block-gap` | the block interval ECO on the released top: the patched sources in `build/block_gap/src`, their synthesis, the ECO's stages from the released top's database, GDS, views and SDC ([ECO record](runs/block_gap_eco.rst)) |
+| `make block-gap-route`, `make block-gap-check` | the ECO through routing with the overflow check, and its stage slack |
+| `make bench-block-gap`, `make equiv-routed-block-gap` | the sign-off command's function checks on the patched sources, and equivalence of the ECO's routed netlist with the patched RTL |
+| `make verify-block-gap`, `make correlation-block-gap` | the own checks and the flow-to-sign-off correlation on release 1.2 (the released partition with the ECO'd top) |
+| `make survivors` | the proofs and defect-case runs for the surviving mutants, and the proof of the ECO's flag |
 
 The hand-off views, their corners and what the checks compare are described
 in [doc/integration.rst](doc/integration.rst).
@@ -132,14 +175,32 @@ KLayout.
 
 ## Open items
 
-- Mutant survivors: the design's own bench kills 26 of the partition's 30
-  mutants over all modules (86.7%, bar 85%) and 16 of its 20 control
-  mutants (80.0%, bar 70%); 6, 22, 25, 29 (all) and 102, 106 (control)
-  survive it and the partition's port bench, and need better tests. Their
-  status and readings are in [runs/mutants.rst](runs/mutants.rst); the
-  readings of 22 and 106 were carried over from the earlier RTL without
-  being redone, and no proof was made that 6, 22, 29 and 106 change no
-  output. The top's survivors are 18, 27 and 104.
+- Release 1.2 is not signed off. The ECO'd top's sign-off misses setup by
+  0.067 ns on a released transform engine path (`u_xform.pipe_stage` to
+  `u_xform.st_wr_data_q`) that the rerouting around the new cells slowed;
+  the ECO keeps every released cell and net as it is, and four placements
+  of the new logic were tried ([ECO record](runs/block_gap_eco.rst)). One
+  new flop's clock edge reads 153.4 ps against 150 ps at the typical
+  corner; it was not in signoff/pending before the run, so that run ended
+  FAIL, and it is listed now. The ECO copies the read data and TAP cones
+  whole (341 gates for 304 removed), which is why it adds 832 cells and
+  reroutes 3,208 nets against its own goals of 800 and 1,500, and why its
+  incremental global route ends 96 tracks over capacity. All stand in
+  signoff/pending with their figures. No release run was made for release
+  1.2, since a release run allows no open item.
+- The hand-off folder of release 1.2 from the run of commit 71e80b3 names
+  71e80b3-dirty: the `--record` runs had written runs/signoff.csv first.
+- The survivors target failed in that run on a relative build folder; it
+  passed on the same build with the fix of commit 5b1a514.
+- Mutant survivors: none of the nine survivors of the released RTL
+  (partition 6, 22, 25, 29, 102, 106; top 18, 27, 104) can be killed at the
+  ports, so the scores stay at 86.7% and 80.0% with the own bench
+  (partition) and 93.3% and 95.0% (top). Mutant 29 and the engine control
+  under any clock tail (18, 106) are proved; 25 and 102 are caught by the
+  BIST defect case outside sign-off's count; 6, 22, 27 and 104 rest on
+  reading and on traces of every bench run with and without them
+  ([mutants](runs/mutants.rst)). The clock tail delays no job, so no
+  cycle-count assertion was added.
 - On earlier layouts the flow read the hold of some input port paths of
   the partition up to 0.12 ns better than sign-off. On the final layouts
   its hold over every endpoint is at most 8 ps (partition) and 41 ps (top)
@@ -157,13 +218,32 @@ KLayout.
   timing on `ref0_tdata` (17.8 ps on `ref1_tdata`).
 - A lockup latch behind a falling-edge flop borrows time, so flat timing and
   the flow can read a setup of 0 ns on it.
-- The layout stages' keys include the build folder's path, so a build in
-  another folder runs every stage again (with the same results at the
-  same thread count).
+- The unit benches under `tests/unit` are run by hand, not by make or CI.
+  They test release 1.1's register file and TAP (0x02C unmapped, IDCODE
+  version 1); the register file's bench expected an earlier reset value of
+  MU and failed until it was corrected.
 - Neither sign-off run checks metal or active density ("density was not
   checked" in the DRC notes of both levels), and the layouts hold no
   density fill; the chip's fill has to cover the block.
 - No scan patterns are generated in this project.
+
+## Release 1.2
+
+Release 1.2 is to be the ECO'd top with the released partition. Its
+candidate is commit 71e80b3, whose whole sign-off (`make signoff` from a
+clean checkout) signed off the partition and the released top but ended
+SIGNOFF FAIL for the ECO'd top, as listed under Open items. Release 1.2 is
+therefore **not made and not signed off**, and no release run was made.
+Until it is, the signed-off hand-off is release 1.1; the ECO's views,
+including IDCODE 0x27AE1001 and BLOCK_GAP, are built by `make block-gap`
+and collected in `build/release_1_2/handoff/` by `make verify-block-gap`.
+
+| item | value |
+|---|---|
+| candidate commit | 71e80b3 |
+| whole sign-off | `rxlink` SIGNOFF PASS (29), `tormentil` SIGNOFF PASS (30), `tormentil_block_gap` SIGNOFF FAIL (28 passed; clocks failed; slack, goals open) ([record](runs/signoff_block_gap.rst)) |
+| release run | not made |
+| hand-off `MANIFEST` | names 71e80b3-dirty |
 
 ## Release 1.1
 
