@@ -27,7 +27,7 @@ set lefs [list $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
   $kit/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
   $kit/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef $partition_lef]
 puts [exec python3 scripts/eco_cone.py --old $released/synth.v --new $::env(NETLIST) --lef {*}$lefs \
-  --db-registers $build/cone_registers.txt --changed {*}$changed_registers --prefix $prefix \
+  --liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib --db-registers $build/cone_registers.txt --changed {*}$changed_registers --prefix $prefix \
   --out $build/cone_patch.tsv 2>@1]
 
 # Net behind an input port, after its port buffer

@@ -21,10 +21,21 @@ patch file of tab-separated records for the layout script:
     port  NET PORT                    net that is an input port
     d     INSTANCE NET                changed register's new D net
 
-Instance names are written as the database holds them (brackets escaped).
+Instance names are written as the database holds them (brackets
+escaped).
+
+A register that a pattern names counts as changed only where its D input's
+function differs between the two netlists: both cones are evaluated on
+4,096 random values of the registers, ports and macro pins on their
+boundary, and where they agree on all of them, a SAT proof on a miter of
+the two cones decides. A register whose cones are proved equal keeps its
+released cone; one whose proof does not end in success is changed.
 """
 import argparse
+import os
+import random
 import re
+import subprocess
 import sys
 from collections import defaultdict
 
@@ -75,6 +86,190 @@ def read_lef_directions(paths):
                 elif words[0] == "END" and len(words) > 1 and words[1] == macro:
                     macro = None
     return directions
+
+
+def read_liberty_functions(paths):
+    """Output pin functions of each cell, as Python expressions over a dict v."""
+    functions = {}
+    for path in paths:
+        cell = None
+        pin = None
+        with open(path) as file:
+            for line in file:
+                match = re.match(r'\s*cell\s*\(\s*"?([\w$]+)"?\s*\)', line)
+                if match:
+                    cell = match.group(1)
+                    pin = None
+                    continue
+                match = re.match(r'\s*pin\s*\(\s*"?(\w+)"?\s*\)', line)
+                if match and cell:
+                    pin = match.group(1)
+                    continue
+                match = re.match(r'\s*function\s*:\s*"([^"]*)"', line)
+                if match and cell and pin:
+                    text = match.group(1)
+                    if not re.fullmatch(r"[A-Za-z0-9_!*+^() ]+", text):
+                        fail(f"{path}: function {text} of {cell}/{pin} is not read")
+                    text = re.sub(r"\b([A-Za-z_]\w*)\b", r'v["\1"]', text)
+                    text = re.sub(r"\b1\b", "MASK", text)
+                    text = text.replace("!", "~").replace("*", "&").replace("+", "|")
+                    functions.setdefault(cell, {})[pin] = compile(f"({text}) & MASK", f"{cell}/{pin}", "eval")
+    return functions
+
+
+WORD_BITS = 1024
+WORDS = 4
+MASK = (1 << WORD_BITS) - 1
+
+
+def leaf_key(netlist, net):
+    """Name of a cone boundary point that is the same in both netlists, or None."""
+    driver = netlist.drivers.get(net)
+    if driver is None:
+        fail(f"net {net} of {netlist.path} has no driver")
+    source, pin = driver
+    if source == "port":
+        return ("port", pin)
+    master = netlist.cells[source]
+    if SEQUENTIAL.match(master):
+        return ("reg", register_key(source), pin)
+    if not master.startswith("sg13g2_"):
+        return ("macro", source, pin)
+    return None
+
+
+def cone_value(netlist, net, functions, leaves, memo):
+    """Value of a net as a word of random patterns, from the boundary's values."""
+    stack = [net]
+    while stack:
+        current = stack[-1]
+        if current in memo:
+            stack.pop()
+            continue
+        key = leaf_key(netlist, current)
+        if key is not None:
+            memo[current] = leaves(key)
+            stack.pop()
+            continue
+        source, pin = netlist.drivers[current]
+        master = netlist.cells[source]
+        if master not in functions or pin not in functions[master]:
+            fail(f"no Liberty function for {master}/{pin} ({source})")
+        inputs = {name: input_net for name, input_net in netlist.pins[source].items()
+                  if name not in functions[master]}
+        pending = [input_net for input_net in inputs.values() if input_net not in memo]
+        if pending:
+            stack.extend(pending)
+            continue
+        values = {name: memo[input_net] for name, input_net in inputs.items()}
+        memo[current] = eval(functions[master][pin], {"MASK": MASK}, {"v": values})
+        stack.pop()
+    return memo[net]
+
+
+def same_function(old, new, old_instance, new_instance, functions):
+    """Whether two registers' D inputs agree on every random pattern."""
+    for word in range(WORDS):
+        values = {}
+
+        def leaves(key):
+            if key not in values:
+                values[key] = random.Random(f"{word} {key}").getrandbits(WORD_BITS)
+            return values[key]
+
+        old_value = cone_value(old, old.pins[old_instance]["D"], functions, leaves, {})
+        new_value = cone_value(new, new.pins[new_instance]["D"], functions, leaves, {})
+        if old_value != new_value:
+            return False
+    return True
+
+
+def cone_gates(netlist, net):
+    """Gates of a net's fan-in cone up to the boundary, and the boundary's nets."""
+    gates = []
+    seen_gates = set()
+    boundary = set()
+    stack = [net]
+    seen = set()
+    while stack:
+        current = stack.pop()
+        if current in seen:
+            continue
+        seen.add(current)
+        if leaf_key(netlist, current) is not None:
+            boundary.add(current)
+            continue
+        source, _ = netlist.drivers[current]
+        if source not in seen_gates:
+            seen_gates.add(source)
+            gates.append(source)
+        stack.extend(netlist.pins[source].values())
+    return gates, boundary
+
+
+def prove_same(pairs, old, new, liberty, work):
+    """Prove by SAT which pairs of D inputs are equal; returns their names."""
+    if not pairs:
+        return set()
+    leaves = {}
+    wires = {}
+    lines = []
+
+    def wire(side, netlist, net):
+        key = leaf_key(netlist, net)
+        if key is not None:
+            if key not in leaves:
+                leaves[key] = f"l{len(leaves)}"
+            return leaves[key]
+        if (side, net) not in wires:
+            wires[(side, net)] = f"{side}w{len(wires)}"
+        return wires[(side, net)]
+
+    outputs = []
+    done = set()
+    for index, (name, old_instance, new_instance) in enumerate(pairs):
+        for side, netlist, instance in (("o", old, old_instance), ("n", new, new_instance)):
+            d_net = netlist.pins[instance]["D"]
+            gates, _ = cone_gates(netlist, d_net)
+            for gate in gates:
+                if (side, gate) in done:
+                    continue
+                done.add((side, gate))
+                connections = ", ".join(f".{pin}({wire(side, netlist, pin_net)})"
+                                        for pin, pin_net in sorted(netlist.pins[gate].items()))
+                lines.append(f"  {netlist.cells[gate]} {side}g{len(done)} ({connections});")
+        old_d = wire("o", old, old.pins[old_instance]["D"])
+        new_d = wire("n", new, new.pins[new_instance]["D"])
+        lines.append(f"  assign d{index} = {old_d} ^ {new_d};")
+        outputs.append(f"d{index}")
+    os.makedirs(work, exist_ok=True)
+    with open(os.path.join(work, "miter.v"), "w") as file:
+        file.write("// Miter of released and new register inputs, written by scripts/eco_cone.py\n")
+        ports = [f"input {name}" for name in leaves.values()] + [f"output {name}" for name in outputs]
+        file.write("module eco_miter (\n  " + ",\n  ".join(ports) + "\n);\n")
+        for name in wires.values():
+            file.write(f"  wire {name};\n")
+        file.write("\n".join(lines) + "\nendmodule\n")
+    with open(os.path.join(work, "miter.ys"), "w") as file:
+        for path in liberty:
+            file.write(f"read_liberty -ignore_miss_func {path}\n")
+        file.write("read_verilog miter.v\nhierarchy -top eco_miter\nflatten\nopt_clean\n")
+        for output in outputs:
+            file.write(f"tee -q -o proof_{output}.txt sat -prove {output} 0\n")
+    result = subprocess.run(["yosys", "-q", "-s", "miter.ys"], cwd=work, capture_output=True, text=True)
+    if result.returncode != 0:
+        fail(f"the cone proof in {work} ended with {result.returncode}: {result.stderr.strip()[-400:]}")
+    proved = set()
+    for index, (name, _, _) in enumerate(pairs):
+        path = os.path.join(work, f"proof_d{index}.txt")
+        if not os.path.exists(path):
+            fail(f"the cone proof wrote no {path}")
+        text = open(path).read()
+        if "SAT proof finished - no model found: SUCCESS!" in text:
+            proved.add(name)
+        elif "SAT proof finished - model found: FAIL!" not in text:
+            fail(f"{path} holds no verdict")
+    return proved
 
 
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*(?:\[\d+\])?|\d+'[bhd][0-9a-fA-FxzXZ]+|[{},]")
@@ -153,6 +348,7 @@ def main():
     parser.add_argument("--old", required=True)
     parser.add_argument("--new", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--db-registers", required=True)
     parser.add_argument("--changed", nargs="+", required=True)
     parser.add_argument("--prefix", required=True)
@@ -188,12 +384,25 @@ def main():
         fail(f"{len(missing_old)} registers of the released netlist are not in the database, such as {missing_old[0]}")
     if dropped:
         print(f"eco cone: {len(dropped)} registers of the database are not in the new netlist: {' '.join(dropped)}")
-    changed = sorted(name for name in new_registers
-                     if any(matches(name, pattern) for pattern in args.changed))
+    named = sorted(name for name in new_registers
+                   if any(matches(name, pattern) for pattern in args.changed))
     for pattern in args.changed:
         if not any(matches(name, pattern) for name in new_registers):
             fail(f"pattern {pattern} names no register of the new netlist")
-    print(f"eco cone: {len(changed)} changed registers, {len(added)} of them new")
+
+    # Keep the released cone of each named register whose function is unchanged
+    functions = read_liberty_functions(args.liberty)
+    candidates = [(name, old_registers[name], new_registers[name]) for name in named
+                  if name in database and name in old_registers and
+                  same_function(old, new, old_registers[name], new_registers[name], functions)]
+    proved = prove_same(candidates, old, new, args.liberty, args.out + ".proof")
+    kept = [name for name in named if name in proved]
+    changed = [name for name in named if name not in proved]
+    print(f"eco cone: {len(candidates)} registers agree on random values, {len(proved)} of them proved equal")
+    print(f"eco cone: {len(named)} registers named, {len(kept)} of them with the released D function, "
+          f"{len(changed)} changed, {len(added)} of them new")
+    with open(args.out + ".kept", "w") as file:
+        file.write("".join(f"{name}\n" for name in kept))
 
     # Follow each changed register's D input back to the boundary
     gates = []

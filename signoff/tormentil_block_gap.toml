@@ -123,44 +123,19 @@ sources.VSS = [["TopMetal2", 770.88, 38.92], ["TopMetal2", 2312.64, 38.92], ["To
 start = "$build/tormentil/eco.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 except = [
-  "_33770_", "_52269_", "_52270_", "_52271_", "_52272_", "_52273_", "_59185_", "_59186_",
-  "_59187_", "_59188_", "_59189_", "_60321_", "_60324_", "_60328_", "_60329_", "_60330_",
-  "_60332_", "_60333_", "_60334_", "_60335_", "_60339_", "_60340_", "_60341_", "_60342_",
-  "_60343_", "_60347_", "_60349_", "_60350_", "_60353_", "_60354_", "_60357_", "_60358_",
-  "_60359_", "_60360_", "_60361_", "_60362_", "_60364_", "_60365_", "_60366_", "_60367_",
-  "_60368_", "_60369_", "_60370_", "_60371_", "_60372_", "_60373_", "_60374_", "_60375_",
-  "_60376_", "_60377_", "_60378_", "_60379_", "_60381_", "_60382_", "_60383_", "_60384_",
-  "_60385_", "_60386_", "_60387_", "_60388_", "_60389_", "_60390_", "_60391_", "_60392_",
-  "_60393_", "_60395_", "_60396_", "_60397_", "_60399_", "_60400_", "_60401_", "_60402_",
-  "_60403_", "_60404_", "_60405_", "_60406_", "_60407_", "_60408_", "_60409_", "_60410_",
-  "_60411_", "_60412_", "_60414_", "_60415_", "_60416_", "_60417_", "_60419_", "_60420_",
-  "_60422_", "_60423_", "_60424_", "_60425_", "_60426_", "_60428_", "_60429_", "_60430_",
-  "_60431_", "_60432_", "_60433_", "_60434_", "_60435_", "_60438_", "_60439_", "_60441_",
-  "_60442_", "_60444_", "_60445_", "_60446_", "_60447_", "_60448_", "_60449_", "_60450_",
-  "_60451_", "_60452_", "_60453_", "_60454_", "_60455_", "_60456_", "_60457_", "_60458_",
-  "_60459_", "_60460_", "_60461_", "_60462_", "_60463_", "_60464_", "_60465_", "_60466_",
-  "_60467_", "_60468_", "_60469_", "_60470_", "_60471_", "_60472_", "_60473_", "_60474_",
-  "_60475_", "_60476_", "_60477_", "_60478_", "_60479_", "_60480_", "_60481_", "_60482_",
-  "_60483_", "_60484_", "_60485_", "_60486_", "_60487_", "_60488_", "_60489_", "_60490_",
-  "_60491_", "_60492_", "_60493_", "_60494_", "_60495_", "_61233_", "_61234_", "_61235_",
-  "_61237_", "_61238_", "_61239_", "_61240_", "_61241_", "_61242_", "_61243_", "_61245_",
-  "_61247_", "_61248_", "_61249_", "_61250_", "_61251_", "_61252_", "_61253_", "_61254_",
-  "_61255_", "_61256_", "_61257_", "_61258_", "_61259_", "_61260_", "_61261_", "_61262_",
-  "_61263_", "_61265_", "_61270_", "_61271_", "_61272_", "_61273_", "_61274_", "_61275_",
-  "_61276_", "_61277_", "_61278_", "_61279_", "_61282_", "_61283_", "_61284_", "_61287_",
-  "_61288_", "_61289_", "_61291_", "_61292_", "_61293_", "_61294_", "_61295_", "_61296_",
-  "_61297_", "_61298_", "_61299_", "_61300_", "_61301_", "_61302_", "_61303_", "_61304_",
-  "_61305_", "_61306_", "_61307_", "_61308_", "_61309_", "_61310_", "_61311_", "_61312_",
-  "_61313_", "_61314_", "_61315_", "_61316_", "_61317_", "_61318_", "_61319_", "_61320_",
-  "_61321_", "_61322_", "_61323_", "_61324_", "_61325_", "_61326_", "_61327_", "_61328_",
-  "_61329_", "_61330_", "_61331_", "_61332_", "_61333_", "_61334_", "_61335_", "_61336_",
-  "_61337_", "_61338_", "_61339_", "_61340_", "_61341_", "_61342_", "_61343_", "_61344_",
-  "_61345_", "_61346_", "_61347_", "_61597_", "_62162_", "_62163_", "_62164_", "_62165_",
-  "_62166_", "fanout10420", "fanout10438", "fanout10444", "fanout13441", "fanout13443", "fanout13455", "fanout13456",
-  "fanout13591", "fanout13604", "fanout13712", "rebuffer11734", "rebuffer11735", "rebuffer11736", "rebuffer11949", "rebuffer3968",
-  "rebuffer3970", "rebuffer3972", "rebuffer3973", "rebuffer3975", "rebuffer3976", "rebuffer4087", "rebuffer4275", "rebuffer4276",
-  "rebuffer4277", "rebuffer4279", "rebuffer4280", "rebuffer4385", "rebuffer4386", "rebuffer4387", "rebuffer4388", "rebuffer4773",
-  "rebuffer4774", "rebuffer4991", "rebuffer4992", "rebuffer4993", "rebuffer5096", "rebuffer5097", "rebuffer5098", "rebuffer8266",
+  "_52272_", "_52273_", "_60321_", "_60324_", "_60329_", "_60330_", "_60333_", "_60334_",
+  "_60335_", "_60339_", "_60340_", "_60341_", "_60342_", "_60343_", "_60347_", "_60349_",
+  "_60350_", "_60353_", "_60354_", "_60357_", "_60358_", "_60359_", "_60360_", "_60361_",
+  "_60362_", "_60364_", "_60365_", "_60366_", "_60367_", "_60368_", "_60369_", "_60370_",
+  "_60371_", "_60372_", "_60373_", "_60374_", "_60375_", "_60377_", "_60378_", "_60379_",
+  "_60381_", "_60382_", "_60383_", "_60384_", "_60385_", "_60386_", "_60387_", "_60388_",
+  "_60389_", "_60390_", "_60391_", "_60392_", "_60393_", "_60395_", "_60396_", "_60397_",
+  "_60399_", "_60400_", "_60401_", "_60402_", "_60403_", "_60404_", "_60405_", "_60406_",
+  "_60407_", "_60408_", "_60409_", "_60410_", "_60411_", "_60412_", "_60414_", "_60415_",
+  "_60416_", "_60417_", "_60419_", "_60420_", "_60422_", "_60423_", "_60424_", "_60425_",
+  "_60432_", "_61336_", "_61337_", "_61338_", "_61339_", "_61340_", "_61341_", "_61597_",
+  "fanout10444", "fanout13441", "fanout13443", "fanout13456", "fanout13604", "fanout13712", "rebuffer11949", "rebuffer3975",
+  "rebuffer3976", "rebuffer4277", "rebuffer4280",
 ]
 reason = "the block interval ECO takes out the gates of the old read data and TAP capture cones, which no longer drive anything once their registers take the new cones"
 
