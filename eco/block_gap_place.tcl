@@ -112,8 +112,10 @@ foreach inst $flops {
 # cells, fed from the nearest net above a leaf buffer that has room. With
 # the leaf buffers' usual cell one group still read 207 ps; with smaller
 # groups the buffers were fed from up to 600 um away, and setup lost
-# 1.8 ns to the later clock.
-set clock_buffer_cell sg13g2_buf_8
+# 1.8 ns to the later clock. With sg13g2_buf_8, the strongest leaf cell,
+# one flop's clock edge still read 153.4 ps at the typical corner;
+# sg13g2_buf_16 brings every clock edge of the ECO within the limit.
+set clock_buffer_cell sg13g2_buf_16
 set leaves {}
 foreach names [dict values $neighbours] {
   foreach name $names {
