@@ -169,6 +169,53 @@ if {[dict size $mend]} {
   puts "eco: no driver near its load or slew limits"
 }
 
+# Buffer the released nets of the paths that the routed ECO made late
+# The ECO's new wires, and the neighbours that the router moved to make
+# room for them, run beside released nets and add coupling: on the
+# released transform engine and SRAM input paths, long nets of weak
+# released drivers gained 10 to 20 fF and the paths lost up to 0.47 ns.
+# Released cells may not be sized or moved, so repair may only buffer the
+# nets of the paths that end under late_margin at the slow corner: every
+# cell stays marked and locked, and only those nets are opened. The
+# buffers are placed alone and the opened nets routed again.
+set late_margin 0.10
+set late_nets {}
+foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 200 -endpoint_path_count 1 -slack_max $late_margin] {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output"} {
+      continue
+    }
+    set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set late_nets $net 1
+    }
+  }
+}
+puts "eco: [dict size $late_nets] nets on the paths under $late_margin ns at the slow corner"
+if {[dict size $late_nets]} {
+  set before [note_cells]
+  remove_fillers
+  set kept [keep_all_but {}]
+  foreach net [dict keys $late_nets] {
+    $net setDoNotTouch 0
+  }
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $eco_setup_margin -sequence buffer
+  release_cells $kept
+  set added [changed_cells $before]
+  puts "eco: [llength $added] buffers added on the late paths' nets"
+  if {[llength $added]} {
+    place_only $added
+    route_and_check $before
+    extract_corners $build/eco.spef [dict create slow $build/eco_slow.spef fast $build/eco_fast.spef]
+  } else {
+    global_route -end_incremental
+    filler_placement $fill_cells
+    global_connect
+  }
+}
+
 # Results at both corners, functional mode
 set ::SIGNOFF_MODE func
 read_sdc $::env(SDC)
