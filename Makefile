@@ -305,7 +305,7 @@ verify-bad: $(VIEWS_ALL) views
 # it fails, and the target fails at its end with the list of failed steps.
 SIGNOFF_FLAGS ?=
 SIGNOFF_FAILED = $(BUILD)/signoff/failed_steps
-signoff: gds views $(PARTITION_VIEWS_tormentil) block-gap
+signoff: gds views $(PARTITION_VIEWS_tormentil) block-gap release-1-2-folder
 	@mkdir -p $(BUILD)/signoff
 	@rm -f $(SIGNOFF_FAILED)
 	$(SIGNOFF) signoff/rxlink.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rxlink || echo "rxlink sign-off" >> $(SIGNOFF_FAILED)
@@ -354,11 +354,21 @@ correlation: $(foreach level,$(LEVELS),$(BUILD)/$(level)/eco.odb)
 RELEASE_1_2 := $(BUILD)/release_1_2
 RELEASE_1_2_ENV = $(VERIFY_ENV) BUILD=$(RELEASE_1_2)
 .PHONY: release-1-2-folder verify-block-gap correlation-block-gap
-release-1-2-folder: block-gap
+# Its manifest, like the released one, is written again only when the
+# content of a view, a GDS, a constraint file or the collecting scripts
+# changes, so that the record of a sign-off run leaves the commit that it
+# names as it was.
+$(BUILD)/release_1_2.key: $(BUILD)/rxlink/final.gds $(BUILD)/rxlink/views.key $(BUILD)/rxlink/sdc.key $(BUILD)/rxlink/sdc/rxlink_func.sdc \
+  $(BUILD)/block_gap/final.gds $(BUILD)/block_gap/views.key $(BUILD)/block_gap/sdc.key $(BUILD)/block_gap/sdc/tormentil_func.sdc scripts/handoff.py scripts/view_files.py FORCE
+	$(call stamp,$(filter-out FORCE,$^),handoff release 1.2 $(LEVELS) $(VIEW_STAGE))
+
+$(RELEASE_1_2)/handoff/MANIFEST: $(BUILD)/release_1_2.key
 	@mkdir -p $(RELEASE_1_2)
 	@ln -sfn ../rxlink $(RELEASE_1_2)/rxlink
 	@ln -sfn ../block_gap $(RELEASE_1_2)/tormentil
 	python3 scripts/handoff.py --build $(RELEASE_1_2) --out $(RELEASE_1_2)/handoff --stage $(VIEW_STAGE) $(LEVELS)
+
+release-1-2-folder: block-gap $(RELEASE_1_2)/handoff/MANIFEST
 
 # Each check runs even when one before it fails.
 verify-block-gap: release-1-2-folder
