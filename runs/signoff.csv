@@ -37,7 +37,7 @@ tormentil_block_gap,bench_block_cycles,3185
 tormentil_block_gap,bench_mbist_cycles,5256
 tormentil_block_gap,bench_mbist_end_ns,113783
 tormentil_block_gap,bench_mbist_start_ns,72433
-tormentil_block_gap,cell_area_um2,797273
+tormentil_block_gap,cell_area_um2,797955
 tormentil_block_gap,core_area_um2,1.18078e+07
 tormentil_block_gap,die_area_um2,1.25707e+07
 tormentil_block_gap,excepted_endpoints,1692
@@ -45,8 +45,8 @@ tormentil_block_gap,exceptions,16
 tormentil_block_gap,hold_slack_ns,0.162123
 tormentil_block_gap,max_delays_ns,8
 tormentil_block_gap,period_ns,8
-tormentil_block_gap,power_mw,329.629
-tormentil_block_gap,setup_slack_ns,-0.067233
+tormentil_block_gap,power_mw,329.684
+tormentil_block_gap,setup_slack_ns,0.040212
 tormentil_block_gap,synth_cells,37535
 tormentil_block_gap,timed_endpoints,60424
-tormentil_block_gap,wire_length_um,3.79601e+06
+tormentil_block_gap,wire_length_um,3.78519e+06
