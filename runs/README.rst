@@ -514,3 +514,63 @@ sign-off run give sign-off's own setup and hold over every mode and corner.
      - 96
      - 0
      - 4,625 x 2,718
+   * - `Block interval ECO, attempt 5 <block_gap_eco.rst>`_
+     - 90b5270
+     - tormentil ECO, 1
+     - ECO stage; only changed cones, clock buffers sg13g2_buf_16
+     - -0.046
+     - 
+     - +0.151
+     - 88
+     - 0
+     - 4,625 x 2,718
+   * - `Block interval ECO, attempt 6 <block_gap_eco.rst>`_
+     - uncommitted
+     - tormentil ECO, 1
+     - ECO stage; as 5, routed nets held as fixed shapes
+     - -1.302
+     - 
+     - -0.018
+     - 88
+     - 0
+     - 4,625 x 2,718
+   * - `Block interval ECO, attempt 7 <block_gap_eco.rst>`_
+     - 279adc2
+     - tormentil ECO, 1
+     - ECO stage; as 5, late paths' released nets buffered
+     - +0.034
+     - 0
+     - +0.151
+     - 88
+     - 0
+     - 4,625 x 2,718
+   * - `Second whole sign-off with the ECO <signoff_block_gap_2.rst>`_
+     - 3dd4a1c
+     - rxlink, 1
+     - SIGNOFF PASS
+     - +0.353
+     - 0
+     - +0.163
+     - 82 and 100 (accepted)
+     - 0
+     - 1,100 x 2,136
+   * - `Second whole sign-off with the ECO <signoff_block_gap_2.rst>`_
+     - 3dd4a1c
+     - tormentil, 1
+     - SIGNOFF PASS
+     - +0.107
+     - 0
+     - +0.162
+     - 0
+     - 0
+     - 4,625 x 2,718
+   * - `Second whole sign-off with the ECO <signoff_block_gap_2.rst>`_
+     - 3dd4a1c
+     - tormentil ECO, 1
+     - SIGNOFF OPEN (goals: nets rerouted)
+     - +0.040
+     - 0
+     - +0.162
+     - 88
+     - 0
+     - 4,625 x 2,718

@@ -12,7 +12,7 @@ partition keeps its released layout and views.
    :width: 480
    :alt: routed top level with the block interval ECO
 
-The ECO layout of the whole sign-off of commit 71e80b3. The new cells lie in
+The ECO layout of the whole sign-off of commit 3dd4a1c. The new cells lie in
 the band's west end, between the register file and the free rows between
 the SRAM halos east of ``u_tmem0`` and ``u_tmem1``.
 
@@ -32,9 +32,23 @@ What the patch changes
   on a copy whose flag update at a start leaves out the clear.
 - ``tap.sv``: IDCODE 0x27AE1001.
 
-Changed registers are the 35 new flops, ``u_regif.core_rdata[31:0]`` and
-``u_tap.dr_shift[31:0]``, 99 in all. The patched top synthesizes to 37,545
-cells and 6,423 registers, against 37,280 and 6,388 released.
+The registers that the change names are the 35 new flops,
+``u_regif.core_rdata[31:0]`` and ``u_tap.dr_shift[31:0]``, 99 in all. The
+patched top synthesizes to 37,545 cells and 6,423 registers, against 37,280
+and 6,388 released.
+
+Of the 64 named registers that the released layout holds, the cone stage
+finds 46 whose D function is unchanged: ``core_rdata[31:16]`` (the new
+register's upper half reads 0 like the address map's unused bits) and
+``dr_shift`` but for bits 28 and 29 (IDCODE's version field). It compares
+the released and new D cones of each on 4,096 random values of the
+registers, ports and macro pins on their boundary (62 agree), and proves
+those that agree equal by SAT on a miter of the two cones in yosys (46
+proved). ``core_rdata[15:0]`` agree on every random value but the proof
+finds them changed: they differ only when the read address is 0x02C, which
+random values are unlikely to hit. A proof that ends in neither verdict
+fails the stage. The 53 changed registers (35 of them new) take their new
+cones.
 
 The flow
 ========
@@ -42,46 +56,67 @@ The flow
 ======  ======================================================================
 stage   what it does
 ======  ======================================================================
-cone    reads the released and the new synthesized netlists, follows each
-        changed register's D input back to flops, ports and macro pins, and
-        copies those gates into the database under new names; moves the 64
-        D inputs of existing registers to the new cones and removes the
-        gates that no longer drive anything
+cone    reads the released and the new synthesized netlists, keeps the
+        released cone of each named register whose D function is proved
+        unchanged, follows each changed register's D input back to flops,
+        ports and macro pins, and copies those gates into the database
+        under new names; moves the 18 D inputs of existing registers that
+        changed to the new cones and removes the gates that no longer drive
+        anything
 place   takes the fill out, seeds the new flops in the free rows between
         the SRAM halos east of ``u_tmem0`` and ``u_tmem1``, the gates that
         feed only the read data or the TAP near the register file, the
         rest at the centroids of their connections, and legalizes the new
         cells alone with every released cell locked; gives the new flops
-        clock buffers of their own and joins reset and scan enable to
+        clock buffers of their own (``sg13g2_buf_16``) and joins reset and scan enable to
         neighbouring registers' nets
 scan    inserts each new flop between two ``clk`` flops of a chain near it,
         so that no lockup latch is added
 route   routes the nets of new and changed cells incrementally, repairs the
         new logic on the global routes, fills and routes in detail
 eco     the released ECO stage's extraction, margins and repairs, with every
-        released cell and net kept as it is, then the limit buffers, fill
-        and the routing and antenna checks
+        released cell and net kept as it is, then the limit buffers; then
+        buffers on the released nets of the paths that end under 0.10 ns
+        at the slow corner (every cell kept and locked, only those nets
+        open to repair), fill and the routing and antenna checks
 ======  ======================================================================
 
 Attempts
 ========
 
 Each attempt is the whole ECO flow from the released database, timed on
-extracted wires at the slow corner after the last repair.
+extracted wires at the slow corner after the last repair. Attempts 1 to 4
+ran on the released database of commit bd052af, attempts 5 to 7 on that of
+commit 539d59c (the same released layout), all at THREADS = 4.
 
-==  =====================================================  =========  ========
-#   change                                                 setup, ns  overflow
-==  =====================================================  =========  ========
-1   new cells at the centroids of their connections,       -1.105     81
+==  =====================================================  =========  =========
+#   change                                                 setup, ns  nets
+                                                                      rerouted
+==  =====================================================  =========  =========
+1   new cells at the centroids of their connections,       -1.105
     magnitude compare in ``gap_max``'s update
-2   flag in place of the compare, every new cell seeded    -1.445     42
+2   flag in place of the compare, every new cell seeded    -1.445
     in the channel between ``u_tmem1`` and ``u_tmem0``
-3   count carries as ANDs, flops seeded between the        -0.072     96
+3   count carries as ANDs, flops seeded between the        -0.072     3,208
     SRAM halos, read data and TAP gates near the register
     file
-4   as 3, with the released nets open to repair's          -0.707     96
+4   as 3, with the released nets open to repair's          -0.707
     buffers
-==  =====================================================  =========  ========
+5   as 3, with only the cones of registers whose D         -0.046     2,600
+    function changed (315 gates, 99 removed), and the
+    new flops' clock buffers ``sg13g2_buf_16``
+6   as 5, with every routed net held as fixed shapes       -1.302     about
+    while the open nets are routed in a scratch session               1,100
+    and spliced back (trial, not committed)
+7   as 5, with the released nets of the paths under        +0.034     2,708
+    0.10 ns open to buffers after the routed repair
+==  =====================================================  =========  =========
+
+The nets rerouted are the ``frozen`` check's figure, from sign-off runs
+with ``--only frozen,goals,slack,clocks`` on attempts 5 and 7 and from the
+whole sign-off on attempt 3; attempt 6's is counted from its DEF against
+the released one (304 released nets with unchanged pins rerouted, 207 with
+changed pins, 497 new) and was not run through sign-off.
 
 In attempt 1 the counter's flops were legalized up to 946 um apart in the
 band, and its ripple count and compare ran across that distance
@@ -91,40 +126,86 @@ spread over 800 um, and the count's increment, built as a ripple chain,
 missed by 1.4 ns. Attempt 3 keeps the counter together in the free rows,
 and its worst new path (``u_seq.blocks[0]`` to ``gap_max``) has +0.001 ns.
 Its worst path is a released one in the top's transform engine
-(``u_xform.pipe_stage[15]`` to ``u_xform.st_wr_data_q[54]``, -0.072 ns),
-whose wire through the band's west end the rerouting lengthened. The ECO
-keeps released cells as they are, so repair can't size it; opening the
-released nets to buffers (attempt 4) made the stage worse. Attempt 3 is the
-committed flow, and its misses stand in signoff/pending.
+(``u_xform.pipe_stage[15]`` to ``u_xform.st_wr_data_q[54]``, -0.072 ns).
+Opening every released net to repair's buffers (attempt 4) made the stage
+worse.
 
-Figures of attempt 3
+Attempt 5 copies 173 fewer gates and removes 205 fewer, and its clocks
+check passes at every corner (attempt 3's new flop ``gap_count[4]`` read
+153.4 ps at the typical corner with ``sg13g2_buf_8``). Its setup still
+missed: -0.046 ns in the flow on the transform engine path, and -0.083 ns
+at sign-off on ``u_seq.clearing`` to ``u_tmem0.u_macro/B_DIN[3]``. On the
+transform engine path every net keeps its released length, but the
+extracted loads rose: the net of ``remap12485`` (``sg13g2_a21oi_1``) from
+54.0 to 66.5 fF, its coupling from 11.8 to 33.3 fF, to ECO nets and to
+released nets that the router moved beside it (``u_bcast.u_recip.sum[31]``,
+6.0 fF). The path lost 0.47 ns from +0.419 ns in the released layout.
+
+Attempt 6 tried to keep the released wires where they were, following
+``signoff help closing`` (ECO section): a scratch session read the layout
+as DEF with every routed net made a special net of its exact shapes,
+routed the open nets, and their wiring was encoded into the layout.
+Routed nets whose Metal1 or Metal2 shapes came within 0.15 um of a new
+cell's pin were routed again, and pins that the router found walled in or
+crowded freed their neighbours in up to four tries. It ended with no
+routing or antenna violation and about 1,100 nets rerouted, but the
+ECO's repair then stopped at -0.268 ns by its own estimate, sizing only
+(RSZ-9933: further steps gained less than they cost), and the extracted
+layout read -1.302 ns on the new ``gap_max`` paths; with
+``set_opt_config -area_per_period 10`` it read -0.824 ns, and with a
+strong buffer beside every driver slower than 0.40 ns on a late path,
+-1.174 ns and a hold miss of 0.214 ns. The transform engine path read
+-0.106 ns there too, so holding wires does not cure the coupling that
+attempt 5 shows. Each scratch try took about 2.5 minutes at four threads,
+and the ECO about 25 minutes in all against 7 for attempt 5. It was not
+committed.
+
+A further trial on attempt 7's layout put back the released wiring of the
+1,710 released nets that the router had moved without a change of pins,
+and gave each net that a routing violation named its new wiring again:
+after six rounds 434 nets kept their released wires and violations still
+named 9 more. That would leave about 2,270 nets rerouted, still over the
+goal, and it was not committed.
+
+Attempt 7 is the committed flow. After the routed repair, the paths that
+end under 0.10 ns at the slow corner name 174 nets; with every cell kept
+and locked, repair buffers those nets alone (45 buffers, at a setup margin
+of 0.15 ns) and the buffered nets are routed again.
+
+Figures of attempt 7
 ====================
 
-From the development build of attempt 3 (``make block-gap``, THREADS = 4,
-on the released database of commit bd052af). The whole sign-off of commit
-71e80b3 rebuilt the same ECO layout byte for byte, and its sign-off figures
-are in the README and runs/signoff.csv.
+From the development build of attempt 7 (``make block-gap``, THREADS = 4,
+from commit 279adc2's flow on the released database), and a sign-off run
+with ``--only frozen,goals,slack,clocks`` on it. The whole sign-off of
+commit 3dd4a1c rebuilt the ECO layout byte for byte; its record is "Second
+whole sign-off with the block interval ECO", and its figures are in the
+README and runs/signoff.csv.
 
 ========================================  ==========================================
 figure                                    value
 ========================================  ==========================================
-cone gates copied                         488 (341 of them feed only read data or
+named registers with the released D       46 (62 agree on random values)
+function
+cone gates copied                         315 (168 of them feed only read data or
                                           the TAP), and 35 flops
-gates removed                             304
-clock buffers added                       5 (``sg13g2_buf_8``, 3 to 8 flops each)
-cells of the route stage's repair         99 added or sized
-cells of the ECO stage's repair           241 added, 31 resized (new cells), 3
-                                          limit buffers
-nets routed again by the flow             843 (route stage), 376 and 6 (ECO stage)
-``cells_added`` / goal                    832 / at most 800
-``cells_removed``                         304
+gates removed                             99
+clock buffers added                       5 (``sg13g2_buf_16``, 3 to 8 flops each)
+cells of the route stage's repair         54 added or sized
+cells of the ECO stage's repair           245 added, 20 resized (new cells), 2
+                                          limit buffers, 45 buffers on late paths
+nets routed again by the flow             559 (route stage), 385, 4 and 62 (ECO
+                                          stage)
+``cells_added`` / goal                    696 / at most 800
+``cells_removed``                         99
 ``cells_resized``, ``cells_moved``        0, 0 (goal 0)
-``nets_rerouted`` / goal                  3,208 / at most 1,500
-global route overflow                     130 tracks, 96 after the update
-                                          behind repair
+``nets_rerouted`` / goal                  2,708 / at most 1,500
+global route overflow                     88 tracks at the end of the route
+                                          stage's incremental global route
 router violations, antenna violations     0, 0
 scan chains                               16 chains of 399 to 404 flops (mean
                                           401.4), released 399 to 400
+setup / hold at sign-off                  +0.040 / +0.162 ns
 ========================================  ==========================================
 
 Timing in the flow, extracted, worst slack in ns:
@@ -132,21 +213,28 @@ Timing in the flow, extracted, worst slack in ns:
 ========================  ============  ===========  ============  ===========
 point                     slow setup    slow hold    fast setup    fast hold
 ========================  ============  ===========  ============  ===========
-before the ECO's repair   -2.861        -0.044       +2.503        +0.032
-after the ECO's repair    -0.072        +0.379       +2.481        +0.151
+before the ECO's repair   -2.940        -0.000       +2.503        +0.028
+after the ECO's stage     +0.034        +0.368       +2.482        +0.151
 ========================  ============  ===========  ============  ===========
 
-The ``frozen`` check of sign-off passes (ports, pins, pin order, outline and
-placement unchanged, with the 304 removed gates listed under ``except``),
-and so do ``goals`` for ``cells_moved``; ``cells_added`` and
-``nets_rerouted`` miss the ECO's own goals, which were set from the
-estimate of the change before the first run and not changed after it.
+The ``frozen`` check passes (ports, pins, pin order, outline and placement
+unchanged, with the 99 removed gates listed under ``except``), and so do
+``goals`` for ``cells_added`` and ``cells_moved``; ``nets_rerouted`` misses
+the ECO's own goal, which was set from the estimate of the change before
+the first run and not changed after it. About 1,710 of the 2,708 are
+released nets whose pins did not change and whose wires the detailed router
+moved to make room for the ECO's nets: its first pass over the 559 open
+nets of the route stage left 1,736 violations, which its later passes
+cleared by moving neighbours.
 
 Not checked
 ===========
 
 Density is not checked by sign-off, and the ECO adds no density fill. The
-copied read data and TAP cones are the synthesized cones whole; no
-functional patch smaller than them was computed, which is why 304 released
-gates were removed and 341 added in their place. The global route's
-overflow and the rerouting of 3,208 nets come mostly from that.
+cone filter's random values and SAT proof cover the D input of each named
+register alone, over the boundary that both netlists share; it is not
+checked apart from the equivalence of the routed netlist with the patched
+RTL, which covers the whole top. The late-path buffers are chosen from the
+flow's extraction, which read the SRAM input path 0.076 ns better than
+sign-off did in attempt 5; no margin beyond the repair's 0.15 ns covers
+that.
