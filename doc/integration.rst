@@ -22,7 +22,7 @@ views, and each names the commit of the ``make views`` run that made them.
 ``make verify-block-gap`` fails when a committed table differs from the
 layout. In this revision they come from the ECO layout of release 1.2 (the
 block interval ECO on the released top, RTL frozen at commit 41471f4 with
-the patches in ``eco/block_gap/``), as the whole sign-off of commit 71e80b3
+the patches in ``eco/block_gap/``), as the whole sign-off of commit 3dd4a1c
 built and checked it. Release 1.2 is not signed off (see Open items); the
 figures of release 1.1 are in the records of commit 42b63fd.
 
@@ -372,22 +372,17 @@ Open items
 
 The whole sign-off of commit 42b63fd ended SIGNOFF PASS for ``rxlink`` and
 for ``tormentil``, and release 1.1 passed its release run, so release 1.1 is
-signed off at the release bars. The whole sign-off of commit 71e80b3
-rebuilt both levels byte for byte and passed them again, but ended SIGNOFF
-FAIL for the ECO'd top of release 1.2, so release 1.2 is not signed off.
-These items stay open, with their figures:
+signed off at the release bars. The whole sign-off of commit 3dd4a1c
+passed both levels again and ended SIGNOFF OPEN for the ECO'd top of
+release 1.2, on the ECO's own goal for nets rerouted, so release 1.2 is not
+signed off. These items stay open, with their figures:
 
 =====================================  ==========================================  ==================================
 item                                   figure                                      run
 =====================================  ==========================================  ==================================
-release 1.2 setup                      -0.067 ns on a released path of the top's   whole sign-off of commit 71e80b3
-                                       transform engine, slowed by the ECO's
-                                       rerouting; flat timing -0.072 ns
-release 1.2 clock edge                 153.4 ps at one new flop against 150 ps,    whole sign-off of commit 71e80b3
-                                       typical corner
-release 1.2 ECO goals                  832 cells added (goal 800), 3,208 nets      whole sign-off of commit 71e80b3
-                                       rerouted (goal 1,500), global route 96
-                                       tracks over capacity
+release 1.2 nets rerouted              2,708 nets rerouted against the ECO's own   whole sign-off of commit 3dd4a1c
+                                       goal of 1,500; global route 88 tracks over
+                                       capacity at the ECO's route stage
 mutant survivors                       the design's own bench kills 26 of the      release run of commit 42b63fd
                                        partition's 30 mutants (86.7%, bar 85%)
                                        and 16 of its 20 control mutants (80.0%,

@@ -19,39 +19,42 @@ of logic and SRAMs along the north edge.
 ## Status
 
 **Release 1.1 (commit 42b63fd) is signed off at both levels. Release 1.2,
-the block interval ECO on the released top, is built and checked but not
-signed off.**
+the block interval ECO on the released top, passes every sign-off check
+but the goals check, open on its own goal for nets rerouted, so it ends SIGNOFF OPEN and is
+not released.**
 
-The whole sign-off of commit 71e80b3, made from a clean checkout with
-`make signoff SIGNOFF_FLAGS=--record` (THREADS = 4, 119 minutes), ended
-([record](runs/signoff_block_gap.rst)):
+The whole sign-off of commit 3dd4a1c, made from a clean checkout with
+`make signoff SIGNOFF_FLAGS=--record` (THREADS = 4, 182 minutes), ended
+([record](runs/signoff_block_gap_2.rst)):
 
-- SIGNOFF PASS for `rxlink` (29 checks) and for the released `tormentil`
-  (30 checks), whose routed layouts are byte for byte those of release
-  1.1, with every own check on them passing (scan shift, four-state control
-  outputs, netlist memory BIST, flat timing, the views against their
-  layouts, flow-to-sign-off correlation).
-- **SIGNOFF FAIL for the ECO'd top (`tormentil_block_gap`)**: 28 checks
-  pass, DRC, LVS, equivalence, frozen, bench (12 runs with the new
-  `block_gap` run), coverage and mutants among them; setup misses by
-  0.067 ns on a released path of the top's transform engine that the ECO's
-  rerouting slowed, one new flop's clock edge reads 153.4 ps against
-  150 ps at the typical corner (not listed before the run), and the ECO's
-  own goals for cells added (832, goal 800) and nets rerouted (3,208, goal
-  1,500) are missed. On release 1.2 scan shift, four-state outputs,
-  netlist memory BIST (IDCODE 0x27AE1001) and the views check pass, and
-  flat timing fails on the same path (-0.072 ns).
+- SIGNOFF PASS for `rxlink` (28 checks) and for the released `tormentil`
+  (29 checks), with every own check on them passing (scan shift,
+  four-state control outputs, netlist memory BIST, flat timing, the views
+  against their layouts, flow-to-sign-off correlation). The clone lay
+  outside the checkout, where the specification's lock is not found, so
+  `lock` read N/A in that run; run on its own in the checkout at the same
+  commit, it passed at every level.
+- **SIGNOFF OPEN for the ECO'd top (`tormentil_block_gap`)**: 29 checks
+  pass, among them DRC, LVS, equivalence, frozen (no released cell moved
+  or resized), slack (+0.040 ns setup, +0.162 ns hold), clocks, bench
+  (17 items with the `block_gap` run), coverage and mutants; the goals
+  check is open on the ECO's own goal for nets rerouted (2,708 against
+  1,500), listed in signoff/pending. On release 1.2 scan shift, four-state
+  outputs, netlist memory BIST (IDCODE 0x27AE1001), flat timing
+  (+0.034 ns) and the views check pass.
 
-The test command, `make ci`, passed from a fresh clone of commit adcd7b9
-with an empty HOME in 1,765 s; the commits after it change only records
-and documents.
+The test command, `make ci`, passed from a fresh clone of commit 3dd4a1c
+with an empty HOME in 1,900 s (running beside the whole sign-off); the
+commits after it change only records and documents.
 
 - The ECO adds BLOCK_GAP at 0x02C and IDCODE version 2 as patches in
   `eco/block_gap/`, applied to a copy, so `rtl/` and `tb/` keep release
   1.1 and make rebuilds its database exactly. Its layout stages start from
-  the released top's database ([ECO record](runs/block_gap_eco.rst), four
+  the released top's database ([ECO record](runs/block_gap_eco.rst), seven
   attempts); the frozen check passes with no released cell moved or
-  resized.
+  resized. The ECO copies only the cones of registers whose D function a
+  SAT proof finds changed, and buffers the released nets of the paths that
+  its own wires made late.
 - The ECO's bench checks BLOCK_GAP against the model in the workload run
   (3,240 cycles, within the 3,203 to 3,277 that the run's own interval
   figures allow) and in every case that the specification lists
@@ -74,10 +77,11 @@ the rows of the partition and the released top come from the whole
 sign-off of commit 42b63fd, run as `make signoff SIGNOFF_FLAGS=--record`
 from a clean checkout with an empty build folder (THREADS = 4), whose record
 is the third run of [runs/signoff_closure.rst](runs/signoff_closure.rst).
-The whole sign-off of commit 71e80b3 rebuilt the same layouts byte for byte
-and gave the same figures. The ECO's rows come from the ECO layout
-(`build/block_gap/`) of that run of commit 71e80b3
-([record](runs/signoff_block_gap.rst)). The figures of both runs are in
+The whole sign-offs of commits 71e80b3 and 3dd4a1c rebuilt the released
+layouts from the same flow and gave the same figures. The ECO's rows come
+from the ECO layout (`build/block_gap/`) of the whole sign-off of commit
+3dd4a1c ([record](runs/signoff_block_gap_2.rst)). The figures of these runs
+are in
 [runs/signoff.csv](runs/signoff.csv). The ECO's goals for cells added,
 cells moved and nets rerouted are its own, set from the estimate of the
 change before its first run.
@@ -108,21 +112,21 @@ change before its first run.
 | power, workload | | partition 66.5 mW, whole block 329.1 mW | 42b63fd, whole sign-off |
 | sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, every own check passes | 42b63fd, `make signoff` |
 | release | `signoff run --release` at both levels | SIGNOFF PASS at both levels: partition 30 checks (mutants 86.7% and 80.0% with the own bench), top 31 | 42b63fd, [release 1.1](runs/release_1_1.rst) |
-| ECO: sign-off of the ECO'd top | SIGNOFF PASS | **SIGNOFF FAIL**: 28 of 31 checks pass; clocks failed, slack and goals open | 71e80b3, ECO layout, whole sign-off |
-| ECO: setup / hold, sign-off | 0 or better | **-0.067** / +0.162 ns (2 endpoints in `u_xform`, released cells) | 71e80b3, ECO layout |
-| ECO: clock edges | at most 150 ps | **153.4 ps** at `u_regif.gap_count[4]`, typical corner | 71e80b3, ECO layout |
-| ECO: flat timing with the partitions | 0 or better | **-0.072 ns** setup (`func`, `bist`), hold +0.379 ns | 71e80b3, ECO layout, `make verify-block-gap` |
-| ECO: cells added | at most 800 (own goal) | **832** | 71e80b3, ECO layout, frozen check |
-| ECO: cells moved / resized / removed | moved 0 (own goal) | 0 / 0 / 304 | 71e80b3, ECO layout, frozen check |
-| ECO: nets rerouted | at most 1,500 (own goal) | **3,208** | 71e80b3, ECO layout, frozen check |
-| ECO: kept ports, pins, pin order, outline, placement | unchanged | unchanged | 71e80b3, ECO layout, frozen check |
-| ECO: global route overflow | none (own check) | **96 tracks**, listed in signoff/pending | 71e80b3, ECO route stage |
-| ECO: bench, coverage, mutants | every run, 90%, 85% and 70% | 12 of 12 runs, 99.4% and 97.5%, 93.3% and 95.0% | 71e80b3, ECO's whole sign-off |
-| ECO: BLOCK_GAP in the workload run | within the run's own intervals | 3,240 (3,203 to 3,277 allowed) | 71e80b3, bench |
-| ECO: scan chains, 16 within 3% | 3% of the mean | 399 to 404 flops of the top's own (mean 401.4), shift through every chain passes | 71e80b3, ECO layout, `make verify-block-gap` |
-| ECO: netlist memory BIST | IDCODE 0x27AE1001, under 40,000 cycles | 0x27AE1001, 5,244 cycles | 71e80b3, ECO layout |
-| ECO: DRC, LVS, equivalence, IR drop | clean, 0.6% | clean, routed netlist proved, 0.37% workload and 0.18% memory BIST | 71e80b3, ECO layout |
-| ECO: flow against sign-off, setup | within 50 ps (own check) | mean -20 ps, spread 38 ps | 71e80b3, `make correlation-block-gap` |
+| ECO: sign-off of the ECO'd top | SIGNOFF PASS | **SIGNOFF OPEN**: 29 checks pass; goals open (nets rerouted) | 3dd4a1c, ECO layout, whole sign-off |
+| ECO: setup / hold, sign-off | 0 or better | +0.040 / +0.162 ns | 3dd4a1c, ECO layout |
+| ECO: clock edges | at most 150 ps | within the limit at every corner (clocks check passes) | 3dd4a1c, ECO layout |
+| ECO: flat timing with the partitions | 0 or better | `func` setup +0.034 ns, hold +0.368 ns; every mode passes | 3dd4a1c, ECO layout, `make verify-block-gap` |
+| ECO: cells added | at most 800 (own goal) | 696 | 3dd4a1c, ECO layout, frozen check |
+| ECO: cells moved / resized / removed | moved 0 (own goal) | 0 / 0 / 99 | 3dd4a1c, ECO layout, frozen check |
+| ECO: nets rerouted | at most 1,500 (own goal) | **2,708** | 3dd4a1c, ECO layout, frozen check |
+| ECO: kept ports, pins, pin order, outline, placement | unchanged | unchanged | 3dd4a1c, ECO layout, frozen check |
+| ECO: global route overflow | none (own check) | **88 tracks**, listed in signoff/pending | 3dd4a1c, ECO route stage |
+| ECO: bench, coverage, mutants | every run, 90%, 85% and 70% | 17 of 17 items, 99.4% and 97.5%, 93.3% and 95.0% | 3dd4a1c, ECO's whole sign-off |
+| ECO: BLOCK_GAP in the workload run | within the run's own intervals | 3,240 (3,203 to 3,277 allowed) | 71e80b3, bench ([bench record](runs/block_gap_bench.rst)) |
+| ECO: scan chains, 16 within 3% | 3% of the mean | 399 to 404 flops of the top's own (mean 401.4), shift through every chain passes | 3dd4a1c, ECO layout, `make verify-block-gap` |
+| ECO: netlist memory BIST | IDCODE 0x27AE1001, under 40,000 cycles | 0x27AE1001, 5,244 cycles | 3dd4a1c, ECO layout |
+| ECO: DRC, LVS, equivalence, IR drop | clean, 0.6% | clean, routed netlist proved, 0.37% workload and 0.18% memory BIST | 3dd4a1c, ECO layout |
+| ECO: flow against sign-off, setup | within 50 ps (own check) | mean -14 ps, spread 43 ps | 3dd4a1c, `make correlation-block-gap` |
 
 ## Building and checking
 
@@ -175,23 +179,22 @@ KLayout.
 
 ## Open items
 
-- Release 1.2 is not signed off. The ECO'd top's sign-off misses setup by
-  0.067 ns on a released transform engine path (`u_xform.pipe_stage` to
-  `u_xform.st_wr_data_q`) that the rerouting around the new cells slowed;
-  the ECO keeps every released cell and net as it is, and four placements
-  of the new logic were tried ([ECO record](runs/block_gap_eco.rst)). One
-  new flop's clock edge reads 153.4 ps against 150 ps at the typical
-  corner; it was not in signoff/pending before the run, so that run ended
-  FAIL, and it is listed now. The ECO copies the read data and TAP cones
-  whole (341 gates for 304 removed), which is why it adds 832 cells and
-  reroutes 3,208 nets against its own goals of 800 and 1,500, and why its
-  incremental global route ends 96 tracks over capacity. All stand in
-  signoff/pending with their figures. No release run was made for release
-  1.2, since a release run allows no open item.
-- The hand-off folder of release 1.2 from the run of commit 71e80b3 names
-  71e80b3-dirty: the `--record` runs had written runs/signoff.csv first.
-- The survivors target failed in that run on a relative build folder; it
-  passed on the same build with the fix of commit 5b1a514.
+- Release 1.2 is not signed off. The ECO'd top's sign-off ends OPEN on
+  the ECO's own goal for nets rerouted: 2,708 against 1,500. About 1,710
+  of them are released nets whose pins did not change and whose wires the
+  detailed router moved to make room for the ECO's nets; half of them span
+  more than 3.3 mm (bounding box half-perimeter, counted from the DEF
+  files). Holding every released wire as fixed shapes (attempt 6 of the
+  [ECO record](runs/block_gap_eco.rst)) brought the count to about 1,100
+  but left setup 0.8 to 1.3 ns short, and putting released wires back
+  after routing kept only 434 of them; neither was committed. The ECO's
+  incremental global route also ends 88 tracks over capacity in the same
+  place (own check, listed); detailed routing ends clean. Both stand in
+  signoff/pending. No release run was made, since a release run allows no
+  open item.
+- The ECO's late-path buffers are chosen from the flow's extraction, which
+  read one SRAM input path 0.076 ns better than sign-off did before they
+  were added; sign-off now reads +0.040 ns there, with no further margin.
 - Mutant survivors: none of the nine survivors of the released RTL
   (partition 6, 22, 25, 29, 102, 106; top 18, 27, 104) can be killed at the
   ports, so the scores stay at 86.7% and 80.0% with the own bench
@@ -230,20 +233,21 @@ KLayout.
 ## Release 1.2
 
 Release 1.2 is to be the ECO'd top with the released partition. Its
-candidate is commit 71e80b3, whose whole sign-off (`make signoff` from a
-clean checkout) signed off the partition and the released top but ended
-SIGNOFF FAIL for the ECO'd top, as listed under Open items. Release 1.2 is
-therefore **not made and not signed off**, and no release run was made.
-Until it is, the signed-off hand-off is release 1.1; the ECO's views,
-including IDCODE 0x27AE1001 and BLOCK_GAP, are built by `make block-gap`
-and collected in `build/release_1_2/handoff/` by `make verify-block-gap`.
+candidate is commit 3dd4a1c, whose whole sign-off (`make signoff` from a
+clean checkout) signed off the partition and the released top and ended
+SIGNOFF OPEN for the ECO'd top on its own goal for nets rerouted, as listed
+under Open items. Release 1.2 is therefore **not made and not signed off**,
+and no release run was made. Until it is, the signed-off hand-off is
+release 1.1; the ECO's views, including IDCODE 0x27AE1001 and BLOCK_GAP,
+are built by `make block-gap` and collected in `build/release_1_2/handoff/`
+by `make signoff` and `make verify-block-gap`.
 
 | item | value |
 |---|---|
-| candidate commit | 71e80b3 |
-| whole sign-off | `rxlink` SIGNOFF PASS (29), `tormentil` SIGNOFF PASS (30), `tormentil_block_gap` SIGNOFF FAIL (28 passed; clocks failed; slack, goals open) ([record](runs/signoff_block_gap.rst)) |
+| candidate commit | 3dd4a1c |
+| whole sign-off | `rxlink` SIGNOFF PASS (28), `tormentil` SIGNOFF PASS (29), `tormentil_block_gap` SIGNOFF OPEN (29 passed; goals open) ([record](runs/signoff_block_gap_2.rst)); the earlier run of commit 71e80b3 ended FAIL ([record](runs/signoff_block_gap.rst)) |
 | release run | not made |
-| hand-off `MANIFEST` | names 71e80b3-dirty |
+| hand-off `MANIFEST` | names commit 3dd4a1c without local changes |
 
 ## Release 1.1
 
