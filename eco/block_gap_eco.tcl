@@ -1,11 +1,21 @@
-# Block interval ECO: timing repair and finish
+# Block interval ECO: the repaired layout routed again around the released wires
+#
+# The repair stage's detailed router moved the wires of about 1,700
+# released nets whose connections did not change, to make room for the
+# ECO's own nets. This stage keeps the repair stage's cells and places,
+# puts back the released wiring of every net whose connections are the
+# released ones, takes up the wiring of every net whose connections
+# changed, and routes those alone in a scratch session in which every other
+# wire is a fixed shape (eco/block_gap_hold_procs.tcl). A released net
+# whose wires lie over a new cell's pins is routed again with them.
 
 source flow/setup.tcl
 source flow/settings/cts.tcl
 source flow/settings/route.tcl
 source flow/reroute.tcl
 source eco/block_gap_procs.tcl
-load_stage route
+source eco/block_gap_hold_procs.tcl
+load_stage repair
 source $::env(LAYOUT_HOOK)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
@@ -28,196 +38,257 @@ proc report_slack {stage} {
   report_tns -min -digits 3
 }
 
-# Ports that switch and have no buffer beside them
-# Setup repair may take a port's buffer out, and sign-off wants one at
-# every port that switches.
-proc bare_ports {} {
-  global diode_cell held_ports
-  set clock_ports {}
-  foreach clock [all_clocks] {
-    foreach source [get_property $clock sources] {
-      lappend clock_ports [get_full_name $source]
-    }
-  }
-  set bare {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in [concat $clock_ports $held_ports]} {
-      continue
-    }
-    foreach pin [$net getITerms] {
-      set master [[[$pin getInst] getMaster] getName]
-      if {$master eq $diode_cell || [string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
-        continue
-      }
-      if {([$bterm getIoType] eq "INPUT" && [$pin isInputSignal]) || ([$bterm getIoType] eq "OUTPUT" && [$pin isOutputSignal])} {
-        lappend bare [$bterm getName]
-        break
-      }
-    }
-  }
-  return [lsort $bare]
-}
-
-# Route the changed nets, then check the routes as the finishing stage does
-proc route_and_check {before} {
-  global build route_iterations
-  set rerouted [route_changed_nets $before]
-  detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
+# Check the routes as the finishing stage does
+proc check_routes {what} {
+  global build
   drt::check_drc -output_file $build/eco_drc.rpt
   set markers [[[ord::get_db_block] findMarkerCategory DRC] getMarkerCount]
   set antennas [check_antennas -report_file $build/eco_antenna.rpt]
-  puts "eco: $rerouted nets routed again, $markers routing rule violations, $antennas antenna violations"
-  save_stage eco
+  puts "eco: $what, $markers routing rule violations, $antennas antenna violations"
   if {$markers > 0 || $antennas > 0} {
     error "eco: $markers routing rule violations in $build/eco_drc.rpt, $antennas antenna violations in $build/eco_antenna.rpt"
   }
 }
 
-# Time on the extracted wires
-extract_corners $build/eco_start.spef [dict create slow $build/eco_start_slow.spef fast $build/eco_start_fast.spef]
-report_slack "before repair"
-
-# Repair with the fill taken out of the rows, as the released ECO stage does
-# The cells of the released layout are kept as they are, so that none of
-# them moves: repair sizes only the new cells and adds buffers, and moves
-# no cell, since hold repair otherwise shifts neighbours to make room.
-# Released nets are kept too: opened to buffers, they took a path of the
-# transform engine, slowed by the rerouting around the new cells, from
-# -0.07 to -0.71 ns.
-set before [note_cells]
-set bare_before [bare_ports]
-remove_fillers
-set kept [keep_all_but [new_cells route_cells]]
-global_route -start_incremental
-repair_design -slew_margin $eco_slew_margin -cap_margin $cap_margin
-repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves
-set_dont_use {sg13g2_dlygate*}
-repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
-repair_design -slew_margin $eco_slew_margin -cap_margin $cap_margin
-release_cells $kept
-if {[bare_ports] ne $bare_before} {
-  error "eco: repair left ports without their buffer: [bare_ports]"
+# Read a list of names, one a line
+proc read_names {path} {
+  set file [open $path]
+  set names [lmap name [split [string trim [read $file]] \n] {expr {$name eq "" ? [continue] : $name}}]
+  close $file
+  return $names
 }
 
-# Place the added and resized cells alone
-set changed [changed_cells $before]
-set resized [llength [lmap inst $changed {expr {[dict exists $before [$inst getName]] ? 1 : [continue]}}]]
-puts "eco: repair added [expr {[llength $changed] - $resized}] cells and resized $resized"
-place_only $changed
-route_and_check $before
+# The released wiring back, and the changed nets open
+# scripts/eco_restore.py compares the layout's nets with the released
+# layout's: a net with the released connections gets its released wiring
+# again, and a net whose connections changed, or that is new, has its
+# wiring taken up.
+set now $build/eco_now.def
+write_def $now
+puts [exec python3 scripts/eco_restore.py --start $::env(RELEASED_DIR)/eco.def --def $now \
+  --nets $build/eco_restore_nets.txt --released $build/eco_restore_released.txt \
+  --changed $build/eco_changed.txt 2>@1]
+set restored [read_names $build/eco_restore_nets.txt]
+take_up_wires $restored
+puts "eco: [encode_wiring $build/eco_restore_released.txt {}] nets given their released wiring"
+set open 0
+foreach name [read_names $build/eco_changed.txt] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "eco: $build/eco_changed.txt names $name, which the layout does not hold"
+  }
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr open
+}
+puts "eco: $open nets with changed connections taken up"
 
-# Time the result
+# Route them around the held wires
+set ::hold_start $::env(RELEASED_DIR)/eco.def
+set held_tags eco
+set count [route_held_clean eco]
+check_routes "$count nets routed around the held wires"
+
 extract_corners $build/eco.spef [dict create slow $build/eco_slow.spef fast $build/eco_fast.spef]
+report_slack "held wiring"
 
-# Buffer the drivers that the routed wires bring near their limits
-# The wires are read once more at the slow corner with eco_limit_margin
-# more capacitance, as in the released ECO stage, and every driver that
-# this puts over a load or slew limit gets a strong buffer beside it.
-set factor [expr {[dict get $extraction_c_factor slow] * (1.0 + $eco_limit_margin)}]
-set file [open $build/eco.spef]
-set text [read $file]
-close $file
-set file [open $build/eco_margin_slow.spef w]
-puts -nonewline $file [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $factor PF"]
-close $file
-read_spef -corner slow $build/eco_margin_slow.spef
-report_check_types -max_capacitance -max_slew -violators > $build/eco_margin.rpt
-read_spef -corner slow $build/eco_slow.spef
-set file [open $build/eco_margin.rpt]
-set mend {}
-while {[gets $file line] >= 0} {
-  if {![regexp {^(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
-    continue
+# Nets whose pins are over a load or slew limit at the slow corner with
+# eco_limit_margin more capacitance, as the repair stage reads them
+proc limit_nets {} {
+  global build extraction_c_factor eco_limit_margin
+  set factor [expr {[dict get $extraction_c_factor slow] * (1.0 + $eco_limit_margin)}]
+  set file [open $build/eco.spef]
+  set text [read $file]
+  close $file
+  if {![regexp -line {^\*C_UNIT 1 PF$} $text]} {
+    error "eco: $build/eco.spef states no C_UNIT of 1 PF"
   }
-  if {[catch {get_nets -of_objects [get_pins $name]} sta_net] || [llength $sta_net] != 1} {
-    puts "eco: $name is near its limit, but is no pin of a net"
-    continue
-  }
-  set net [$block findNet [get_full_name $sta_net]]
-  set driver NULL
-  foreach pin [$net getITerms] {
-    if {[$pin isOutputSignal]} {
-      set driver [$pin getInst]
-    }
-  }
-  if {$driver eq "NULL" || [[$driver getMaster] isBlock] || [dict exists $mend $net]} {
-    continue
-  }
-  if {[$driver isDoNotTouch] || [$net isDoNotTouch]} {
-    puts "eco: [$net getName] is near its limit but kept as it is"
-    continue
-  }
-  dict set mend $net $driver
-}
-close $file
-if {[dict size $mend]} {
-  set before [note_cells]
-  remove_fillers
-  global_route -start_incremental
-  set dbu [$block getDbUnitsPerMicron]
-  dict for {net driver} $mend {
-    lassign [$driver getLocation] x y
-    insert_buffer -buffer_cell $mend_buffer_cell -net [get_nets [$net getName]] -buffer_name limit_buffer \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-  }
-  place_only [changed_cells $before]
-  puts "eco: [dict size $mend] drivers near their load or slew limits buffered"
-  route_and_check $before
-  extract_corners $build/eco.spef [dict create slow $build/eco_slow.spef fast $build/eco_fast.spef]
-} else {
-  puts "eco: no driver near its load or slew limits"
-}
-
-# Buffer the released nets of the paths that the routed ECO made late
-# The ECO's new wires, and the neighbours that the router moved to make
-# room for them, run beside released nets and add coupling: on the
-# released transform engine and SRAM input paths, long nets of weak
-# released drivers gained 10 to 20 fF and the paths lost up to 0.47 ns.
-# Released cells may not be sized or moved, so repair may only buffer the
-# nets of the paths that end under late_margin at the slow corner: every
-# cell stays marked and locked, and only those nets are opened. The
-# buffers are placed alone and the opened nets routed again.
-set late_margin 0.10
-set late_nets {}
-foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 200 -endpoint_path_count 1 -slack_max $late_margin] {
-  foreach point [get_property $path points] {
-    set pin [get_property $point pin]
-    if {[get_property $pin direction] ne "output"} {
+  set file [open $build/eco_margin_slow.spef w]
+  puts -nonewline $file [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $factor PF"]
+  close $file
+  read_spef -corner slow $build/eco_margin_slow.spef
+  report_check_types -max_capacitance -max_slew -violators > $build/eco_margin.rpt
+  read_spef -corner slow $build/eco_slow.spef
+  set nets {}
+  set file [open $build/eco_margin.rpt]
+  while {[gets $file line] >= 0} {
+    if {![regexp {^(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
       continue
     }
-    set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-      dict set late_nets $net 1
+    if {[catch {get_nets -of_objects [get_pins $name]} sta_net] || [llength $sta_net] != 1} {
+      error "eco: $name is near its limit, but is no pin of a net"
+    }
+    dict set nets [get_full_name $sta_net] 1
+  }
+  close $file
+  return [dict keys $nets]
+}
+
+# Late nets routed far around the held wires get the repair stage's wiring
+# Where held wires crowd a pin, the scratch session can route a net a long
+# way round: a two-pin net of the interval counter came out 1,364 um long
+# against 146 um in the repair stage, with a 3.9 ns edge. Each net of the
+# list that this stage routed longer than detour_factor times its length
+# in the repair stage, plus detour_slack, takes the repair stage's wiring
+# again (scripts/eco_detours.py); the routing rules are checked, every
+# other regular net that a fault names has its wiring taken up and is
+# routed around the held wires, and a net given the repair stage's wiring
+# whose wiring meets a fault with no other regular net is routed around
+# them again, up to four times. Giving every net routed far round its
+# repair stage's wiring named 321 released nets in faults, whose new
+# routes lost 0.7 ns, so only the nets of late paths and those near a
+# limit take it. Returns the number of nets given that wiring.
+proc restore_detours {list tag} {
+  global build block held_tags
+  set detour_factor 1.5
+  set detour_slack 20
+  write_def $build/${tag}_now.def
+  puts [exec python3 scripts/eco_detours.py --def $build/${tag}_now.def --reference $build/repair.def \
+    --nets $list --factor $detour_factor --slack $detour_slack \
+    --out $build/${tag}.txt --wiring $build/${tag}_wiring.txt 2>@1]
+  set detours {}
+  foreach line [read_names $build/${tag}.txt] {
+    dict set detours [lindex $line 0] 1
+  }
+  set ::restored_nets [dict keys $detours]
+  if {![dict size $detours]} {
+    return 0
+  }
+  take_up_wires [dict keys $detours]
+  puts "eco: [encode_wiring $build/${tag}_wiring.txt {}] nets given the repair stage's wiring"
+  for {set round 1} {1} {incr round} {
+    drt::check_drc -output_file $build/${tag}_drc_$round.rpt
+    set named {}
+    foreach sources [fault_sources $build/${tag}_drc_$round.rpt] {
+      set others {}
+      foreach name $sources {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![dict exists $detours $name]} {
+          lappend others $name
+        }
+      }
+      if {![llength $others]} {
+        set others [lmap name $sources {expr {[dict exists $detours $name] ? $name : [continue]}}]
+      }
+      foreach name $others {
+        dict set named $name 1
+      }
+    }
+    puts "eco: $tag, round $round, [dict size $named] nets named by a fault"
+    if {![dict size $named]} {
+      break
+    }
+    if {$round > 4} {
+      error "eco: faults still name [dict size $named] nets after the repair stage's wiring, see $build/${tag}_drc_$round.rpt"
+    }
+    take_up_wires [dict keys $named]
+    lappend held_tags ${tag}_$round
+    route_held_clean ${tag}_$round
+  }
+  return [dict size $detours]
+}
+
+# Keep the routed nets away from the late paths' wires
+# The wires that the scratch session routes can run beside a released wire
+# for hundreds of microns: a released read data net of the top's transform
+# SRAM gained 33 fF of coupling that way, and its paths lost 0.3 ns. No
+# cell or released wire may change for it, so each round takes the nets
+# of the paths that end under late_margin at the slow corner, finds the
+# nets routed in this stage whose coupling to one of them, or to a net
+# near a load or slew limit (limit_nets), is at least
+# late_coupling (scripts/eco_coupling.py, on the slow corner's
+# extraction), takes up their wiring, and routes them again with the late
+# nets' held wires, and those of every earlier round, drawn one track
+# wider on each side, up to five rounds. Only nets that this
+# stage routed are routed again, so no further released wire moves.
+set late_margin 0.10
+set late_coupling 3.0
+set shielded {}
+for {set round 1} {$round <= 5} {incr round} {
+  set late_nets {}
+  foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 200 -endpoint_path_count 1 -slack_max $late_margin] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set late_nets [$net getName] 1
+      }
     }
   }
-}
-puts "eco: [dict size $late_nets] nets on the paths under $late_margin ns at the slow corner"
-if {[dict size $late_nets]} {
-  set before [note_cells]
-  remove_fillers
-  set kept [keep_all_but {}]
-  foreach net [dict keys $late_nets] {
-    $net setDoNotTouch 0
+  set near [limit_nets]
+  puts "eco: shield round $round, [dict size $late_nets] nets on the paths under $late_margin ns at the slow corner, [llength $near] near a load or slew limit"
+  foreach name $near {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco: no net $name in the layout"
+    }
+    dict set late_nets [$net getName] 1
   }
-  global_route -start_incremental
-  repair_timing -setup -setup_margin $eco_setup_margin -sequence buffer
-  release_cells $kept
-  set added [changed_cells $before]
-  puts "eco: [llength $added] buffers added on the late paths' nets"
-  if {[llength $added]} {
-    place_only $added
-    route_and_check $before
-    extract_corners $build/eco.spef [dict create slow $build/eco_slow.spef fast $build/eco_fast.spef]
-  } else {
-    global_route -end_incremental
-    filler_placement $fill_cells
-    global_connect
+  if {![dict size $late_nets]} {
+    break
   }
+  set file [open $build/eco_late_nets.txt w]
+  puts -nonewline $file [join [concat [dict keys $late_nets] {{}}] \n]
+  close $file
+  # Nets once late stay shielded, so that a net routed again does not
+  # settle beside a late net of an earlier round
+  foreach name [dict keys $late_nets] {
+    dict set shielded $name 1
+  }
+  set file [open $build/eco_shielded.txt w]
+  puts -nonewline $file [join [concat [dict keys $shielded] {{}}] \n]
+  close $file
+  set routed {}
+  foreach tag $held_tags {
+    foreach name [read_names $build/${tag}_hold_open.txt] {
+      dict set routed $name 1
+    }
+  }
+  set file [open $build/eco_routed.txt w]
+  puts -nonewline $file [join [concat [dict keys $routed] {{}}] \n]
+  close $file
+  set late_routed [lmap name [dict keys $late_nets] {expr {[dict exists $routed $name] ? $name : [continue]}}]
+  set file [open $build/eco_late_routed.txt w]
+  puts -nonewline $file [join [concat $late_routed {{}}] \n]
+  close $file
+  set restored [restore_detours $build/eco_late_routed.txt eco_detours$round]
+  puts [exec python3 scripts/eco_coupling.py --spef $build/eco_slow.spef --victims $build/eco_late_nets.txt \
+    --candidates $build/eco_routed.txt --min $late_coupling --out $build/eco_aggressors.txt 2>@1]
+  set aggressors [lmap line [read_names $build/eco_aggressors.txt] {
+    expr {[lindex $line 0] in $::restored_nets ? [continue] : [lindex $line 0]}
+  }]
+  if {![llength $aggressors] && !$restored} {
+    break
+  }
+  if {[llength $aggressors]} {
+    take_up_wires $aggressors
+    set ::hold_shield $build/eco_shielded.txt
+    lappend held_tags eco_shield$round
+    route_held_clean eco_shield$round
+    unset ::hold_shield
+  }
+  check_routes "shield round $round, $restored nets given the repair stage's wiring, [llength $aggressors] nets routed again"
+  extract_corners $build/eco.spef [dict create slow $build/eco_slow.spef fast $build/eco_fast.spef]
+  report_slack "shield round $round"
 }
+save_stage eco
 
 # Results at both corners, functional mode
 set ::SIGNOFF_MODE func
 read_sdc $::env(SDC)
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-report_slack "after repair"
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/eco_limits.rpt
+set file [open $build/eco_limits.rpt]
+set text [read $file]
+close $file
+puts $text
+report_slack "routed around the held wires"
+if {[regexp {VIOLATED} $text]} {
+  error "eco: pins over a load, slew or fanout limit, listed in $build/eco_limits.rpt"
+}

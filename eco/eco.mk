@@ -44,7 +44,7 @@ $(BLOCK_GAP)/synth.v: $(BLOCK_GAP)/synth.key
 # database) and writes $(BLOCK_GAP)/<stage>.odb and .def. The last one is
 # named eco, as at the released top, whose views, GDS and checks read
 # eco.odb and eco.def.
-BLOCK_GAP_STAGES := cone place scan route eco
+BLOCK_GAP_STAGES := cone place scan route repair eco
 BLOCK_GAP_COMMON := $(FLOW_COMMON) eco/block_gap_procs.tcl constraints/tormentil.sdc $(PARTITION_VIEWS_tormentil)
 BLOCK_GAP_ENV = LEVEL=tormentil NETLIST=$(BLOCK_GAP)/synth.v SDC=constraints/tormentil.sdc BUILD_DIR=$(BLOCK_GAP) \
   RELEASED_DIR=$(BUILD)/tormentil RXLINK_LEF=$(word 1,$(PARTITION_VIEWS_tormentil)) RXLINK_LIB=$(word 2,$(PARTITION_VIEWS_tormentil))
@@ -55,7 +55,9 @@ BLOCK_GAP_INPUTS_scan := $(BLOCK_GAP)/place.odb $(BUILD)/tormentil/scan_chains.t
 # The released top's placement stage writes its chain list
 $(BUILD)/tormentil/scan_chains.txt: $(BUILD)/tormentil/place.odb ;
 BLOCK_GAP_INPUTS_route := $(BLOCK_GAP)/scan.odb
-BLOCK_GAP_INPUTS_eco := $(BLOCK_GAP)/route.odb
+BLOCK_GAP_INPUTS_repair := $(BLOCK_GAP)/route.odb
+BLOCK_GAP_INPUTS_eco := $(BLOCK_GAP)/repair.odb $(BUILD)/tormentil/eco.def eco/block_gap_hold_procs.tcl eco/block_gap_hold.tcl \
+  scripts/eco_restore.py scripts/eco_hold.py scripts/eco_coupling.py scripts/eco_detours.py tools/layout_run.sh
 
 define block_gap_stage
 $(BLOCK_GAP)/$(1).key: eco/block_gap_$(1).tcl $(BLOCK_GAP_COMMON) $(BLOCK_GAP_INPUTS_$(1)) FORCE
