@@ -544,6 +544,16 @@ sign-off run give sign-off's own setup and hold over every mode and corner.
      - 88
      - 0
      - 4,625 x 2,718
+   * - `Block interval ECO, attempt 8 <block_gap_eco.rst>`_
+     - cd8a112
+     - tormentil ECO, 1
+     - eco stage; as 7, then routed again around the released wires
+     - +0.096
+     - 0
+     - +0.137
+     - 88
+     - 0
+     - 4,625 x 2,718
    * - `Second whole sign-off with the ECO <signoff_block_gap_2.rst>`_
      - 3dd4a1c
      - rxlink, 1
@@ -572,5 +582,55 @@ sign-off run give sign-off's own setup and hold over every mode and corner.
      - 0
      - +0.162
      - 88
+     - 0
+     - 4,625 x 2,718
+   * - `Third whole sign-off with the ECO <signoff_block_gap_3.rst>`_
+     - 156ae9e
+     - rxlink, 1
+     - SIGNOFF PASS
+     - +0.353
+     - 0
+     - +0.163
+     - 82 and 100 (accepted)
+     - 0
+     - 1,100 x 2,136
+   * - `Third whole sign-off with the ECO <signoff_block_gap_3.rst>`_
+     - 156ae9e
+     - tormentil, 1
+     - SIGNOFF PASS
+     - +0.107
+     - 0
+     - +0.162
+     - 0
+     - 0
+     - 4,625 x 2,718
+   * - `Third whole sign-off with the ECO <signoff_block_gap_3.rst>`_
+     - 156ae9e
+     - tormentil ECO, 1
+     - SIGNOFF PASS
+     - +0.089
+     - 0
+     - +0.158
+     - 88
+     - 0
+     - 4,625 x 2,718
+   * - `Release 1.2 <release_1_2.rst>`_
+     - 156ae9e
+     - rxlink, 1
+     - release run, SIGNOFF PASS (mutants 86.7%, own bench)
+     - +0.353
+     - 0
+     - +0.163
+     - 
+     - 0
+     - 1,100 x 2,136
+   * - `Release 1.2 <release_1_2.rst>`_
+     - 156ae9e
+     - tormentil ECO, 1
+     - release run, SIGNOFF PASS
+     - +0.089
+     - 0
+     - +0.158
+     - 
      - 0
      - 4,625 x 2,718

@@ -12,7 +12,7 @@ partition keeps its released layout and views.
    :width: 480
    :alt: routed top level with the block interval ECO
 
-The ECO layout of the whole sign-off of commit 3dd4a1c. The new cells lie in
+The ECO layout of the whole sign-off of commit 156ae9e. The new cells lie in
 the band's west end, between the register file and the free rows between
 the SRAM halos east of ``u_tmem0`` and ``u_tmem1``.
 
@@ -74,11 +74,22 @@ scan    inserts each new flop between two ``clk`` flops of a chain near it,
         so that no lockup latch is added
 route   routes the nets of new and changed cells incrementally, repairs the
         new logic on the global routes, fills and routes in detail
-eco     the released ECO stage's extraction, margins and repairs, with every
+repair  the released ECO stage's extraction, margins and repairs, with every
         released cell and net kept as it is, then the limit buffers; then
         buffers on the released nets of the paths that end under 0.10 ns
         at the slow corner (every cell kept and locked, only those nets
         open to repair), fill and the routing and antenna checks
+eco     keeps the repair stage's cells and places; gives every net with its
+        released connections its released wiring back, takes up every net
+        whose connections changed, and routes those in a scratch session in
+        which every other wire is a fixed shape (held wires of clock nets
+        drawn wide enough to keep their non-default spacing); then up to
+        five rounds on the nets of the paths under 0.10 ns and the nets
+        near a load or slew limit: such a net that was routed far round
+        takes the repair stage's wiring, and the nets routed in this stage
+        that couple 3 fF or more to one are routed again with the late
+        nets' wires drawn one track wider on each side; routing and antenna
+        checks, and no load, slew or fanout limit missed
 ======  ======================================================================
 
 Attempts
@@ -110,11 +121,16 @@ commit 539d59c (the same released layout), all at THREADS = 4.
     and spliced back (trial, not committed)
 7   as 5, with the released nets of the paths under        +0.034     2,708
     0.10 ns open to buffers after the routed repair
+8   as 7, then the eco stage: released wiring back, the    +0.096     1,460
+    changed nets routed around the held wires, late
+    nets shielded and detours given the repair stage's
+    wiring
 ==  =====================================================  =========  =========
 
 The nets rerouted are the ``frozen`` check's figure, from sign-off runs
-with ``--only frozen,goals,slack,clocks`` on attempts 5 and 7 and from the
-whole sign-off on attempt 3; attempt 6's is counted from its DEF against
+with ``--only frozen,goals,slack,clocks`` on attempts 5 and 7, with
+``--only frozen,slack,clocks`` on attempt 8, and from the whole sign-off on
+attempt 3; attempt 6's is counted from its DEF against
 the released one (304 released nets with unchanged pins rerouted, 207 with
 changed pins, 497 new) and was not run through sign-off.
 
@@ -167,10 +183,93 @@ after six rounds 434 nets kept their released wires and violations still
 named 9 more. That would leave about 2,270 nets rerouted, still over the
 goal, and it was not committed.
 
-Attempt 7 is the committed flow. After the routed repair, the paths that
-end under 0.10 ns at the slow corner name 174 nets; with every cell kept
-and locked, repair buffers those nets alone (45 buffers, at a setup margin
-of 0.15 ns) and the buffered nets are routed again.
+In attempt 7, after the routed repair, the paths that end under 0.10 ns
+at the slow corner name 174 nets; with every cell kept and locked, repair
+buffers those nets alone (45 buffers, at a setup margin of 0.15 ns) and
+the buffered nets are routed again. It met setup but rerouted 2,708 nets.
+
+Attempt 8 is the committed flow: attempt 7's stage, now named ``repair``,
+then a new ``eco`` stage that keeps its cells and routes its nets again
+around the released wires (``eco/block_gap_eco.tcl``). Unlike attempt 6,
+the repair's buffers are already in place, so no repair runs on held
+wires. Step by step, as the stage's log reads in the whole sign-off of
+commit 156ae9e (THREADS = 4, flow timing at the slow corner); the variants
+named below were development runs of the stage before it was committed,
+whose flows are not kept:
+
+- 1,710 nets with their released connections get their released wiring
+  back; 920 nets whose connections changed are taken up; 332 released
+  nets whose Metal1 or Metal2 wires lie within 0.15 um of a new cell's pin
+  are taken up too, and 1,252 nets are routed in the scratch session
+  (second try; the first found one pin walled in). Setup read -0.156 ns.
+- The loss was on released transform engine paths whose wires had not
+  changed: their extracted loads rose, the SRAM read data net
+  ``u_tmem1.rd_data[2]`` from 241 to 277 fF, and the top's clock trunk
+  ``clknet_2_0__f_clk`` from 180 to 296 fF (slow corner), which delayed
+  the launch clock by 0.33 ns. The held wires are special wires, which
+  carry no non-default rule, so the scratch router had put new nets at
+  the default spacing beside the clock nets' double-spaced wires. Drawn
+  wide enough to keep that spacing, the held clock wires left setup at
+  -0.032 ns.
+- The nets of the late paths (and of pins near a load or slew limit, read
+  with 10% more capacitance as the repair stage reads them) are then
+  shielded: the nets routed in this stage that couple 3 fF or more to one
+  of them (``scripts/eco_coupling.py`` on the slow corner's SPEF) are
+  routed again with the shielded nets' held wires one track wider on each
+  side. A run that shielded only the late paths' nets reached +0.118 ns
+  after two rounds, but ended with an edge of 0.64 ns against 0.60 ns at
+  an SRAM data input (``u_tmem1.u_macro/B_DIN[24]``), whose released net
+  had gained coupling. With the nets near a limit shielded too, a new
+  counter net (``eco_block_gap_n202``), routed 1,364 um round against
+  146 um in the repair stage, read a 3.9 ns edge against its 2.51 ns
+  limit at the end, and the stage's closing check of load, slew and
+  fanout limits stopped it with an error, as it must on such a layout.
+- Such a net, when it is late or near a limit and routed more than 1.5
+  times its repair stage length plus 20 um, takes the repair stage's
+  wiring, and the nets that its wiring then meets in a routing fault are
+  routed around the held wires (2 nets, 28 named in faults). Giving all 25
+  nets routed that far round their repair stage's wiring instead named
+  321 nets in faults, and setup fell to -0.668 ns; it was not kept.
+- With the shielded nets kept from round to round, five rounds ended at
+  +0.096 ns (rounds: +0.005, +0.040, +0.095, +0.066, +0.095 ns), hold
+  +0.137 ns at the fast corner, and no load, slew or fanout limit missed.
+
+Figures of attempt 8
+====================
+
+From the ECO build of the whole sign-off of commit 156ae9e (``make
+signoff`` from a clean checkout, THREADS = 4; the stage's flow is that of
+commit cd8a112). Step figures are read from that run's log; the frozen
+and timing figures at sign-off are that run's (see "Third whole sign-off
+with the block interval ECO"). A development build of the same flow gave
+the same step figures before it was committed.
+
+========================================  ==========================================
+figure                                    value
+========================================  ==========================================
+nets given their released wiring back     1,710
+nets whose connections changed            920, taken up and routed around the held
+                                          wires
+released nets taken up beside new pins    332 (first routing), 35 and 183 more
+                                          where later tries freed walled-in pins or
+                                          the wires round a fault
+nets given the repair stage's wiring      2 (round 1; 28 nets named in faults then
+                                          routed again)
+nets routed again beside shielded nets    38, 19, 11, 14 and 32 in rounds 1 to 5
+``cells_added`` / goal                    696 / at most 800
+``cells_removed``                         99
+``cells_resized``, ``cells_moved``        0, 0 (goal 0)
+``nets_rerouted`` / goal                  1,460 / at most 1,500
+router violations, antenna violations     0, 0
+setup / hold in the flow                  +0.096 ns (slow) / +0.137 ns (fast)
+setup / hold at sign-off                  +0.089 / +0.158 ns
+========================================  ==========================================
+
+A variant with three rounds and the shielded nets of the current round
+alone read 1,364 nets rerouted and +0.039 ns at sign-off (+0.010 ns in the
+flow); keeping the shielded nets of every round raised setup and added the
+nets that the fourth round's freed wires brought (183). The global route
+overflow of the route stage is unchanged (88 tracks).
 
 Figures of attempt 7
 ====================

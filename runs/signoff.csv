@@ -42,11 +42,11 @@ tormentil_block_gap,core_area_um2,1.18078e+07
 tormentil_block_gap,die_area_um2,1.25707e+07
 tormentil_block_gap,excepted_endpoints,1692
 tormentil_block_gap,exceptions,16
-tormentil_block_gap,hold_slack_ns,0.162123
+tormentil_block_gap,hold_slack_ns,0.157678
 tormentil_block_gap,max_delays_ns,8
 tormentil_block_gap,period_ns,8
-tormentil_block_gap,power_mw,329.684
-tormentil_block_gap,setup_slack_ns,0.040212
+tormentil_block_gap,power_mw,329.707
+tormentil_block_gap,setup_slack_ns,0.089179
 tormentil_block_gap,synth_cells,37535
 tormentil_block_gap,timed_endpoints,60424
-tormentil_block_gap,wire_length_um,3.78519e+06
+tormentil_block_gap,wire_length_um,3.79482e+06
