@@ -22,9 +22,10 @@ views, and each names the commit of the ``make views`` run that made them.
 ``make verify-block-gap`` fails when a committed table differs from the
 layout. In this revision they come from the ECO layout of release 1.2 (the
 block interval ECO on the released top, RTL frozen at commit 41471f4 with
-the patches in ``eco/block_gap/``), as the whole sign-off of commit 3dd4a1c
-built and checked it. Release 1.2 is not signed off (see Open items); the
-figures of release 1.1 are in the records of commit 42b63fd.
+the patches in ``eco/block_gap/``), as the whole sign-off of commit 156ae9e
+built and checked it. Release 1.2 is signed off at that commit (see Open
+items and the README's release section); the figures of release 1.1 are in
+the records of commit 42b63fd.
 
 Hand-off views
 ==============
@@ -372,17 +373,18 @@ Open items
 
 The whole sign-off of commit 42b63fd ended SIGNOFF PASS for ``rxlink`` and
 for ``tormentil``, and release 1.1 passed its release run, so release 1.1 is
-signed off at the release bars. The whole sign-off of commit 3dd4a1c
-passed both levels again and ended SIGNOFF OPEN for the ECO'd top of
-release 1.2, on the ECO's own goal for nets rerouted, so release 1.2 is not
-signed off. These items stay open, with their figures:
+signed off at the release bars. The whole sign-off of commit 156ae9e
+ended SIGNOFF PASS for ``rxlink``, for ``tormentil`` and for the ECO'd top
+of release 1.2, with every own check passing, and release 1.2 passed its
+release run (``signoff run --release`` on the partition and on the ECO
+configuration, both SIGNOFF PASS). These items stay open, with their figures:
 
 =====================================  ==========================================  ==================================
 item                                   figure                                      run
 =====================================  ==========================================  ==================================
-release 1.2 nets rerouted              2,708 nets rerouted against the ECO's own   whole sign-off of commit 3dd4a1c
-                                       goal of 1,500; global route 88 tracks over
-                                       capacity at the ECO's route stage
+release 1.2 routing                    global route 88 tracks over capacity at     whole sign-off of commit 156ae9e
+                                       the ECO's route stage; nets rerouted 1,460
+                                       against the ECO's own goal of 1,500
 mutant survivors                       the design's own bench kills 26 of the      release run of commit 42b63fd
                                        partition's 30 mutants (86.7%, bar 85%)
                                        and 16 of its 20 control mutants (80.0%,

@@ -19,42 +19,43 @@ of logic and SRAMs along the north edge.
 ## Status
 
 **Release 1.1 (commit 42b63fd) is signed off at both levels. Release 1.2,
-the block interval ECO on the released top, passes every sign-off check
-but the goals check, open on its own goal for nets rerouted, so it ends SIGNOFF OPEN and is
-not released.**
+the block interval ECO on the released top with the released partition,
+is signed off at commit 156ae9e: its whole sign-off passed every level and
+every own check, and its release run passed the release bars (see
+Release 1.2).**
 
-The whole sign-off of commit 3dd4a1c, made from a clean checkout with
+The whole sign-off of commit 156ae9e, made from a clean checkout with
 `make signoff SIGNOFF_FLAGS=--record` (THREADS = 4, 182 minutes), ended
-([record](runs/signoff_block_gap_2.rst)):
+([record](runs/signoff_block_gap_3.rst)):
 
-- SIGNOFF PASS for `rxlink` (28 checks) and for the released `tormentil`
-  (29 checks), with every own check on them passing (scan shift,
+- SIGNOFF PASS for `rxlink` (29 checks) and for the released `tormentil`
+  (30 checks), with every own check on them passing (scan shift,
   four-state control outputs, netlist memory BIST, flat timing, the views
-  against their layouts, flow-to-sign-off correlation). The clone lay
-  outside the checkout, where the specification's lock is not found, so
-  `lock` read N/A in that run; run on its own in the checkout at the same
-  commit, it passed at every level.
-- **SIGNOFF OPEN for the ECO'd top (`tormentil_block_gap`)**: 29 checks
-  pass, among them DRC, LVS, equivalence, frozen (no released cell moved
-  or resized), slack (+0.040 ns setup, +0.162 ns hold), clocks, bench
-  (17 items with the `block_gap` run), coverage and mutants; the goals
-  check is open on the ECO's own goal for nets rerouted (2,708 against
-  1,500), listed in signoff/pending. On release 1.2 scan shift, four-state
-  outputs, netlist memory BIST (IDCODE 0x27AE1001), flat timing
-  (+0.034 ns) and the views check pass.
+  against their layouts, flow-to-sign-off correlation).
+- SIGNOFF PASS for the ECO'd top (`tormentil_block_gap`, 31 checks),
+  among them DRC, LVS, equivalence, frozen (no released cell moved or
+  resized), slack (+0.089 ns setup, +0.158 ns hold), clocks, bench
+  (17 items with the `block_gap` run), coverage, mutants and the ECO's
+  own goals (cells added 696 of at most 800, none moved, nets rerouted
+  1,460 of at most 1,500). On release 1.2 scan shift, four-state outputs,
+  netlist memory BIST (IDCODE 0x27AE1001), flat timing (+0.096 ns setup) and the
+  views check pass.
 
-The test command, `make ci`, passed from a fresh clone of commit 3dd4a1c
-with an empty HOME in 1,900 s (running beside the whole sign-off); the
-commits after it change only records and documents.
+The test command, `make ci`, passed from a fresh clone of commit 156ae9e
+with an empty HOME in 1,811 s (running beside the whole sign-off); the
+commits after it change only records, documents, the layout picture and
+the provenance lines of the generated integration tables.
 
 - The ECO adds BLOCK_GAP at 0x02C and IDCODE version 2 as patches in
   `eco/block_gap/`, applied to a copy, so `rtl/` and `tb/` keep release
   1.1 and make rebuilds its database exactly. Its layout stages start from
-  the released top's database ([ECO record](runs/block_gap_eco.rst), seven
+  the released top's database ([ECO record](runs/block_gap_eco.rst), eight
   attempts); the frozen check passes with no released cell moved or
   resized. The ECO copies only the cones of registers whose D function a
-  SAT proof finds changed, and buffers the released nets of the paths that
-  its own wires made late.
+  SAT proof finds changed, buffers the released nets of the paths that its
+  own wires made late, and then routes its nets again around the released
+  wires, so that the released nets whose connections did not change keep
+  their released wiring (attempt 8).
 - The ECO's bench checks BLOCK_GAP against the model in the workload run
   (3,240 cycles, within the 3,203 to 3,277 that the run's own interval
   figures allow) and in every case that the specification lists
@@ -77,10 +78,10 @@ the rows of the partition and the released top come from the whole
 sign-off of commit 42b63fd, run as `make signoff SIGNOFF_FLAGS=--record`
 from a clean checkout with an empty build folder (THREADS = 4), whose record
 is the third run of [runs/signoff_closure.rst](runs/signoff_closure.rst).
-The whole sign-offs of commits 71e80b3 and 3dd4a1c rebuilt the released
-layouts from the same flow and gave the same figures. The ECO's rows come
-from the ECO layout (`build/block_gap/`) of the whole sign-off of commit
-3dd4a1c ([record](runs/signoff_block_gap_2.rst)). The figures of these runs
+The whole sign-offs of commits 71e80b3, 3dd4a1c and 156ae9e rebuilt the
+released layouts from the same flow and gave the same figures. The ECO's
+rows come from the ECO layout (`build/block_gap/`) of the whole sign-off of
+commit 156ae9e ([record](runs/signoff_block_gap_3.rst)). The figures of these runs
 are in
 [runs/signoff.csv](runs/signoff.csv). The ECO's goals for cells added,
 cells moved and nets rerouted are its own, set from the estimate of the
@@ -112,21 +113,22 @@ change before its first run.
 | power, workload | | partition 66.5 mW, whole block 329.1 mW | 42b63fd, whole sign-off |
 | sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, every own check passes | 42b63fd, `make signoff` |
 | release | `signoff run --release` at both levels | SIGNOFF PASS at both levels: partition 30 checks (mutants 86.7% and 80.0% with the own bench), top 31 | 42b63fd, [release 1.1](runs/release_1_1.rst) |
-| ECO: sign-off of the ECO'd top | SIGNOFF PASS | **SIGNOFF OPEN**: 29 checks pass; goals open (nets rerouted) | 3dd4a1c, ECO layout, whole sign-off |
-| ECO: setup / hold, sign-off | 0 or better | +0.040 / +0.162 ns | 3dd4a1c, ECO layout |
-| ECO: clock edges | at most 150 ps | within the limit at every corner (clocks check passes) | 3dd4a1c, ECO layout |
-| ECO: flat timing with the partitions | 0 or better | `func` setup +0.034 ns, hold +0.368 ns; every mode passes | 3dd4a1c, ECO layout, `make verify-block-gap` |
-| ECO: cells added | at most 800 (own goal) | 696 | 3dd4a1c, ECO layout, frozen check |
-| ECO: cells moved / resized / removed | moved 0 (own goal) | 0 / 0 / 99 | 3dd4a1c, ECO layout, frozen check |
-| ECO: nets rerouted | at most 1,500 (own goal) | **2,708** | 3dd4a1c, ECO layout, frozen check |
-| ECO: kept ports, pins, pin order, outline, placement | unchanged | unchanged | 3dd4a1c, ECO layout, frozen check |
-| ECO: global route overflow | none (own check) | **88 tracks**, listed in signoff/pending | 3dd4a1c, ECO route stage |
-| ECO: bench, coverage, mutants | every run, 90%, 85% and 70% | 17 of 17 items, 99.4% and 97.5%, 93.3% and 95.0% | 3dd4a1c, ECO's whole sign-off |
+| ECO: sign-off of the ECO'd top | SIGNOFF PASS | SIGNOFF PASS, 31 checks | 156ae9e, ECO layout, whole sign-off |
+| ECO: release 1.2 | `signoff run --release` on the partition and the ECO configuration | SIGNOFF PASS: partition 30 checks, ECO'd top 32 | 156ae9e, [release 1.2](runs/release_1_2.rst) |
+| ECO: setup / hold, sign-off | 0 or better | +0.089 / +0.158 ns | 156ae9e, ECO layout |
+| ECO: clock edges | at most 150 ps | within the limit at every corner (clocks check passes) | 156ae9e, ECO layout |
+| ECO: flat timing with the partitions | 0 or better | `func` setup +0.096 ns (slow corner), hold +0.137 ns (fast corner); every mode passes | 156ae9e, ECO layout, `make verify-block-gap` |
+| ECO: cells added | at most 800 (own goal) | 696 | 156ae9e, ECO layout, frozen check |
+| ECO: cells moved / resized / removed | moved 0 (own goal) | 0 / 0 / 99 | 156ae9e, ECO layout, frozen check |
+| ECO: nets rerouted | at most 1,500 (own goal) | 1,460 (2,708 before the eco stage routed around the released wires, commit 3dd4a1c) | 156ae9e, ECO layout, frozen check |
+| ECO: kept ports, pins, pin order, outline, placement | unchanged | unchanged | 156ae9e, ECO layout, frozen check |
+| ECO: global route overflow | none (own check) | **88 tracks**, listed in signoff/pending | 156ae9e, ECO route stage |
+| ECO: bench, coverage, mutants | every run, 90%, 85% and 70% | 17 of 17 items, 99.4% and 97.5%, 93.3% and 95.0% | 156ae9e, ECO's whole sign-off |
 | ECO: BLOCK_GAP in the workload run | within the run's own intervals | 3,240 (3,203 to 3,277 allowed) | 71e80b3, bench ([bench record](runs/block_gap_bench.rst)) |
-| ECO: scan chains, 16 within 3% | 3% of the mean | 399 to 404 flops of the top's own (mean 401.4), shift through every chain passes | 3dd4a1c, ECO layout, `make verify-block-gap` |
-| ECO: netlist memory BIST | IDCODE 0x27AE1001, under 40,000 cycles | 0x27AE1001, 5,244 cycles | 3dd4a1c, ECO layout |
-| ECO: DRC, LVS, equivalence, IR drop | clean, 0.6% | clean, routed netlist proved, 0.37% workload and 0.18% memory BIST | 3dd4a1c, ECO layout |
-| ECO: flow against sign-off, setup | within 50 ps (own check) | mean -14 ps, spread 43 ps | 3dd4a1c, `make correlation-block-gap` |
+| ECO: scan chains, 16 within 3% | 3% of the mean | 399 to 404 flops of the top's own (mean 401.4), 1,871 to 1,880 in all; shift through every chain passes | 156ae9e, ECO layout, `make verify-block-gap` |
+| ECO: netlist memory BIST | IDCODE 0x27AE1001, under 40,000 cycles | 0x27AE1001, 5,244 cycles | 156ae9e, ECO layout |
+| ECO: DRC, LVS, equivalence, IR drop | clean, 0.6% | clean, routed netlist proved, 0.37% workload and 0.18% memory BIST | 156ae9e, ECO layout |
+| ECO: flow against sign-off, setup | within 50 ps (own check) | mean -4 ps, spread 49 ps | 156ae9e, `make correlation-block-gap` |
 
 ## Building and checking
 
@@ -139,7 +141,7 @@ which CI uses.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the sign-off command's lock, design, bench, coverage and mutant checks at both levels and on the ECO's patched sources, `make survivors`, equivalence of the synthesized netlists, both levels through detailed routing and the ECO stage with the global routing overflow check, the stage slack floors, equivalence of the routed netlists, the early sign-off on each placed layout, the floorplan and scan check, and the block interval ECO through its repair stage with its overflow and stage slack checks and the equivalence of its routed netlist with the patched RTL. CI leaves the ECO's GDS, its sign-off and its own checks to `make signoff` |
+| `make ci` | the test command: the sign-off command's lock, design, bench, coverage and mutant checks at both levels and on the ECO's patched sources, `make survivors`, equivalence of the synthesized netlists, both levels through detailed routing and the ECO stage with the global routing overflow check, the stage slack floors, equivalence of the routed netlists, the early sign-off on each placed layout, the floorplan and scan check, and the block interval ECO through its repair and eco stages (the eco stage routes its nets again around the released wires) with its overflow and stage slack checks and the equivalence of its routed netlist with the patched RTL. CI leaves the ECO's GDS, its sign-off and its own checks to `make signoff` |
 | `make synth`, `make floorplan` to `make eco` | synthesis and each layout stage of both levels |
 | `make gds` | the final GDS of both levels, the top with the partitions merged |
 | `make views` | every hand-off view of both levels in `build/handoff/` with its `MANIFEST` |
@@ -179,22 +181,32 @@ KLayout.
 
 ## Open items
 
-- Release 1.2 is not signed off. The ECO'd top's sign-off ends OPEN on
-  the ECO's own goal for nets rerouted: 2,708 against 1,500. About 1,710
-  of them are released nets whose pins did not change and whose wires the
-  detailed router moved to make room for the ECO's nets; half of them span
-  more than 3.3 mm (bounding box half-perimeter, counted from the DEF
-  files). Holding every released wire as fixed shapes (attempt 6 of the
-  [ECO record](runs/block_gap_eco.rst)) brought the count to about 1,100
-  but left setup 0.8 to 1.3 ns short, and putting released wires back
-  after routing kept only 434 of them; neither was committed. The ECO's
-  incremental global route also ends 88 tracks over capacity in the same
-  place (own check, listed); detailed routing ends clean. Both stand in
-  signoff/pending. No release run was made, since a release run allows no
-  open item.
+- The ECO's incremental global route (its route stage) ends 88 tracks over
+  capacity in the band's west end (own check, listed in signoff/pending);
+  detailed routing ends clean, and the eco stage then routes the changed
+  nets again around the released wires.
+- The ECO's nets rerouted (1,460) stand 40 under its own goal of 1,500. The
+  eco stage frees the released wires round each pin that the scratch
+  router finds walled in and round each fault it leaves; in the committed
+  run its fourth shielding round freed 183 such nets. How many it frees
+  depends on the layout, so a later change to the ECO can cross the goal.
+- The eco stage's scratch session holds the released wires as special
+  wires, which carry no non-default rule; the held clock wires are drawn
+  wider to keep their rule's spacing on Metal3 and above, but not on
+  Metal1 and Metal2, where a wider wire would wall in the cells' pins.
+  Nets routed in the scratch session can sit at the default spacing beside
+  a clock wire there; the router's check of the whole layout reports no
+  fault, and the clocks check passes.
 - The ECO's late-path buffers are chosen from the flow's extraction, which
   read one SRAM input path 0.076 ns better than sign-off did before they
-  were added; sign-off now reads +0.040 ns there, with no further margin.
+  were added; sign-off now reads +0.089 ns on the ECO'd top.
+- Flow against sign-off on the ECO'd top: the spread of setup slack over
+  the 200 worst endpoints is 49 ps against the own check's 50 ps (whole
+  sign-off of commit 156ae9e), so the check passes by 1 ps.
+- `make signoff` lists a level's sign-off as a failed step only when the
+  command exits with an error, and the command's OPEN verdict does not, so
+  an OPEN level is not in that list; the verdicts of each run are read in
+  its record.
 - Mutant survivors: none of the nine survivors of the released RTL
   (partition 6, 22, 25, 29, 102, 106; top 18, 27, 104) can be killed at the
   ports, so the scores stay at 86.7% and 80.0% with the own bench
@@ -232,22 +244,23 @@ KLayout.
 
 ## Release 1.2
 
-Release 1.2 is to be the ECO'd top with the released partition. Its
-candidate is commit 3dd4a1c, whose whole sign-off (`make signoff` from a
-clean checkout) signed off the partition and the released top and ended
-SIGNOFF OPEN for the ECO'd top on its own goal for nets rerouted, as listed
-under Open items. Release 1.2 is therefore **not made and not signed off**,
-and no release run was made. Until it is, the signed-off hand-off is
-release 1.1; the ECO's views, including IDCODE 0x27AE1001 and BLOCK_GAP,
-are built by `make block-gap` and collected in `build/release_1_2/handoff/`
-by `make signoff` and `make verify-block-gap`.
+Release 1.2 is commit 156ae9e: the block interval ECO'd top (BLOCK_GAP at
+0x02C, IDCODE 0x27AE1001) with the released partition. Its whole sign-off
+(`make signoff` from a clean checkout) ended SIGNOFF PASS at every level
+with every own check passing, and its release run (`signoff run --release`
+on the partition, then on the ECO configuration, on that run's build)
+ended **SIGNOFF PASS** on both, so release 1.2 is **signed off at the
+release bars**. Lines and verdicts are in
+[runs/release_1_2.rst](runs/release_1_2.rst). The hand-off, with its
+`MANIFEST`, is collected in `build/release_1_2/handoff/` by `make signoff`
+and `make verify-block-gap`.
 
 | item | value |
 |---|---|
-| candidate commit | 3dd4a1c |
-| whole sign-off | `rxlink` SIGNOFF PASS (28), `tormentil` SIGNOFF PASS (29), `tormentil_block_gap` SIGNOFF OPEN (29 passed; goals open) ([record](runs/signoff_block_gap_2.rst)); the earlier run of commit 71e80b3 ended FAIL ([record](runs/signoff_block_gap.rst)) |
-| release run | not made |
-| hand-off `MANIFEST` | names commit 3dd4a1c without local changes |
+| release commit | 156ae9e |
+| whole sign-off | `rxlink` SIGNOFF PASS (29), `tormentil` SIGNOFF PASS (30), `tormentil_block_gap` SIGNOFF PASS (31) ([record](runs/signoff_block_gap_3.rst)); the earlier runs of commits 71e80b3 and 3dd4a1c ended FAIL and OPEN ([records](runs/signoff_block_gap.rst), [2](runs/signoff_block_gap_2.rst)) |
+| release run | SIGNOFF PASS: `rxlink` 30 checks (mutants 86.7% and 80.0% with the own bench), `tormentil_block_gap` 32 checks ([release 1.2](runs/release_1_2.rst)) |
+| hand-off `MANIFEST` | names commit 156ae9e without local changes |
 
 ## Release 1.1
 
