@@ -278,6 +278,16 @@ for {set round 1} {$round <= 5} {incr round} {
   extract_corners $build/eco.spef [dict create slow $build/eco_slow.spef fast $build/eco_fast.spef]
   report_slack "shield round $round"
 }
+
+# Release 1.3 edits, routed the same way
+# The status reset mend adds a cell to the routed ECO
+# (eco/status_reset.tcl). Only the nets whose connections it changes are
+# routed again, around the held wires.
+source eco/status_reset.tcl
+set count [route_held_clean mend]
+check_routes "status reset mend, $count nets routed around the held wires"
+extract_corners $build/eco.spef [dict create slow $build/eco_slow.spef fast $build/eco_fast.spef]
+report_slack "status reset mend"
 save_stage eco
 
 # Results at both corners, functional mode

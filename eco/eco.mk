@@ -2,9 +2,11 @@
 
 # The released top's RTL, scripts and database stay as they are. The
 # patched sources build in $(BUILD)/block_gap/, and the ECO's layout
-# stages start from the released top's ECO database.
+# stages start from the released top's ECO database. The patches of
+# eco/block_gap/ make release 1.2, and those of eco/status_reset/, applied
+# after them, make release 1.3.
 BLOCK_GAP := $(BUILD)/block_gap
-BLOCK_GAP_PATCHES := $(sort $(wildcard eco/block_gap/*.patch))
+BLOCK_GAP_PATCHES := $(sort $(wildcard eco/block_gap/*.patch)) $(sort $(wildcard eco/status_reset/*.patch))
 BLOCK_GAP_RTL := $(addprefix $(BLOCK_GAP)/src/,$(RTL_tormentil))
 
 .PHONY: block-gap block-gap-route block-gap-check block-gap-src
@@ -39,6 +41,43 @@ $(BLOCK_GAP)/synth.v: $(BLOCK_GAP)/synth.key
 	$(SYNTH_block_gap)
 	@grep -E '^(cells|registers|area) ' $(BLOCK_GAP)/synth.rpt | sed 's/^/synthesis: block gap /'
 
+# Release 1.2's sources and their synthesis, from which the cone stage
+# copies the changed cones
+# The status reset mend changes no register's D input, so the cones stay
+# those of release 1.2, and the eco stage makes the mend's own edits by
+# hand at its end. Synthesis of the mended sources moves gates all over
+# the top, and cones copied from it gave a layout that the eco stage could
+# no longer route.
+CONES := $(BUILD)/block_gap_cones
+CONES_PATCHES := $(sort $(wildcard eco/block_gap/*.patch))
+CONES_RTL := $(addprefix $(CONES)/src/,$(RTL_tormentil))
+
+$(CONES)/src.key: $(sort $(shell find rtl tb -type f)) $(CONES_PATCHES) eco/eco.mk FORCE
+	$(call stamp,$(filter-out FORCE,$^),block_gap cones src)
+
+$(CONES)/src/patched: $(CONES)/src.key
+	@echo "block gap: patching a copy of rtl/ and tb/ for release 1.2's cones"
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp -r rtl tb $(@D)/
+	@for patch in $(CONES_PATCHES); do \
+	  echo "block gap: applying $$patch"; \
+	  patch -p1 --no-backup-if-mismatch -d $(@D) < $$patch || exit 1; \
+	done
+	@touch $@
+
+$(CONES_RTL): $(CONES)/src/patched ;
+
+SYNTH_block_gap_cones = $(call synthesize,block_gap_cones,tormentil,$(CONES_RTL),constraints/tormentil.sdc,$(PARAMETERS),$(BOXES_tormentil),$(SYNTH_WORDS_tormentil))
+
+$(CONES)/synth.key: $(CONES_RTL) constraints/tormentil.sdc tools/synth.tcl tools/tools.mk FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(SYNTH_block_gap_cones) $(TOOL_VERSIONS))
+
+$(CONES)/synth.v: $(CONES)/synth.key
+	@echo "synthesis: release 1.2's cones"
+	$(SYNTH_block_gap_cones)
+	@grep -E '^(cells|registers|area) ' $(CONES)/synth.rpt | sed 's/^/synthesis: release 1.2 cones /'
+
 # Layout stages on the released top's ECO database
 # Each stage reads the one before it (the first reads the released
 # database) and writes $(BLOCK_GAP)/<stage>.odb and .def. The last one is
@@ -46,9 +85,9 @@ $(BLOCK_GAP)/synth.v: $(BLOCK_GAP)/synth.key
 # eco.odb and eco.def.
 BLOCK_GAP_STAGES := cone place scan route repair eco
 BLOCK_GAP_COMMON := $(FLOW_COMMON) eco/block_gap_procs.tcl constraints/tormentil.sdc $(PARTITION_VIEWS_tormentil)
-BLOCK_GAP_ENV = LEVEL=tormentil NETLIST=$(BLOCK_GAP)/synth.v SDC=constraints/tormentil.sdc BUILD_DIR=$(BLOCK_GAP) \
+BLOCK_GAP_ENV = LEVEL=tormentil NETLIST=$(CONES)/synth.v SDC=constraints/tormentil.sdc BUILD_DIR=$(BLOCK_GAP) \
   RELEASED_DIR=$(BUILD)/tormentil RXLINK_LEF=$(word 1,$(PARTITION_VIEWS_tormentil)) RXLINK_LIB=$(word 2,$(PARTITION_VIEWS_tormentil))
-BLOCK_GAP_INPUTS_cone := $(BUILD)/tormentil/eco.odb $(BUILD)/tormentil/synth.v $(BLOCK_GAP)/synth.v scripts/eco_cone.py
+BLOCK_GAP_INPUTS_cone := $(BUILD)/tormentil/eco.odb $(BUILD)/tormentil/synth.v $(CONES)/synth.v scripts/eco_cone.py
 BLOCK_GAP_INPUTS_place := $(BLOCK_GAP)/cone.odb
 BLOCK_GAP_INPUTS_scan := $(BLOCK_GAP)/place.odb $(BUILD)/tormentil/scan_chains.txt
 
@@ -56,7 +95,7 @@ BLOCK_GAP_INPUTS_scan := $(BLOCK_GAP)/place.odb $(BUILD)/tormentil/scan_chains.t
 $(BUILD)/tormentil/scan_chains.txt: $(BUILD)/tormentil/place.odb ;
 BLOCK_GAP_INPUTS_route := $(BLOCK_GAP)/scan.odb
 BLOCK_GAP_INPUTS_repair := $(BLOCK_GAP)/route.odb
-BLOCK_GAP_INPUTS_eco := $(BLOCK_GAP)/repair.odb $(BUILD)/tormentil/eco.def eco/block_gap_hold_procs.tcl eco/block_gap_hold.tcl \
+BLOCK_GAP_INPUTS_eco := $(BLOCK_GAP)/repair.odb $(BUILD)/tormentil/eco.def eco/block_gap_hold_procs.tcl eco/block_gap_hold.tcl eco/status_reset.tcl \
   scripts/eco_restore.py scripts/eco_hold.py scripts/eco_coupling.py scripts/eco_detours.py tools/layout_run.sh
 
 define block_gap_stage

@@ -86,7 +86,7 @@ reason = "START enters clk and DONE enters tck through two-flop synchronizers, a
 scheme = "qualified"
 from = ["u_mbist_ctl.status"]
 to = ["u_tap.dr_shift"]
-reason = "the status bits hold once DONE is set, and the TAP captures them only with the synchronized DONE"
+reason = "the status bits hold from DONE until the core reset, and the TAP captures them only with the synchronized DONE, which only trst_n clears. A capture in the two tck edges after rst_n asserts therefore reads the cleared bits with DONE set, which the ECO configuration mends."
 
 # Resets
 [[crossing]]

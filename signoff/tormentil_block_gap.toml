@@ -86,7 +86,7 @@ reason = "START enters clk and DONE enters tck through two-flop synchronizers, a
 scheme = "qualified"
 from = ["u_mbist_ctl.status"]
 to = ["u_tap.dr_shift"]
-reason = "the status bits hold once DONE is set, and the TAP captures them only with the synchronized DONE"
+reason = "the status bits hold from DONE until the core reset, which clears them and the synchronized DONE at once, and the TAP captures them only with the synchronized DONE"
 
 # Resets
 [[crossing]]
@@ -105,7 +105,7 @@ reason = "each reset asserts asynchronously and is released through rst_sync in 
 [[crossing]]
 scheme = "reset"
 from = ["u_rst_sync.u_sync.q", "u_regif.u_port_rst.u_sync.q"]
-reason = "the core and port resets, once synchronized, also clear the handshake through a two-flop synchronizer in the other domain"
+reason = "the core and port resets, once synchronized, also clear the handshake through a two-flop synchronizer in the other domain, and the core reset clears the TAP's DONE synchronizer, whose input is 0 whenever that clear is released"
 
 [power]
 # Chip supply taps on the TopMetal2 rings, at 1/6, 1/2 and 5/6 of the die width
