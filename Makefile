@@ -251,13 +251,13 @@ $(HANDOFF)/MANIFEST: $(BUILD)/handoff.key
 # Views against the layouts they came from, and the integration notes'
 # tables against the views
 .PHONY: views-check integration-tables
-# The integration notes' tables describe release 1.2, so they are checked
+# The integration notes' tables describe release 1.3, so they are checked
 # with its views (verify-block-gap).
 views-check: views
 	$(VERIFY_ENV) scripts/views_check.sh lef sdc liberty
 
-integration-tables: release-1-2-folder
-	python3 scripts/integration_tables.py --build $(RELEASE_1_2) --handoff $(RELEASE_1_2)/handoff --out doc/generated
+integration-tables: release-1-3-folder
+	python3 scripts/integration_tables.py --build $(RELEASE_1_3) --handoff $(RELEASE_1_3)/handoff --out doc/generated
 
 # Constraints and taps on each level's placed layout
 early: $(foreach level,$(LEVELS),$(BUILD)/$(level)/place.def)
@@ -300,12 +300,12 @@ verify-bad: $(VIEWS_ALL) views
 # scripts/bist_power.py carries into signoff/rxlink_bist_power.toml.
 # SIGNOFF_FLAGS passes options to every level's run, such as --record to
 # write the figures into signoff/ or --release for a release run.
-# The ECO'd top (release 1.2) is signed off after the released top, with
+# The ECO'd top (release 1.3) is signed off after the released top, with
 # the same own checks on its layout. Every step runs even when one before
 # it fails, and the target fails at its end with the list of failed steps.
 SIGNOFF_FLAGS ?=
 SIGNOFF_FAILED = $(BUILD)/signoff/failed_steps
-signoff: gds views $(PARTITION_VIEWS_tormentil) block-gap release-1-2-folder
+signoff: gds views $(PARTITION_VIEWS_tormentil) block-gap release-1-3-folder
 	@mkdir -p $(BUILD)/signoff
 	@rm -f $(SIGNOFF_FAILED)
 	$(SIGNOFF) signoff/rxlink.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rxlink || echo "rxlink sign-off" >> $(SIGNOFF_FAILED)
@@ -346,38 +346,38 @@ correlation: $(foreach level,$(LEVELS),$(BUILD)/$(level)/eco.odb)
 	  python3 scripts/correlation.py $$level $(BUILD)/correlation/$$level.tsv $(BUILD)/signoff/$$level || exit 1; \
 	done
 
-# Own checks on release 1.2, the released partition with the ECO'd top
+# Own checks on release 1.3, the released partition with the ECO'd top
 # The checks find a level's files in build/<level>/, so they read a folder
 # of links in which tormentil is the ECO's folder. Its hand-off views go to
 # a hand-off folder of their own, from which the integration notes' tables
 # are taken.
-RELEASE_1_2 := $(BUILD)/release_1_2
-RELEASE_1_2_ENV = $(VERIFY_ENV) BUILD=$(RELEASE_1_2)
-.PHONY: release-1-2-folder verify-block-gap correlation-block-gap
+RELEASE_1_3 := $(BUILD)/release_1_3
+RELEASE_1_3_ENV = $(VERIFY_ENV) BUILD=$(RELEASE_1_3)
+.PHONY: release-1-3-folder verify-block-gap correlation-block-gap
 # Its manifest, like the released one, is written again only when the
 # content of a view, a GDS, a constraint file or the collecting scripts
 # changes, so that the record of a sign-off run leaves the commit that it
 # names as it was.
-$(BUILD)/release_1_2.key: $(BUILD)/rxlink/final.gds $(BUILD)/rxlink/views.key $(BUILD)/rxlink/sdc.key $(BUILD)/rxlink/sdc/rxlink_func.sdc \
+$(BUILD)/release_1_3.key: $(BUILD)/rxlink/final.gds $(BUILD)/rxlink/views.key $(BUILD)/rxlink/sdc.key $(BUILD)/rxlink/sdc/rxlink_func.sdc \
   $(BUILD)/block_gap/final.gds $(BUILD)/block_gap/views.key $(BUILD)/block_gap/sdc.key $(BUILD)/block_gap/sdc/tormentil_func.sdc scripts/handoff.py scripts/view_files.py FORCE
-	$(call stamp,$(filter-out FORCE,$^),handoff release 1.2 $(LEVELS) $(VIEW_STAGE))
+	$(call stamp,$(filter-out FORCE,$^),handoff release 1.3 $(LEVELS) $(VIEW_STAGE))
 
-$(RELEASE_1_2)/handoff/MANIFEST: $(BUILD)/release_1_2.key
-	@mkdir -p $(RELEASE_1_2)
-	@ln -sfn ../rxlink $(RELEASE_1_2)/rxlink
-	@ln -sfn ../block_gap $(RELEASE_1_2)/tormentil
-	python3 scripts/handoff.py --build $(RELEASE_1_2) --out $(RELEASE_1_2)/handoff --stage $(VIEW_STAGE) $(LEVELS)
+$(RELEASE_1_3)/handoff/MANIFEST: $(BUILD)/release_1_3.key
+	@mkdir -p $(RELEASE_1_3)
+	@ln -sfn ../rxlink $(RELEASE_1_3)/rxlink
+	@ln -sfn ../block_gap $(RELEASE_1_3)/tormentil
+	python3 scripts/handoff.py --build $(RELEASE_1_3) --out $(RELEASE_1_3)/handoff --stage $(VIEW_STAGE) $(LEVELS)
 
-release-1-2-folder: block-gap $(RELEASE_1_2)/handoff/MANIFEST
+release-1-3-folder: block-gap $(RELEASE_1_3)/handoff/MANIFEST
 
 # Each check runs even when one before it fails.
-verify-block-gap: release-1-2-folder
+verify-block-gap: release-1-3-folder
 	@failed=""; \
-	$(RELEASE_1_2_ENV) scripts/scan_shift.sh tormentil || failed="$$failed scan-shift"; \
-	$(RELEASE_1_2_ENV) scripts/xcheck.sh tormentil || failed="$$failed xcheck"; \
-	$(RELEASE_1_2_ENV) BENCH_DEFINES=IDCODE_VERSION_2 scripts/netlist_bist.sh tormentil || failed="$$failed netlist-bist"; \
-	$(RELEASE_1_2_ENV) scripts/flat_timing.sh tormentil || failed="$$failed flat-timing"; \
-	$(RELEASE_1_2_ENV) HANDOFF=$(RELEASE_1_2)/handoff scripts/views_check.sh || failed="$$failed views-check"; \
+	$(RELEASE_1_3_ENV) scripts/scan_shift.sh tormentil || failed="$$failed scan-shift"; \
+	$(RELEASE_1_3_ENV) scripts/xcheck.sh tormentil || failed="$$failed xcheck"; \
+	$(RELEASE_1_3_ENV) BENCH_DEFINES=IDCODE_VERSION_2 scripts/netlist_bist.sh tormentil || failed="$$failed netlist-bist"; \
+	$(RELEASE_1_3_ENV) FLAT_KEY=block_gap scripts/flat_timing.sh tormentil || failed="$$failed flat-timing"; \
+	$(RELEASE_1_3_ENV) HANDOFF=$(RELEASE_1_3)/handoff scripts/views_check.sh || failed="$$failed views-check"; \
 	if [ -n "$$failed" ]; then echo "verify-block-gap: failed:$$failed"; exit 1; fi; \
 	echo "verify-block-gap: every check passed"
 

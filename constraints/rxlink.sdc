@@ -58,8 +58,9 @@ switch $mode {
   capture {
     # Test mode opens the clock gates and hands the reset to its port
     set_case_analysis 1 [get_ports test_mode]
-    # Capture selects the functional inputs of every flop
-    set_case_analysis 0 [get_ports scan_en]
+    # scan_en stays free here. It falls after the last shift edge and
+    # rises after the capture edge, so this mode times its paths into
+    # every scan flop at the test period, and the shift paths with them.
     # The tester holds the reset released during capture
     set_case_analysis 1 [get_ports rst_n]
   }
@@ -105,13 +106,15 @@ budget $core {rx_*} 3.6 3.6
 budget $core {out_*} 4.0 4.0
 
 # Scan ports
-# In shift the top adds up to 4 ns of buffer tree to its 40% on test_mode
-# and scan_en. A chain enters either from the top's scan_in port or from
-# the previous link's lockup latch, which opens half a cycle late, so
-# scan_in has 60% outside. Outside the test modes these ports carry no
-# data and get a fifth of the period.
+# test_mode is held in every mode and keeps half the period. On scan_en
+# the top's tree, which its hold repair lengthened, takes up to 15.5 ns to
+# the links at the slow corner, so scan_en has 80% outside. A chain enters either
+# from the top's scan_in port or from the previous link's lockup latch,
+# which opens half a cycle late, so scan_in has 60% outside. Outside the
+# test modes these ports carry no data and get a fifth of the period.
 if {$test} {
-  budget $core {test_mode scan_en} [expr {0.5 * $period}] 0.0
+  budget $core {test_mode} [expr {0.5 * $period}] 0.0
+  budget $core {scan_en} [expr {0.8 * $period}] 0.0
   budget $core {scan_in* scan_out*} [expr {0.6 * $period}] [expr {0.4 * $period}]
 } else {
   set share [expr {0.2 * $period}]

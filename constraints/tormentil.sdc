@@ -70,8 +70,9 @@ switch $mode {
   capture {
     # Test mode opens the clock gates and hands every reset to its port
     set_case_analysis 1 [get_ports test_mode]
-    # Capture selects the functional inputs of every flop
-    set_case_analysis 0 [get_ports scan_en]
+    # scan_en stays free here. It falls after the last shift edge and
+    # rises after the capture edge, so this mode times its paths into
+    # every scan flop at the test period, and the shift paths with them.
     # The tester holds the resets released during capture
     set_case_analysis 1 [get_ports {rst_n reg_rst_n trst_n}]
   }
@@ -123,6 +124,34 @@ if {$test} {
 }
 budget $core {test_mode scan_en scan_in* scan_out*} $share $share
 
+# scan_en in capture, against each clock
+# The tester moves scan_en once, at its share of the period after the
+# edge that all three clocks share in test, and each clock's scan flops
+# see that edge at their own tree's mean arrival, nanoseconds apart
+# between the clocks. scan_en therefore gets the same share on
+# reg_clk and tck, and each scan enable is timed exactly from its own
+# clock's copy. A copy of another clock would shift the edge by the
+# difference of the two trees, which the tester does not see, so it keeps
+# only the bound of a crossing.
+if {$mode eq "capture"} {
+  foreach anchor [list $reg $jtag] {
+    set_input_delay {*}$anchor -max $share -add_delay [get_ports scan_en]
+    set_input_delay {*}$anchor -min 0.0 -add_delay [get_ports scan_en]
+  }
+  foreach clock {clk reg_clk tck} {
+    set enables {}
+    foreach pin [all_registers -clock $clock -edge_triggered -data_pins] {
+      if {[get_property $pin lib_pin_name] eq "SCE"} {
+        lappend enables $pin
+      }
+    }
+    if {[llength $enables]} {
+      # Only scan_en reaches a scan enable, so this bounds just the copies of the other clocks, to one test period, and the capture mode already has no hold check across clocks
+      set_max_delay $core_period -ignore_clock_latency -from [get_clocks [lsearch -all -inline -not {clk reg_clk tck} $clock]] -to $enables
+    }
+  }
+}
+
 # Chains from one link to the next
 # Each link's chains end in a lockup latch that opens half a cycle late,
 # and its timing views keep the scan arcs whatever scan_en holds. Shift
@@ -147,8 +176,10 @@ if {$mode in {func bist} && $chain_flat} {
 if {$mode eq "layout"} {
   # Layout leaves scan_en free only for the shift paths' hold repair, and shift is timed at the test period, so the chain between links keeps its hold check here but no setup check at the functional period
   set_false_path -setup -through $chain_outs -to $chain_ins
-  # scan_en changes only in shift and capture, whose sign-off modes time it at the test period, and func and bist hold it at 0, so its tree across the die keeps its hold check here but no setup check at the functional period
-  set_false_path -setup -from [get_ports scan_en]
+  if {![info exists ::env(TIMING_VIEWS)]} {
+    # scan_en changes only between shift and capture, and the capture mode, which leaves it free, times it at the test period; func and bist hold it at 0 and shift at 1. Its tree across the die therefore keeps its hold check here but no setup check at the functional period. The timing views keep its setup arc, so that the chip can time it at its own test period.
+    set_false_path -setup -from [get_ports scan_en]
+  }
 }
 
 # Resets

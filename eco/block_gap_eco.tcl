@@ -280,9 +280,9 @@ for {set round 1} {$round <= 5} {incr round} {
 }
 
 # Release 1.3 edits, routed the same way
-# The status reset mend adds a cell to the routed ECO
-# (eco/status_reset.tcl). Only the nets whose connections it changes are
-# routed again, around the held wires.
+# The status reset mend and the TDO scan enable add two cells to the
+# routed ECO (eco/status_reset.tcl). Only the nets whose connections they
+# change are routed again, around the held wires.
 source eco/status_reset.tcl
 set count [route_held_clean mend]
 check_routes "status reset mend, $count nets routed around the held wires"

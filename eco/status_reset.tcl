@@ -1,4 +1,22 @@
-# Release 1.3: status reset mend, on the routed ECO
+# Release 1.3: status reset mend and TDO scan enable, on the routed ECO
+
+# Net behind an input port, after its port buffer
+proc port_net {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    error "mend: no port $name"
+  }
+  set net [$bterm getNet]
+  set loads [lmap pin [$net getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]
+  if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    foreach pin [[[lindex $loads 0] getInst] getITerms] {
+      if {[$pin isOutputSignal]} {
+        return [$pin getNet]
+      }
+    }
+  }
+  return $net
+}
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -113,17 +131,42 @@ foreach net [list $tap_net $other_net $core_net $done_net] {
 puts [format "mend: DONE synchronizer cleared by %s and %s, %d core reset nets, the nearest load %.0f um away" \
   [$tap_net getName] [$core_net getName] [llength $core_nets] [expr {$best / double([$block getDbUnitsPerMicron])}]]
 
-# Place the new cell beside its loads, with nothing else moving
+# Drive the TDO flop's scan enable straight from the scan_en port buffer
+# TDO changes on the falling edge of tck, so in capture scan_en has half
+# a period less to reach it, and the released tree, lengthened for hold,
+# took over 3 ns through a dozen buffers.
+set tdo_flop [$block findInst {u_tap.tdo$_DFF_NP0_}]
+if {$tdo_flop eq "NULL"} {
+  error "mend: no TDO flop in the database"
+}
+set tdo_enable [$tdo_flop findITerm SCE]
+set tdo_old [$tdo_enable getNet]
+set scan_root [port_net scan_en]
+if {$tdo_old eq "NULL" || $scan_root eq $tdo_old} {
+  error "mend: the TDO flop's scan enable is not on the scan_en tree"
+}
+set tdo_buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] ${prefix}tdo_scan_en]
+set tdo_net [odb::dbNet_create $block ${prefix}tdo_enable]
+[$tdo_buffer findITerm A] connect $scan_root
+[$tdo_buffer findITerm X] connect $tdo_net
+$tdo_enable disconnect
+$tdo_enable connect $tdo_net
+foreach net [list $tdo_old $scan_root $tdo_net] {
+  dict set mended_nets [$net getName] 1
+}
+puts "mend: TDO scan enable moved from [$tdo_old getName] to a buffer on [$scan_root getName]"
+
+# Place the two cells beside their loads, with nothing else moving
 remove_fillers
-foreach {inst near} [list $done_gate [lindex $done_flops 0]] {
+foreach {inst near} [list $done_gate [lindex $done_flops 0] $tdo_buffer $tdo_flop] {
   set box [$near getBBox]
   $inst setLocation [$box xMin] [$box yMin]
   $inst setPlacementStatus PLACED
 }
-place_only [list $done_gate]
+place_only [list $done_gate $tdo_buffer]
 filler_placement $fill_cells
 global_connect
-foreach inst [list $done_gate] {
+foreach inst [list $done_gate $tdo_buffer] {
   lassign [$inst getLocation] x y
   puts [format "mend: %s placed at %.2f %.2f um" [$inst getName] [expr {$x / double([$block getDbUnitsPerMicron])}] \
     [expr {$y / double([$block getDbUnitsPerMicron])}]]

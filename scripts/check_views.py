@@ -266,6 +266,12 @@ def check_liberty(args):
                 check.expect(False, f"{args.flat} has a line that cannot be read: {row}")
                 return check.verdict()
     check.expect(flat, f"{args.flat} holds no figure")
+
+    # Inputs that must carry setup and hold on both sides
+    for port in args.timed:
+        for figure in ("setup", "hold"):
+            check.expect(any(key[0] == port and key[3] == figure for key in model), f"{port} has no {figure} figure in the view")
+            check.expect(any(key[0] == port and key[3] == figure for key in flat), f"flat timing finds no {figure} path from {port}")
     for key in sorted(set(model) - set(flat)):
         check.expect(False, f"{' '.join(key)} is in the view and has no flat figure")
     for key in sorted(set(flat) - set(model)):
@@ -325,6 +331,7 @@ def main():
     liberty.add_argument("--slew", type=float, required=True)
     liberty.add_argument("--load", type=float, required=True)
     liberty.add_argument("--tolerance", type=float, required=True)
+    liberty.add_argument("--timed", nargs="*", default=[], help="inputs that must have setup and hold figures on both sides")
     args = parser.parse_args()
     for path in [args.lef, args.def_path] if args.command == "lef" else [args.lib, args.flat]:
         if not os.path.isfile(path):

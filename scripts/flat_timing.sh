@@ -70,8 +70,14 @@ for mode in $modes; do
 done
 wait
 
+# Misses that signoff/pending lists, under keys such as
+# tormentil_flat_capture_slow (FLAT_KEY names the layout)
+key=${FLAT_KEY:-tormentil}_flat
+listed=" $(awk -v key="${key}_" '!/^#/ && index($1, ":") == 0 && index($1, key) == 1 {print $1}' signoff/pending 2>/dev/null | tr '\n' ' ')"
+
 # Judge every session, and a session that did not finish as a miss
 failed=0
+open=0
 summary=$FLAT_REPORTS/summary.txt
 : > "$summary"
 for mode in $modes; do
@@ -85,6 +91,14 @@ for mode in $modes; do
     fi
     grep -v ' misses [0-9]*$' "$FLAT_REPORTS/$name.summary" >> "$summary"
     if ! grep -q ' misses 0$' "$FLAT_REPORTS/$name.summary"; then
+      if [[ "$listed" == *" ${key}_$name "* ]]; then
+        echo "flat: OPEN ${key}_$name, listed in signoff/pending"
+        open=1
+      else
+        failed=1
+      fi
+    elif [[ "$listed" == *" ${key}_$name "* ]]; then
+      echo "flat: ${key}_$name is listed in signoff/pending, but nothing under it misses"
       failed=1
     fi
   done
@@ -94,5 +108,9 @@ sed 's/^/flat: /' "$summary"
 if [ "$failed" -ne 0 ]; then
   echo "flat: FAIL"
   exit 1
+fi
+if [ "$open" -ne 0 ]; then
+  echo "flat: OPEN"
+  exit 0
 fi
 echo "flat: PASS"

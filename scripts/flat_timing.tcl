@@ -9,7 +9,11 @@ foreach name {FLAT_TOP_NETLIST FLAT_PARTITION_NETLIST FLAT_TOP_SPEF FLAT_PARTITI
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set reports $::env(FLAT_REPORTS)
-set sdc constraints/tormentil.sdc
+if {[info exists ::env(FLAT_SDC)]} {
+  set sdc $::env(FLAT_SDC)
+} else {
+  set sdc constraints/tormentil.sdc
+}
 set top_spef [string map [list "{corner}" $corner] $::env(FLAT_TOP_SPEF)]
 set partition_spef [string map [list "{corner}" $corner] $::env(FLAT_PARTITION_SPEF)]
 set label [format "%-8s %-5s" $mode $corner]
@@ -173,6 +177,60 @@ if {$mode eq "shift"} {
     }
     report_checks -from $latches -through $ports -path_delay min -group_path_count 16 \
       -format full_clock_expanded -digits 3 > $reports/shift_${corner}_${instance}_scan_out.rpt
+  }
+}
+
+# Scan enable into every scan flop
+# Capture leaves scan_en free, so its change between shift and capture is
+# timed here at the test period, through the top's tree and each
+# partition's pin. A mode or corner that finds no path from scan_en, or a
+# scan flop whose scan enable it does not reach, is a miss.
+if {$mode eq "capture"} {
+  set port [get_ports scan_en]
+  set enables {}
+  foreach flop $scan_flops {
+    lappend enables [get_full_name $flop]/SCE
+  }
+  foreach {figure path_delay} {setup max hold min} {
+    set ends [find_timing_paths -from $port -path_delay $path_delay -group_path_count [expr {[llength $enables] + 100}] \
+      -endpoint_path_count 1 -unique_paths_to_endpoint]
+    set reached {}
+    set worst ""
+    foreach end $ends {
+      set pin [get_full_name [get_property $end endpoint]]
+      if {[string match */SCE $pin]} {
+        dict set reached $pin 1
+      }
+      if {$worst eq "" || [get_property $end slack] < [get_property $worst slack]} {
+        set worst $end
+      }
+    }
+    if {$worst eq ""} {
+      puts "flat: $label no $figure path from scan_en"
+      incr failures
+      continue
+    }
+    set unreached [lmap pin $enables {expr {[dict exists $reached $pin] ? [continue] : $pin}}]
+    set slack [get_property $worst slack]
+    set line [format "%s %s from scan_en %8.3f over %d endpoints, scan enables reached %d of %d, worst to %s" \
+      $label $figure $slack [llength $ends] [dict size $reached] [llength $enables] [get_full_name [get_property $worst endpoint]]]
+    puts "flat: $line"
+    puts $summary $line
+    if {$slack < 0} {
+      incr failures
+    }
+    if {[llength $unreached]} {
+      puts "flat: $label [llength $unreached] scan enables have no $figure path from scan_en, such as [lindex $unreached 0]"
+      incr failures
+    }
+    foreach instance $partitions {
+      if {![llength [find_timing_paths -from $port -through [get_pins $instance/scan_en] -path_delay $path_delay -group_path_count 1]]} {
+        puts "flat: $label no $figure path from scan_en through $instance/scan_en"
+        incr failures
+      }
+    }
+    report_checks -from $port -path_delay $path_delay -group_path_count 10 -format full_clock_expanded -digits 3 \
+      > $reports/capture_${corner}_scan_en_$figure.rpt
   }
 }
 

@@ -131,7 +131,7 @@ if [[ " $parts " == *" liberty "* ]]; then
       if judged "ports_${level}_$corner" "^ports: wrote [0-9]+ figures"; then
         python3 scripts/check_views.py liberty "$level" "$corner" "$handoff/${level}_$corner.lib" \
           "$work/ports_${level}_$corner.tsv" "$work/liberty_${level}_$corner.tsv" \
-          --slew $slew --load $load --tolerance $tolerance || failed=1
+          --slew $slew --load $load --tolerance $tolerance --timed scan_en || failed=1
       else
         failed=1
       fi

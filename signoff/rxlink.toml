@@ -47,9 +47,14 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
 [[timing.port]]
-name = ["test_mode", "scan_en"]                 # the top's 40% and its buffer tree
+name = ["test_mode"]                            # the top's 40% and its buffer tree
 modes = ["shift", "capture"]
 input_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = ["scan_en"]                              # the top's 40% and its buffer tree, lengthened for hold
+modes = ["shift", "capture"]
+input_pct = [0.0, 80.0]
 
 [[timing.port]]
 name = ["scan_in*"]                             # a chain may enter from the previous link's lockup latch

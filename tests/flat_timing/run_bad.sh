@@ -10,6 +10,8 @@ corner='{corner}'
 top_spef=${3:-$build/tormentil/views/tormentil_$corner.spef}
 partition_spef=${4:-$build/rxlink/views/rxlink_$corner.spef}
 work=$build/verify/flat_bad
+# No row of signoff/pending applies to these cases
+export FLAT_KEY=flat_bad
 mkdir -p "$work"
 failed=0
 
@@ -59,6 +61,17 @@ if count != 1:
 open(target, "w").write(text)
 PYTHON
 expect_failure held_low "$work/held_low.v" "$partition_spef" "shift +slow +setup WNS +[-0-9.]+ TNS +[-0-9.]+ +hold WNS +-"
+
+# Hold scan_en at 0 in capture as well, so that no mode times it
+sed '/^  capture {$/,/^  }$/ s/^\(    set_case_analysis 1 \[get_ports test_mode\]\)$/\1\n    set_case_analysis 0 [get_ports scan_en]/' \
+  "$root/constraints/tormentil.sdc" > "$work/held_scan_en.sdc"
+if ! grep -q 'set_case_analysis 0 \[get_ports scan_en\]' "$work/held_scan_en.sdc"; then
+  echo "flat_bad: could not hold scan_en in the capture mode's constraints"
+  failed=1
+fi
+export FLAT_SDC=$work/held_scan_en.sdc
+expect_failure held_scan_en "$top_netlist" "$partition_spef" "capture +slow +no setup path from scan_en"
+unset FLAT_SDC
 
 if [ "$failed" -ne 0 ]; then
   echo "flat_bad: FAIL"

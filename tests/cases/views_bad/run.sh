@@ -82,6 +82,13 @@ $spoil nudge "$handoff/rxlink_fast.lib" "$folder/rxlink_fast.lib" "rx_tdata[0]" 
 expect_failure liberty_nudged "rx_tdata\[0\] clk rise setup .* apart by -0\.1" \
   views_check liberty_nudged LEVELS=rxlink CORNERS=fast scripts/views_check.sh liberty
 
+# Hand over the top's slow timing view without the scan enable's checks
+folder=$(fresh liberty_scan_en)
+rm "$folder/tormentil_slow.lib"
+$spoil untime "$handoff/tormentil_slow.lib" "$folder/tormentil_slow.lib" scan_en
+expect_failure liberty_scan_en "scan_en has no setup figure in the view" \
+  views_check liberty_scan_en LEVELS=tormentil CORNERS=slow scripts/views_check.sh liberty
+
 # Hand over the slow timing view as the fast one
 folder=$(fresh liberty_corner)
 rm "$folder/rxlink_fast.lib"

@@ -38,6 +38,47 @@ def nudge(source, target, pin, kind, step):
     open(target, "w").write(text[:group] + body + text[end:])
 
 
+def closing(text, start):
+    """Index just past the brace that closes the group opening at or after start."""
+    depth = 0
+    for index in range(text.index("{", start), len(text)):
+        if text[index] == "{":
+            depth += 1
+        elif text[index] == "}":
+            depth -= 1
+            if depth == 0:
+                return index + 1
+    raise SystemExit("spoil: unbalanced braces")
+
+
+def untime(source, target, pin):
+    """Leave out every setup and hold group of one pin."""
+    text = open(source).read()
+    start = text.find(f'pin("{pin}")')
+    if start < 0:
+        raise SystemExit(f"spoil: no pin {pin} in {source}")
+    end = closing(text, start)
+    body = text[start:end]
+    kept = []
+    dropped = 0
+    at = 0
+    for match in re.finditer(r"timing\s*\(\s*\)", body):
+        if match.start() < at:
+            continue
+        group_end = closing(body, match.start())
+        group = body[match.start():group_end]
+        kept.append(body[at:match.start()])
+        if re.search(r"timing_type\s*:\s*\"?(setup|hold)_", group):
+            dropped += 1
+        else:
+            kept.append(group)
+        at = group_end
+    kept.append(body[at:])
+    if not dropped:
+        raise SystemExit(f"spoil: pin {pin} has no setup or hold group")
+    open(target, "w").write(text[:start] + "".join(kept) + text[end:])
+
+
 def drop(source, target, command):
     """Leave out every use of one SDC command, with its continued lines."""
     kept = []
@@ -68,12 +109,14 @@ def main():
         move_pin(words[0], words[1], words[2], float(words[3]))
     elif command == "nudge" and len(words) == 5:
         nudge(words[0], words[1], words[2], words[3], float(words[4]))
+    elif command == "untime" and len(words) == 3:
+        untime(*words)
     elif command == "drop" and len(words) == 3:
         drop(*words)
     elif command == "cut" and len(words) == 2:
         cut(*words)
     else:
-        raise SystemExit("usage: spoil.py move-pin LEF OUT PIN STEP | nudge LIB OUT PIN TYPE STEP | drop SDC OUT COMMAND | cut IN OUT")
+        raise SystemExit("usage: spoil.py move-pin LEF OUT PIN STEP | nudge LIB OUT PIN TYPE STEP | untime LIB OUT PIN | drop SDC OUT COMMAND | cut IN OUT")
 
 
 if __name__ == "__main__":
