@@ -223,8 +223,9 @@ here.
      - serious
      - The block time is stated for sources that deliver a block at up to
        one sample a cycle once ``tready`` rises. A source at the carrier
-       rate needs an upstream buffer of about 95 samples, which the plan
-       (Cycle budget) and the interface notes (Block start rule) state.
+       rate needs an upstream buffer of about 125 samples on a receive
+       stream and 105 on a reference, which the plan (Cycle budget) and the
+       interface notes (Block start rule) state.
      - Workload run (``block_cycles``), whose inputs deliver in bursts
    * - T2
      - Stage 3 of a top transform writes two S words a butterfly through the

@@ -241,12 +241,13 @@ cycles (``block_cycles`` of the testbench's workload run, whole sign-off of
 commit 42b63fd), under the 3,200 cycles in which a source at exactly the
 carrier rate, a sample every 25 cycles, delivers a block. The margin is
 15 cycles on average, and single gaps between block starts reach about
-3,240 cycles in the top's unit bench, so a source at the carrier rate
-waits now and then for a sample or two. Your sources must follow
-``tready``. From release 1.2 on, the register BLOCK_GAP (0x02C) holds the
-longest interval between two block starts since ``rst_n`` or its last
-write, so your software can read how close the system runs to the block
-time. The bench's workload run reads 3,240 cycles there.
+3,240 cycles in the top's unit bench. A source fixed at the carrier rate
+sees ``tready`` low for part of every block and needs an upstream buffer of
+about 125 samples on a receive stream and 105 on a reference. Your sources
+must follow ``tready``. From release 1.2 on, the register BLOCK_GAP (0x02C)
+holds the longest interval between two block starts since ``rst_n`` or its
+last write, so your software can read how close the system runs to the
+block time. The bench's workload run reads 3,240 cycles there.
 
 Resets
 ======
@@ -266,9 +267,9 @@ reset          clock         minimum length
 =============  ============  ===============================================
 
 After ``rst_n`` the block clears its weights, the bin power and the
-reference history (about 520 ``clk`` cycles) with every input's ``tready``
-low. ``rst_n`` must also follow every memory BIST run, because the test
-destroys the SRAM contents. What each reset does alone is given in
+reference history (515 to 518 ``clk`` cycles) with every input's
+``tready`` low. ``rst_n`` must also follow every memory BIST run, because
+the test destroys the SRAM contents. What each reset does alone is given in
 *tormentil-sic ports and registers*, section Resets. With ``test_mode``
 high the reset synchronizers pass the port resets straight through, so hold
 every reset port high during scan shift.
@@ -348,12 +349,13 @@ partition chain ends in a lockup latch, and the top adds a latch wherever a
 segment changes clock. The chain pins lie on the west edge (see Outline and
 pins). The SRAMs are not on the chains, and memory BIST tests them.
 
-=========  ===========  =========  ==============================================
-mode       test_mode    scan_en    clocks
-=========  ===========  =========  ==============================================
-shift      1            1          all three at 25 MHz, pulsed together
-capture    1            0          one clock domain pulsed, the others held
-=========  ===========  =========  ==============================================
+=====================  ===========  =========  ==============================================
+mode                   test_mode    scan_en    clocks
+=====================  ===========  =========  ==============================================
+function, memory BIST  0            0          each at its own rate (see Clocks)
+shift                  1            1          all three at 25 MHz, pulsed together
+capture                1            0          one clock domain pulsed, the others held
+=====================  ===========  =========  ==============================================
 
 Each capture pattern must pulse a single clock domain and hold the other
 two clocks. Flops in ``reg_clk`` feed flops in ``clk`` directly, and no

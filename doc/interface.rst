@@ -47,7 +47,7 @@ tms                in   1      tck        TAP mode select
 tdi                in   1      tck        TAP data in
 tdo                out  1      tck        TAP data out
 test_mode          in   1      static     1 in scan shift and capture
-scan_en            in   1      shift      1 to shift, 0 to capture
+scan_en            in   1      shift      1 to shift, 0 to capture and outside test
 scan_in            in   16     shift      scan chain inputs
 scan_out           out  16     shift      scan chain outputs
 =================  ===  =====  =========  ==========================================
@@ -84,17 +84,22 @@ A block starts when all of the following hold:
 
 One stalled stream therefore stalls every link. STALLS counts the cycles in
 which a block was due but a stream had not delivered it or an output had no
-room.
+room. A block that waits only for a receive input starts eight ``clk``
+cycles after that input's last transfer of the block, as BLOCKS shows it, or
+later while that link is still busy with the block before.
 
 When an input accepts data
 --------------------------
 
 An input holds ``tready`` low in each of these cases:
 
-- while ``rst_n`` is asserted, and during the clear that follows it (about 520
-  ``clk`` cycles), on every input
+- while ``rst_n`` is asserted, and during the clear that follows it, on every
+  input (``tready`` rises 515 to 518 ``clk`` cycles after ``rst_n`` rises)
 - from a memory BIST request until the next ``rst_n``, on every input
 - while its own buffer is full
+
+The four reference inputs share one write port, so together they sustain at
+most one sample a cycle.
 
 Each input buffers two blocks, the oldest one still in use and the next one.
 When both are present the input lowers ``tready`` until the older block frees
@@ -104,7 +109,8 @@ source must follow ``tready`` and must not expect a fixed pattern.
 The block time of 3,200 cycles holds for sources that deliver a block at up
 to one sample a cycle once ``tready`` rises. A source fixed at the carrier
 rate (one sample every 25 cycles) sees ``tready`` low for part of every
-block and needs an upstream buffer of about 95 samples to keep its rate.
+block and needs an upstream buffer of about 125 samples on a receive stream
+and 105 on a reference to keep its rate.
 
 An output raises ``tvalid`` once samples of a block are ready and holds each
 sample until it is transferred. It withdraws a presented sample only when
@@ -134,8 +140,10 @@ phase  master                                        canceller
 The master may start the next request once ``reg_ack`` is low. ``reg_ack``
 rises a varying number of ``reg_clk`` cycles after ``reg_req``, because the
 request is synchronized into ``clk`` and the acknowledge back into
-``reg_clk``. Address, write data and read data cross in held registers, so no
-bit of a transfer changes while the other clock samples it.
+``reg_clk``. At the rated clocks, and outside the resets, it rises at most
+seven ``reg_clk`` cycles after ``reg_req``. Address, write data and read data
+cross in held registers, so no bit of a transfer changes while the other clock
+samples it.
 
 Registers
 ---------
@@ -167,7 +175,7 @@ value in place.
      - MU
      - RW
      - 3
-     - bits 4:0 step shift mu
+     - bits 4:0 step shift mu, use 1 to 31 (0 makes the update unstable)
    * - 0x00C
      - ALPHA
      - RW
@@ -278,14 +286,16 @@ You run March C- on all 30 SRAMs at once through the TAP:
 4. Read PASS and the fail bits.
 5. Assert ``rst_n`` before the canceller carries traffic again.
 
-The request sets STATUS.HOLD. Every input lowers ``tready``, the top starts no
-further block (one whose start was decided in the cycle in which HOLD is set
-still starts, up to two cycles later), and each output sends only the samples already read from its
-SRAM and then keeps ``tvalid`` low until ``rst_n``. The rest of each output
-buffer is discarded, and the test does not wait for ``out<i>_tready``. When the
-top and every link are idle, the five engines run the test together. DONE,
-PASS and the fail bits then hold until ``rst_n``, and STATUS.BIST_DONE shows
-DONE to the register port.
+The request sets STATUS.HOLD. Every input lowers ``tready`` within seven
+``clk`` cycles of the ``tck`` edge that loads START (the rising edge that
+leaves Update-DR), the top starts no further block (one whose start was
+decided in the cycle in which HOLD is set still starts, up to two cycles
+later), and each output sends at most six more samples, those already read
+from its SRAM, and then keeps ``tvalid`` low until ``rst_n``. The rest of
+each output buffer is discarded, and the test does not wait for
+``out<i>_tready``. When the top and every link are idle, the five engines
+run the test together. DONE, PASS and the fail bits then hold until
+``rst_n``, and STATUS.BIST_DONE shows DONE to the register port.
 
 From the Update-DR of step 2 to the first status read that shows DONE, the
 test must take fewer than 40,000 ``clk`` cycles. The testbench reports this
@@ -314,7 +324,7 @@ resets are independent, and you can assert and release them in any order.
      - minimum length
    * - ``rst_n``
      - Resets the datapath, the register file and the BIST state, then clears
-       the weights, the bin power and the reference history (about 520
+       the weights, the bin power and the reference history (515 to 518
        ``clk`` cycles) with every input ``tready`` low. A register request
        pending at the port is held and served after the reset ends.
      - 80 ns (ten ``clk`` cycles, four ``reg_clk`` cycles)
@@ -355,14 +365,17 @@ When requests meet
      - The request is held and served after ``rst_n`` ends. A write then
        takes effect after the reset values are loaded, and a read returns
        the value after reset. A request whose acknowledge is already on its
-       way to the port when ``rst_n`` asserts (a window of about three
-       ``reg_clk`` cycles) completes instead. Its write landed before the
-       reset, so a read-back shows the reset value.
+       way to the port when ``rst_n`` asserts (``reg_ack`` then rises at the
+       first or second ``reg_clk`` edge after ``rst_n`` asserts) completes
+       instead. Its write landed before the reset, so a read-back shows the
+       reset value.
    * - ``reg_rst_n`` during a register transfer
      - ``reg_ack`` is low while the port side is in reset. A request that
        the core has taken completes in the core, whole, and one that it has
        not taken is dropped. You can read the register back to find out
-       which happened.
+       which happened. The master lowers ``reg_req`` while ``reg_rst_n`` is
+       asserted, because a request still raised after it ends is served as
+       a new one.
    * - ``rst_n`` and ``reg_rst_n`` overlapping
      - Every register holds its reset value afterwards, and no request
        issued before the resets completes.
@@ -417,10 +430,11 @@ When requests meet
    * - Memory BIST requested during traffic
      - The inputs are held, and the block in progress completes. A block
        whose start was decided in the cycle in which HOLD is set still
-       starts, up to two cycles later. No further block starts. Each output sends the samples already read from
-       its SRAM, then keeps ``tvalid`` low until ``rst_n``, and the rest of
-       its buffer is discarded. The test then runs, and ``rst_n`` is
-       required before traffic resumes.
+       starts, up to two cycles later. No further block starts. Each output
+       sends at most six more samples, those already read from its SRAM,
+       then keeps ``tvalid`` low until ``rst_n``, and the rest of its buffer
+       is discarded. The test then runs, and ``rst_n`` is required before
+       traffic resumes.
    * - Register access during memory BIST
      - The register port serves requests as usual. Values written during the
        test return to their reset values at the ``rst_n`` that follows it.
@@ -432,3 +446,5 @@ When requests meet
    * - START raised during ``rst_n``
      - The edge is not seen, because the START synchronizer is held at 1.
        Load 0 and then 1 after ``rst_n`` ends.
+   * - START raised during the clear
+     - HOLD is set, and the test starts once the clear has ended.

@@ -68,7 +68,9 @@ The transform engine ``xform`` computes a 256-point radix-4 decimation in
 frequency transform in four stages, in place, on 32-bit words that each hold a
 complex sample (I in bits 15:0, Q in bits 31:16). The engine runs in one of two
 directions (forward or inverse) and one of two scalings (``scaled``: shift of 2
-at each stage, ``unscaled``: no shift).
+at each stage, ``unscaled``: no shift). LANES (1 to 3) sets the multiplier
+lanes of each transform engine. The block time is about 3,160 cycles at one
+lane and 2,870 at three.
 
 Stage s (0 to 3) has quarter length Q = 4^(3-s) (64, 16, 4, 1). It runs 64
 butterflies. Butterfly (g, n), with group g from 0 to 4^s - 1 and n from 0 to
@@ -477,10 +479,11 @@ The block time holds for inputs that deliver a block at up to one sample a
 cycle once ``tready`` rises, as the workload run's inputs do. A source at
 exactly the carrier rate (a sample every 25 cycles) takes 3,175 cycles to
 deliver a block into its S SRAM, and the S SRAM is then held through the
-transforms and both passes, about 8,300 cycles in all at one lane. Two S
-SRAMs then carry one block in about 4,150 cycles, so each input needs an
-upstream buffer of about 95 samples to run at the carrier rate without
-loss, and the integration notes state it.
+transforms and both passes, about 8,300 cycles in all at one lane. A
+receive half is held until J4 of its block ends. Each input therefore needs
+an upstream buffer of about 125 samples on a receive stream and 105 on a
+reference to run at the carrier rate without loss, and the integration
+notes state it.
 
 Configuration travels with the work of its block. The top samples ALPHA
 for the power update and DELTA for the normalized pass of block b at that
@@ -573,7 +576,8 @@ address  name       access  reset       fields
 =======  =========  ======  ==========  ==========================================================
 0x000    ID         RO      0x544F5231  identification
 0x004    CTRL       RW      0x3         bit 0 RUN (start blocks), bit 1 ADAPT (update weights)
-0x008    MU         RW      3           bits 4:0 step shift mu
+0x008    MU         RW      3           bits 4:0 step shift mu, use 1 to 31
+                                        (0 makes the update unstable)
 0x00C    ALPHA      RW      3           bits 3:0 power smoothing shift a
 0x010    DELTA      RW      256         bits 31:0 regularization delta; 0 is stored as 1
 0x020    STATUS     RO      0           bit 0 READY, bit 1 HOLD (memory BIST requested), bit 2 BIST_DONE
@@ -587,9 +591,9 @@ address  name       access  reset       fields
 Other addresses read as zero and ignore writes, and unused bits of a
 register read as zero. A block is due in a cycle where RUN and READY are set,
 no memory BIST is requested and the normalized pass of the block before has
-ended. STALLS counts a due cycle in which a reference or receive stream has
-not delivered the block or an output has no room, not one in which only the
-transforms are still running. Once ``reg_ack`` has risen
+ended (block 0 is due from the end of the clear). STALLS counts a due cycle
+in which a reference or receive stream has not delivered the block or an
+output has no room, not one in which only the transforms are still running. Once ``reg_ack`` has risen
 it stays high until ``reg_req`` falls, whatever the core's reset does, and the
 request is not served again. CTRL, MU, ALPHA and DELTA are
 sampled at the start of each block, so a write during a block takes effect in
@@ -666,10 +670,11 @@ resets, each passed through a two-flop synchronizer into the other domain and
 used there as a synchronous clear.
 
 - ``rst_n`` alone resets the datapath, the register file and the BIST state,
-  then clears the weights, the bin power and the reference history (about 520
-  cycles) with every input ``tready`` low. A register request pending at the
-  port is held and is served after the reset ends, unless its acknowledge was
-  already on its way to the port, in which case it completes before the reset.
+  then clears the weights, the bin power and the reference history (515 to
+  518 ``clk`` cycles) with every input ``tready`` low. A register request
+  pending at the port is held and is served after the reset ends, unless its
+  acknowledge was already on its way to the port, in which case it completes
+  before the reset.
 - ``reg_rst_n`` alone resets the port side of the handshake. A request that the
   core has taken completes in the core; one it has not taken is dropped.
 - ``trst_n`` alone resets the TAP. A test in progress runs on. The TAP

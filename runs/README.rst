@@ -634,3 +634,13 @@ sign-off run give sign-off's own setup and hold over every mode and corner.
      - 
      - 0
      - 4,625 x 2,718
+   * - `Figures of the ports and registers text <document_figures.rst>`_
+     - ace52ac, patches of ``eco/block_gap``
+     - tormentil, 1 and 3
+     - RTL simulation
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
