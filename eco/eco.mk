@@ -78,6 +78,19 @@ $(CONES)/synth.v: $(CONES)/synth.key
 	$(SYNTH_block_gap_cones)
 	@grep -E '^(cells|registers|area) ' $(CONES)/synth.rpt | sed 's/^/synthesis: release 1.2 cones /'
 
+# The netlist that sign-off holds the layout to
+# Release 1.2's synthesis with the status reset mend written into it
+# (scripts/mend_netlist.py), as the eco stage writes it into the layout.
+# Against the synthesis of the mended sources, which restructured a
+# transform multiplier, the sign-off's equivalence left 22 of its
+# registers undecided. The routed equivalence proves the layout equal to
+# the mended sources.
+$(BLOCK_GAP)/ecosynth.key: $(CONES)/synth.v scripts/mend_netlist.py FORCE
+	$(call stamp,$(filter-out FORCE,$^),block_gap ecosynth)
+
+$(BLOCK_GAP)/ecosynth.v: $(BLOCK_GAP)/ecosynth.key
+	python3 scripts/mend_netlist.py $(CONES)/synth.v $@
+
 # Layout stages on the released top's ECO database
 # Each stage reads the one before it (the first reads the released
 # database) and writes $(BLOCK_GAP)/<stage>.odb and .def. The last one is
@@ -153,7 +166,7 @@ $(BLOCK_GAP)/sdc/tormentil_func.sdc: $(BLOCK_GAP)/sdc.key $(BLOCK_GAP)/views/tor
 	done
 
 # Everything that the ECO hands off
-block-gap: $(BLOCK_GAP)/final.gds $(BLOCK_GAP)/views/tormentil.lef $(BLOCK_GAP)/sdc/tormentil_func.sdc
+block-gap: $(BLOCK_GAP)/final.gds $(BLOCK_GAP)/views/tormentil.lef $(BLOCK_GAP)/sdc/tormentil_func.sdc $(BLOCK_GAP)/ecosynth.v
 
 # The ECO's routing and timing held to the top's overflow rule and stage floors
 block-gap-check: $(BLOCK_GAP)/eco.odb

@@ -6,7 +6,7 @@ design = "designs/tormentil_block_gap.json"
 build = "build"                # another build folder: -D build=FOLDER
 
 [files]
-synth = "$build/block_gap/synth.v"
+synth = "$build/block_gap/ecosynth.v"      # release 1.2's synthesis with the status reset mend (eco/eco.mk)
 def = "$build/block_gap/eco.def"
 gds = "$build/block_gap/final.gds"
 
