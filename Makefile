@@ -395,7 +395,8 @@ correlation-block-gap: block-gap
 bench-block-gap: block-gap-src
 	$(SIGNOFF) signoff/tormentil_block_gap.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/bench/tormentil_block_gap
 
-equiv-routed-block-gap: $(BUILD)/block_gap/views/tormentil.lef
+# The checker reads the inner stages of the mended sources' synthesis
+equiv-routed-block-gap: $(BUILD)/block_gap/views/tormentil.lef $(BLOCK_GAP)/synth.v
 	$(call equivalence_routed_in,tormentil,$(BLOCK_GAP),$(BLOCK_GAP)/views/tormentil.v,$(BLOCK_GAP_RTL))
 
 # Continuous integration
