@@ -396,7 +396,7 @@ bench-block-gap: block-gap-src
 	$(SIGNOFF) signoff/tormentil_block_gap.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/bench/tormentil_block_gap
 
 # The checker reads the inner stages of the mended sources' synthesis
-equiv-routed-block-gap: $(BUILD)/block_gap/views/tormentil.lef $(BLOCK_GAP)/synth.v
+equiv-routed-block-gap: $(BUILD)/block_gap/views/tormentil.lef $(BUILD)/block_gap/synth.v
 	$(call equivalence_routed_in,tormentil,$(BLOCK_GAP),$(BLOCK_GAP)/views/tormentil.v,$(BLOCK_GAP_RTL))
 
 # Continuous integration
