@@ -166,7 +166,10 @@ $(BLOCK_GAP)/sdc/tormentil_func.sdc: $(BLOCK_GAP)/sdc.key $(BLOCK_GAP)/views/tor
 	done
 
 # Everything that the ECO hands off
-block-gap: $(BLOCK_GAP)/final.gds $(BLOCK_GAP)/views/tormentil.lef $(BLOCK_GAP)/sdc/tormentil_func.sdc $(BLOCK_GAP)/ecosynth.v
+# The patched sources are the design that sign-off reads, and their
+# synthesis gives the routed equivalence its inner stages.
+block-gap: $(BLOCK_GAP)/final.gds $(BLOCK_GAP)/views/tormentil.lef $(BLOCK_GAP)/sdc/tormentil_func.sdc $(BLOCK_GAP)/ecosynth.v \
+  $(BLOCK_GAP)/src/patched $(BLOCK_GAP)/synth.v
 
 # The ECO's routing and timing held to the top's overflow rule and stage floors
 block-gap-check: $(BLOCK_GAP)/eco.odb
