@@ -644,3 +644,63 @@ sign-off run give sign-off's own setup and hold over every mode and corner.
      - 
      - 
      - 
+   * - `Status reset mend and scan_en timing <status_reset_eco.rst>`_
+     - 7ac85e3
+     - tormentil ECO, 1
+     - eco stage, with the mend's edits
+     - +0.096
+     - 0
+     - +0.137
+     - 88
+     - 0
+     - 4,625 x 2,718
+   * - `Whole sign-off of release 1.3 <signoff_status_reset.rst>`_
+     - f6f6af3
+     - rxlink, 1
+     - SIGNOFF PASS
+     - +0.353
+     - 0
+     - +0.163
+     - 
+     - 0
+     - 1,100 x 2,136
+   * - `Whole sign-off of release 1.3 <signoff_status_reset.rst>`_
+     - f6f6af3
+     - tormentil, 1
+     - SIGNOFF OPEN (capture at the TDO flop)
+     - -0.815
+     - -0.815
+     - +0.162
+     - 
+     - 0
+     - 4,625 x 2,718
+   * - `Whole sign-off of release 1.3 <signoff_status_reset.rst>`_
+     - 7ac85e3
+     - tormentil ECO, 1
+     - SIGNOFF PASS
+     - +0.089
+     - 0
+     - +0.158
+     - 88
+     - 0
+     - 4,625 x 2,718
+   * - `Release 1.3 <release_1_3.rst>`_
+     - f6f6af3
+     - rxlink, 1
+     - release run, SIGNOFF PASS (mutants 86.7%, own bench)
+     - +0.353
+     - 0
+     - +0.163
+     - 
+     - 0
+     - 1,100 x 2,136
+   * - `Release 1.3 <release_1_3.rst>`_
+     - 7ac85e3
+     - tormentil ECO, 1
+     - release run, SIGNOFF PASS
+     - +0.089
+     - 0
+     - +0.158
+     - 
+     - 0
+     - 4,625 x 2,718
