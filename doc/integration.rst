@@ -20,12 +20,14 @@ The tables under ``doc/generated/`` are written by
 views, and each names the commit of the ``make views`` run that made them.
 ``make integration-tables`` writes them again, and the views check of
 ``make verify-block-gap`` fails when a committed table differs from the
-layout. In this revision they come from the ECO layout of release 1.2 (the
-block interval ECO on the released top, RTL frozen at commit 41471f4 with
-the patches in ``eco/block_gap/``), as the whole sign-off of commit 156ae9e
-built and checked it. Release 1.2 is signed off at that commit (see Open
-items and the README's release section); the figures of release 1.1 are in
-the records of commit 42b63fd.
+layout. In this revision they come from the ECO layout of release 1.3 (the
+block interval ECO and the status reset mend on the released top, RTL
+frozen at commit 41471f4 with the patches in ``eco/block_gap/`` and
+``eco/status_reset/``), as the whole sign-off of release 1.3 built them at
+commit f6f6af3 and checked them. Release 1.3 is signed off at commit
+7ac85e3 (see Open items and the README's release section). The figures of release 1.2 are in the
+records of commit 156ae9e, and those of release 1.1 in the records of
+commit 42b63fd.
 
 Hand-off views
 ==============
@@ -214,6 +216,11 @@ register port (``reg_req``, ``reg_we``,     every mode        8 ns
 ``test_mode``
 ==========================================  ================  ======================
 
+``scan_en`` is held in every mode but capture, in which it is timed into
+every scan flop at the test period, with its 40% counted from the mean
+clock arrival of each flop's own clock. The timing views give its setup
+and hold against each of the three clocks.
+
 The tables below give, from the timing views, what the block needs at its
 pins. An input must be stable from the setup time before the clock edge at
 the block's clock port until the hold time after it, and an output changes
@@ -287,7 +294,7 @@ TAP and memory BIST
 ===================
 
 The TAP is an IEEE 1149.1 port with a 4-bit instruction register. Its
-IDCODE is 0x27AE1001 (version 2, release 1.2; release 1.1 reads
+IDCODE is 0x27AE1001 (version 2, releases 1.2 and 1.3; release 1.1 reads
 0x17AE1001), and the instruction register loads IDCODE in
 Test-Logic-Reset and captures binary 0001. You can chain it with the chip's
 other TAPs or place it behind the chip's TAP selection. The block has no
@@ -331,7 +338,10 @@ further block, and each output sends only the samples already read from its
 SRAM and then keeps ``tvalid`` low until ``rst_n``. When every level is idle
 the five engines run the test together. A passing test reads 0x00000003.
 The fail bits are listed in *tormentil-sic ports and registers*, section
-Test access port.
+Test access port. A status capture while ``rst_n`` asserts reads the word
+from before the reset or 0. In releases 1.1 and 1.2 a capture in the two
+``tck`` periods after ``rst_n`` asserts can read 0x00000001 instead, so a
+test program for those releases must not read the status then.
 
 From the Update-DR of step 3 to the first status read that shows DONE, the
 test took 5,256 ``clk`` cycles (42.0 us) in the testbench's BIST run on the
@@ -379,13 +389,16 @@ signed off at the release bars. The whole sign-off of commit 156ae9e
 ended SIGNOFF PASS for ``rxlink``, for ``tormentil`` and for the ECO'd top
 of release 1.2, with every own check passing, and release 1.2 passed its
 release run (``signoff run --release`` on the partition and on the ECO
-configuration, both SIGNOFF PASS). These items stay open, with their figures:
+configuration, both SIGNOFF PASS). The whole sign-off of release 1.3
+ended SIGNOFF PASS for ``rxlink`` and for the ECO'd top, with every own
+check on release 1.3 passing, and release 1.3 passed its release run.
+These items stay open, with their figures:
 
 =====================================  ==========================================  ==================================
 item                                   figure                                      run
 =====================================  ==========================================  ==================================
-release 1.2 routing                    global route 88 tracks over capacity at     whole sign-off of commit 156ae9e
-                                       the ECO's route stage; nets rerouted 1,460
+release 1.3 routing                    global route 88 tracks over capacity at     whole sign-off of release 1.3
+                                       the ECO's route stage; nets rerouted 1,466
                                        against the ECO's own goal of 1,500
 mutant survivors                       the design's own bench kills 26 of the      release run of commit 42b63fd
                                        partition's 30 mutants (86.7%, bar 85%)

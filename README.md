@@ -18,34 +18,60 @@ of logic and SRAMs along the north edge.
 
 ## Status
 
-**Release 1.1 (commit 42b63fd) is signed off at both levels. Release 1.2,
-the block interval ECO on the released top with the released partition,
-is signed off at commit 156ae9e: its whole sign-off passed every level and
-every own check, and its release run passed the release bars (see
-Release 1.2).**
+**Release 1.3 (commit 7ac85e3), the block interval ECO with the status
+reset mend on the released top, with the released partition, is signed
+off: its whole sign-off passed the partition and the ECO'd top with every
+own check on release 1.3, and its release run passed the release bars (see
+Release 1.3). Releases 1.2 (commit 156ae9e) and 1.1 (commit 42b63fd) were
+signed off the same way.**
 
-The whole sign-off of commit 156ae9e, made from a clean checkout with
-`make signoff SIGNOFF_FLAGS=--record` (THREADS = 4, 182 minutes), ended
-([record](runs/signoff_block_gap_3.rst)):
+The whole sign-off of release 1.3 ran `make signoff SIGNOFF_FLAGS=--record`
+(THREADS = 4) from a clean checkout of commit f6f6af3 with an empty build
+folder. It stopped at the ECO'd top, whose patched sources `make
+block-gap` no longer built, and its remaining steps ran on the same build
+from commit 7ac85e3, which builds them (11:58 to 15:05 UTC, no layout stage
+run twice, [record](runs/signoff_status_reset.rst)). It ended:
 
-- SIGNOFF PASS for `rxlink` (29 checks) and for the released `tormentil`
-  (30 checks), with every own check on them passing (scan shift,
-  four-state control outputs, netlist memory BIST, flat timing, the views
-  against their layouts, flow-to-sign-off correlation).
+- SIGNOFF PASS for `rxlink` (29 checks), with its own checks passing.
+- SIGNOFF OPEN for the released `tormentil`, the ECO's start: in capture,
+  which now times `scan_en`, it misses by 0.815 ns at the falling-edge
+  TDO flop, which signoff/pending lists, and so does its flat timing
+  (`make verify` ends OPEN). Release 1.3 mends it.
 - SIGNOFF PASS for the ECO'd top (`tormentil_block_gap`, 31 checks),
   among them DRC, LVS, equivalence, frozen (no released cell moved or
-  resized), slack (+0.089 ns setup, +0.158 ns hold), clocks, bench
-  (17 items with the `block_gap` run), coverage, mutants and the ECO's
-  own goals (cells added 696 of at most 800, none moved, nets rerouted
-  1,460 of at most 1,500). On release 1.2 scan shift, four-state outputs,
-  netlist memory BIST (IDCODE 0x27AE1001), flat timing (+0.096 ns setup) and the
+  resized), slack (+0.089 ns setup, +0.158 ns hold), clocks, bench, coverage,
+  mutants and the ECO's own goals (cells added 698 of at most 800, none
+  moved, nets rerouted 1,466 of at most 1,500). On release 1.3 scan shift,
+  four-state outputs, netlist memory BIST (IDCODE 0x27AE1001), flat timing
+  (+0.096 ns setup in `func`, +1.893 ns from `scan_en` in capture) and the
   views check pass.
 
-The test command, `make ci`, passed from a fresh clone of commit 156ae9e
-with an empty HOME in 1,811 s (running beside the whole sign-off); the
-commits after it change only records, documents, the layout picture and
-the provenance lines of the generated integration tables.
+The test command, `make ci`, passed from a fresh clone of commit 13e03ea
+with an empty HOME in 2,929 s, running beside the whole sign-off. It had
+failed at f6f6af3 (see Open items). Commit 7ac85e3 adds only the patched
+sources to `make block-gap`, and the commits after it change only records,
+documents and the layout picture.
 
+- Release 1.3 mends two faults of release 1.2
+  ([record](runs/status_reset_eco.rst)). A status capture in the two
+  `tck` periods after `rst_n` asserted could read 0x00000001, because the
+  TAP's copy of DONE was cleared by `trst_n` alone. The core reset now
+  clears it too (`eco/status_reset/`), and the testbench's resets run
+  captures the status against `rst_n` in each `tck` period before the
+  capture edge. No mode timed `scan_en`, so the capture modes of both
+  levels now leave it free and time it into every scan flop at the test
+  period. Flat timing and the views check fail when no path leaves
+  `scan_en`, and the top's Liberty gives its setup and hold.
+- The layout takes both as an edit at the end of the ECO's eco stage: an
+  AND gate beside the DONE synchronizer and a buffer that drives the TDO
+  flop's scan enable from the `scan_en` port buffer, placed alone, with
+  their seven nets routed around the held wires. Every earlier stage is
+  release 1.2's. The sign-off command's equivalence holds the layout to
+  release 1.2's synthesis with the mend written into it
+  (`scripts/mend_netlist.py`), because against a synthesis of the mended
+  sources it left 22 registers of a restructured transform multiplier
+  undecided. The routed equivalence in `make ci` proves the layout equal
+  to the mended sources.
 - The ECO adds BLOCK_GAP at 0x02C and IDCODE version 2 as patches in
   `eco/block_gap/`, applied to a copy, so `rtl/` and `tb/` keep release
   1.1 and make rebuilds its database exactly. Its layout stages start from
@@ -78,10 +104,11 @@ the rows of the partition and the released top come from the whole
 sign-off of commit 42b63fd, run as `make signoff SIGNOFF_FLAGS=--record`
 from a clean checkout with an empty build folder (THREADS = 4), whose record
 is the third run of [runs/signoff_closure.rst](runs/signoff_closure.rst).
-The whole sign-offs of commits 71e80b3, 3dd4a1c and 156ae9e rebuilt the
-released layouts from the same flow and gave the same figures. The ECO's
-rows come from the ECO layout (`build/block_gap/`) of the whole sign-off of
-commit 156ae9e ([record](runs/signoff_block_gap_3.rst)). The figures of these runs
+The whole sign-offs of commits 71e80b3, 3dd4a1c, 156ae9e and f6f6af3
+rebuilt the released layouts from the same flow and gave the same figures
+(at f6f6af3 the capture modes time `scan_en`, see below). The ECO's rows
+come from the ECO layout (`build/block_gap/`) of the whole sign-off of
+commit f6f6af3, release 1.3 ([record](runs/signoff_status_reset.rst)). The figures of these runs
 are in
 [runs/signoff.csv](runs/signoff.csv). The ECO's goals for cells added,
 cells moved and nets rerouted are its own, set from the estimate of the
@@ -98,6 +125,7 @@ change before its first run.
 | coverage, lines and branches | 90% | partition 99.2% and 97.6%, top 99.4% and 97.4% | 42b63fd, whole sign-off |
 | mutants, all and control | 85%, 70% | partition 86.7% and 90.0% (own bench alone 86.7% and 80.0%), top 93.3% and 95.0% | 42b63fd, whole sign-off ([mutants](runs/mutants.rst)) |
 | setup / hold, sign-off, every mode and corner | 0 or better | partition +0.353 / +0.163 ns, top +0.107 / +0.162 ns | 42b63fd, whole sign-off |
+| released top under release 1.3's constraints | 0 or better | capture setup **-0.815 ns** at the TDO flop (slow corner), listed in signoff/pending; every other mode and corner passes | f6f6af3, whole sign-off |
 | flat timing across the levels | 0 or better | `func` setup +0.149 ns, hold +0.151 ns; every mode passes | 42b63fd, `make verify` in the whole sign-off |
 | utilization of the counted core | 62%, within one point | partition 62.0%, top 62.1% (band 62.9%) | 42b63fd layouts, `make floorplan-check` ([floorplan](doc/floorplan.rst)) |
 | partition die, `die_area_um2` | at most 2,350,000 um2 | 2,349,612 um2 (1,100.16 x 2,135.70 um) | 42b63fd, whole sign-off |
@@ -113,22 +141,23 @@ change before its first run.
 | power, workload | | partition 66.5 mW, whole block 329.1 mW | 42b63fd, whole sign-off |
 | sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, every own check passes | 42b63fd, `make signoff` |
 | release | `signoff run --release` at both levels | SIGNOFF PASS at both levels: partition 30 checks (mutants 86.7% and 80.0% with the own bench), top 31 | 42b63fd, [release 1.1](runs/release_1_1.rst) |
-| ECO: sign-off of the ECO'd top | SIGNOFF PASS | SIGNOFF PASS, 31 checks | 156ae9e, ECO layout, whole sign-off |
-| ECO: release 1.2 | `signoff run --release` on the partition and the ECO configuration | SIGNOFF PASS: partition 30 checks, ECO'd top 32 | 156ae9e, [release 1.2](runs/release_1_2.rst) |
-| ECO: setup / hold, sign-off | 0 or better | +0.089 / +0.158 ns | 156ae9e, ECO layout |
-| ECO: clock edges | at most 150 ps | within the limit at every corner (clocks check passes) | 156ae9e, ECO layout |
-| ECO: flat timing with the partitions | 0 or better | `func` setup +0.096 ns (slow corner), hold +0.137 ns (fast corner); every mode passes | 156ae9e, ECO layout, `make verify-block-gap` |
-| ECO: cells added | at most 800 (own goal) | 696 | 156ae9e, ECO layout, frozen check |
-| ECO: cells moved / resized / removed | moved 0 (own goal) | 0 / 0 / 99 | 156ae9e, ECO layout, frozen check |
-| ECO: nets rerouted | at most 1,500 (own goal) | 1,460 (2,708 before the eco stage routed around the released wires, commit 3dd4a1c) | 156ae9e, ECO layout, frozen check |
-| ECO: kept ports, pins, pin order, outline, placement | unchanged | unchanged | 156ae9e, ECO layout, frozen check |
-| ECO: global route overflow | none (own check) | **88 tracks**, listed in signoff/pending | 156ae9e, ECO route stage |
-| ECO: bench, coverage, mutants | every run, 90%, 85% and 70% | 17 of 17 items, 99.4% and 97.5%, 93.3% and 95.0% | 156ae9e, ECO's whole sign-off |
+| ECO: sign-off of the ECO'd top | SIGNOFF PASS | SIGNOFF PASS, 31 checks | f6f6af3 and 7ac85e3, ECO layout, whole sign-off ([record](runs/signoff_status_reset.rst)) |
+| ECO: release 1.3 | `signoff run --release` on the partition and the ECO configuration | SIGNOFF PASS: partition 30 checks, ECO'd top 32 | 7ac85e3, [release 1.3](runs/release_1_3.rst) |
+| ECO: setup / hold, sign-off | 0 or better | +0.089 / +0.158 ns; capture +1.891 ns setup at the slow corner | 7ac85e3, ECO layout |
+| ECO: clock edges | at most 150 ps | within the limit at every corner (clocks check passes) | 7ac85e3, ECO layout |
+| ECO: flat timing with the partitions | 0 or better | `func` setup +0.096 ns (slow corner), hold +0.137 ns (fast corner); from `scan_en` in capture setup +1.893 ns and hold +0.771 ns (slow), +0.253 ns hold (fast), every scan enable reached; every mode passes | 7ac85e3, ECO layout, `make verify-block-gap` |
+| ECO: cells added | at most 800 (own goal) | 698 (696 in release 1.2) | 7ac85e3, ECO layout, frozen check |
+| ECO: cells moved / resized / removed | moved 0 (own goal) | 0 / 0 / 99 | 7ac85e3, ECO layout, frozen check |
+| ECO: nets rerouted | at most 1,500 (own goal) | 1,466 (1,460 in release 1.2, 2,708 before the eco stage routed around the released wires, commit 3dd4a1c) | 7ac85e3, ECO layout, frozen check |
+| ECO: kept ports, pins, pin order, outline, placement | unchanged | unchanged | 7ac85e3, ECO layout, frozen check |
+| ECO: global route overflow | none (own check) | **88 tracks**, listed in signoff/pending | 7ac85e3, ECO route stage (release 1.2's, unchanged) |
+| ECO: bench, coverage, mutants | every run, 90%, 85% and 70% | 17 of 17 items, 99.4% and 97.5%, 90.0% and 95.0% | 7ac85e3, ECO's whole sign-off |
 | ECO: BLOCK_GAP in the workload run | within the run's own intervals | 3,240 (3,203 to 3,277 allowed) | 71e80b3, bench ([bench record](runs/block_gap_bench.rst)) |
-| ECO: scan chains, 16 within 3% | 3% of the mean | 399 to 404 flops of the top's own (mean 401.4), 1,871 to 1,880 in all; shift through every chain passes | 156ae9e, ECO layout, `make verify-block-gap` |
-| ECO: netlist memory BIST | IDCODE 0x27AE1001, under 40,000 cycles | 0x27AE1001, 5,244 cycles | 156ae9e, ECO layout |
-| ECO: DRC, LVS, equivalence, IR drop | clean, 0.6% | clean, routed netlist proved, 0.37% workload and 0.18% memory BIST | 156ae9e, ECO layout |
-| ECO: flow against sign-off, setup | within 50 ps (own check) | mean -4 ps, spread 49 ps | 156ae9e, `make correlation-block-gap` |
+| ECO: status capture against `rst_n` | the word from before the reset or 0 | 9 of 9 captures in the resets run (1 before, 8 after); release 1.2's RTL reads 0x00000001 in 6 | 7ac85e3, bench ([record](runs/status_reset_eco.rst)) |
+| ECO: scan chains, 16 within 3% | 3% of the mean | 399 to 404 flops of the top's own (mean 401.4), 1,871 to 1,880 in all; shift through every chain passes | 7ac85e3, ECO layout, `make verify-block-gap` |
+| ECO: netlist memory BIST | IDCODE 0x27AE1001, under 40,000 cycles | 0x27AE1001, 5,244 cycles | 7ac85e3, ECO layout |
+| ECO: DRC, LVS, equivalence, IR drop | clean, 0.6% | clean, routed netlist proved, 0.37% workload and 0.18% memory BIST | 7ac85e3, ECO layout |
+| ECO: flow against sign-off, setup | within 50 ps (own check) | mean -4 ps, spread 49 ps | 7ac85e3, `make correlation-block-gap` |
 
 ## Building and checking
 
@@ -153,10 +182,10 @@ which CI uses.
 | `make early` | the early sign-off on each placed layout |
 | `make signoff` | every level from a clean checkout to GDS, the ECO included, the sign-off command on the partition, the released top and the ECO'd top, the IR drop under memory BIST of each, `make verify`, `make correlation`, `make verify-block-gap`, `make correlation-block-gap` and `make survivors`; every step runs, and the target fails at its end with the list of failed steps. `SIGNOFF_FLAGS=--record` writes the figures into `runs/signoff.csv`, `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make correlation` | the flow's slack of every endpoint against the last sign-off run of the same build |
-| `make block-gap` | the block interval ECO on the released top: the patched sources in `build/block_gap/src`, their synthesis, the ECO's stages from the released top's database, GDS, views and SDC ([ECO record](runs/block_gap_eco.rst)) |
+| `make block-gap` | the block interval ECO with the status reset mend on the released top: the patched sources in `build/block_gap/src` and their synthesis, release 1.2's synthesis for the cone stage and, with the mend written into it, for sign-off, the ECO's stages from the released top's database, GDS, views and SDC ([ECO record](runs/block_gap_eco.rst)) |
 | `make block-gap-route`, `make block-gap-check` | the ECO through routing with the overflow check, and its stage slack |
 | `make bench-block-gap`, `make equiv-routed-block-gap` | the sign-off command's function checks on the patched sources, and equivalence of the ECO's routed netlist with the patched RTL |
-| `make verify-block-gap`, `make correlation-block-gap` | the own checks and the flow-to-sign-off correlation on release 1.2 (the released partition with the ECO'd top) |
+| `make verify-block-gap`, `make correlation-block-gap` | the own checks and the flow-to-sign-off correlation on release 1.3 (the released partition with the ECO'd top) |
 | `make survivors` | the proofs and defect-case runs for the surviving mutants, and the proof of the ECO's flag |
 
 The hand-off views, their corners and what the checks compare are described
@@ -181,11 +210,52 @@ KLayout.
 
 ## Open items
 
+- Release 1.3's whole sign-off was not one uninterrupted `make signoff`.
+  The run from a clean checkout of commit f6f6af3 built every level and
+  signed off the partition and the released top, and then found no
+  patched sources for the ECO'd top. After commit 7ac85e3 added them to
+  `make block-gap`, the remaining steps ran on the same build with the
+  target's own commands, and no layout stage ran again
+  ([record](runs/signoff_status_reset.rst)).
+- `make ci` failed at commit f6f6af3, the first time on the routed
+  equivalence's missing inner stages and then on a prerequisite that
+  named a variable before its definition. It passed from a fresh clone of
+  commit 13e03ea in 2,929 s.
+- The released top (release 1.1's layout, the ECO's start) misses
+  `scan_en` at the falling-edge TDO flop in capture by 0.815 ns at the
+  slow corner, in sign-off and in flat timing. Both are listed in
+  signoff/pending, so its sign-off ends OPEN and `make verify` ends OPEN.
+  Release 1.3's ECO gives that flop its own buffer on the `scan_en` port
+  buffer's net.
+- The top's `scan_en` tree, which the layout's hold repair lengthened,
+  takes up to 15.5 ns to the links at the slow corner, so the partition's
+  derived share on `scan_en` is 80% of the test period. The top's
+  Liberty asks 16.5 ns of setup on `scan_en` against `clk` there.
+- The sign-off command's equivalence on the ECO'd top compares the layout
+  with release 1.2's synthesis with the mend written into it, not with a
+  synthesis of the mended sources, against which it left 22 registers of
+  a transform multiplier undecided. The routed equivalence (`make ci`)
+  proves the layout equal to the mended sources.
+- Mutants of the ECO's sources: the mended RTL drew two new survivors, 19
+  (`u_link2.xform_tail` in the partition's RTL) and 20
+  (`u_smem_port.request`), beside 27 and 104. Neither has a test or proof
+  yet. The score is 90.0% (27 of 30) against the bar of 85%.
+- The bench runs the RTL without delays, so the window of well under a
+  nanosecond in which `rst_n` reaches the status flops and the DONE
+  synchronizer at different times is not tested, and no capture with fail
+  bits set is tested. A START that `trst_n` clears while it crosses into
+  `clk` may or may not start a test; the specification does not say which.
+- `make verify-bad` does not reach the flat timing cases: its netlist BIST
+  case looks for the views in its own work folder and fails. Its flat
+  timing case that ties one scan enable low no longer misses, because
+  shift has no hold check across clocks into functional D inputs. The new
+  cases (scan_en held in capture, `scan_en`'s checks taken out of the
+  top's Liberty) were run on their own and failed as they must.
 - The ECO's incremental global route (its route stage) ends 88 tracks over
   capacity in the band's west end (own check, listed in signoff/pending);
   detailed routing ends clean, and the eco stage then routes the changed
   nets again around the released wires.
-- The ECO's nets rerouted (1,460) stand 40 under its own goal of 1,500. The
+- The ECO's nets rerouted (1,466) stand 34 under its own goal of 1,500. The
   eco stage frees the released wires round each pin that the scratch
   router finds walled in and round each fault it leaves; in the committed
   run its fourth shielding round freed 183 such nets. How many it frees
@@ -202,7 +272,7 @@ KLayout.
   were added; sign-off now reads +0.089 ns on the ECO'd top.
 - Flow against sign-off on the ECO'd top: the spread of setup slack over
   the 200 worst endpoints is 49 ps against the own check's 50 ps (whole
-  sign-off of commit 156ae9e), so the check passes by 1 ps.
+  sign-off of release 1.3), so the check passes by 1 ps.
 - `make signoff` lists a level's sign-off as a failed step only when the
   command exits with an error, and the command's OPEN verdict does not, so
   an OPEN level is not in that list; the verdicts of each run are read in
@@ -241,6 +311,30 @@ KLayout.
   checked" in the DRC notes of both levels), and the layouts hold no
   density fill; the chip's fill has to cover the block.
 - No scan patterns are generated in this project.
+
+## Release 1.3
+
+Release 1.3 is commit 7ac85e3: release 1.2 with the status reset mend and
+`scan_en` timed in capture, on the released partition. Its whole sign-off
+(`make signoff` from a clean checkout of commit f6f6af3, finished from
+commit 7ac85e3 on the same build, see Open items) ended SIGNOFF PASS for
+the partition and the ECO'd top, with every own check on release 1.3
+passing, and its release run (`signoff run --release` on the partition, then on the
+ECO configuration, on that run's build) ended **SIGNOFF PASS** on both, so
+release 1.3 is **signed off at the release bars**. Lines and verdicts are in
+[runs/release_1_3.rst](runs/release_1_3.rst). The hand-off, with its
+`MANIFEST`, is collected in `build/release_1_3/handoff/` by `make signoff`
+and `make verify-block-gap`.
+
+| item | value |
+|---|---|
+| release commit | 7ac85e3 |
+| whole sign-off | `rxlink` SIGNOFF PASS (29), `tormentil_block_gap` SIGNOFF PASS (31), the released `tormentil` SIGNOFF OPEN on its listed `scan_en` miss ([record](runs/signoff_status_reset.rst)) |
+| release run | SIGNOFF PASS: `rxlink` 30 checks, `tormentil_block_gap` 32 checks ([release 1.3](runs/release_1_3.rst)) |
+| hand-off `MANIFEST` | names commit f6f6af3, at which the views were built, without local changes; 7ac85e3 changes no view |
+
+The scripts and patches of the block interval ECO stay in use: release 1.3
+is that ECO with two more patches and a last edit of its eco stage.
 
 ## Release 1.2
 
