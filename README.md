@@ -46,11 +46,12 @@ run twice, [record](runs/signoff_status_reset.rst)). It ended:
   (+0.096 ns setup in `func`, +1.893 ns from `scan_en` in capture) and the
   views check pass.
 
-The test command, `make ci`, passed from a fresh clone of commit 13e03ea
-with an empty HOME in 2,929 s, running beside the whole sign-off. It had
-failed at f6f6af3 (see Open items). Commit 7ac85e3 adds only the patched
-sources to `make block-gap`, and the commits after it change only records,
-documents and the layout picture.
+The test command, `make ci`, passed from a fresh clone of the release
+commit 7ac85e3 with an empty HOME in 2,618 s, running beside the release
+run, and from a clone of commit 13e03ea in 2,929 s. It had failed at
+f6f6af3 (see Open items). The commits after 7ac85e3 change only records,
+documents, the layout picture and the provenance lines of the generated
+integration tables.
 
 - Release 1.3 mends two faults of release 1.2
   ([record](runs/status_reset_eco.rst)). A status capture in the two
@@ -220,7 +221,7 @@ KLayout.
 - `make ci` failed at commit f6f6af3, the first time on the routed
   equivalence's missing inner stages and then on a prerequisite that
   named a variable before its definition. It passed from a fresh clone of
-  commit 13e03ea in 2,929 s.
+  commit 13e03ea in 2,929 s and from one of commit 7ac85e3 in 2,618 s.
 - The released top (release 1.1's layout, the ECO's start) misses
   `scan_en` at the falling-edge TDO flop in capture by 0.815 ns at the
   slow corner, in sign-off and in flat timing. Both are listed in
