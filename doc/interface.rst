@@ -290,9 +290,11 @@ The request sets STATUS.HOLD. Every input lowers ``tready`` within seven
 ``clk`` cycles of the ``tck`` edge that loads START (the rising edge that
 leaves Update-DR), the top starts no further block (one whose start was
 decided in the cycle in which HOLD is set still starts, up to two cycles
-later), and each output sends at most six more samples, those already read
-from its SRAM, and then keeps ``tvalid`` low until ``rst_n``. The rest of
-each output buffer is discarded, and the test does not wait for
+later), and each output sends at most nine more samples after the ``tck``
+edge that loads START, ten if the START synchronizer resolves a ``clk`` cycle
+late. These are the samples that it has read from its SRAM before HOLD
+reaches its link. The output then keeps ``tvalid`` low until ``rst_n``. The
+rest of each output buffer is discarded, and the test does not wait for
 ``out<i>_tready``. When the top and every link are idle, the five engines
 run the test together. DONE, PASS and the fail bits then hold until
 ``rst_n``, and STATUS.BIST_DONE shows DONE to the register port.
@@ -431,9 +433,11 @@ When requests meet
      - The inputs are held, and the block in progress completes. A block
        whose start was decided in the cycle in which HOLD is set still
        starts, up to two cycles later. No further block starts. Each output
-       sends at most six more samples, those already read from its SRAM,
-       then keeps ``tvalid`` low until ``rst_n``, and the rest of its buffer
-       is discarded. The test then runs, and ``rst_n`` is required before
+       sends at most nine more samples after the ``tck`` edge that loads
+       START, ten if the START synchronizer resolves a ``clk`` cycle late:
+       those that it has read from its SRAM before HOLD reaches its link.
+       It then keeps ``tvalid`` low until ``rst_n``, and the rest of its
+       buffer is discarded. The test then runs, and ``rst_n`` is required before
        traffic resumes.
    * - Register access during memory BIST
      - The register port serves requests as usual. Values written during the

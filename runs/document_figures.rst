@@ -137,3 +137,42 @@ these peaks, was not run. MU = 0 was run with one traffic seed. A START loaded
 within two ``clk`` cycles of the release of ``rst_n`` is not seen, as for a
 START raised during ``rst_n``. That case was read from ``mbist_ctl`` and not
 simulated.
+
+Samples after a memory BIST request, counted from the START load
+=================================================================
+
+The row "at most six more samples after HOLD" above counts from the ``clk``
+edge that sets HOLD. The ports and registers text gave those six as the
+samples that each output sends after a memory BIST request, and the same
+paragraph counts the ``tready`` bound from the ``tck`` edge that loads START.
+A reader therefore counts the six from that edge, and from there an output
+can send more, since it goes on reading for the cycles that START takes to
+become HOLD. The text now counts from the START load and gives the bound
+from the RTL of release 1.3. The RTL did not change.
+
+The count from the RTL, with E1 the first ``clk`` edge after the ``tck`` edge
+that loads START:
+
+- ``mbist_ctl``: the START synchronizer's first flop takes START at E1 and
+  its second at E2; the edge detector sets HOLD at E3.
+- ``link_bank`` registers HOLD at E4, and the link's edge register
+  (``mbist_hold_q`` in ``rxlink``) at E5. From then on ``err`` asks its store
+  for no further sample, so its last read can be granted at E5.
+- ``err`` reads only while its queue of four has room for the samples in
+  flight, and the output slice holds two. Streaming at one sample a cycle,
+  four samples are past the store and one more is granted at each of E1 to
+  E5: nine in all. A synchronizer that resolves a cycle late moves every step
+  one edge later and allows a tenth.
+
+Two checks outside the repository confirmed the count. A cycle model of
+``err`` and the output slice, written from the RTL, searched every state that
+they reach from reset under every pattern of store grants and sink ``tready``
+and found at most 9 transfers after the START load with the link's hold
+register set at E5, and 10 with it set at E6. A short simulation of the RTL
+modules ``mbist_ctl``, ``err`` and ``axis_slice``, with a two-stage register
+standing in for ``link_bank`` and the link's edge register, every store
+request granted and the sink always ready, loaded START at eight phases
+across the ``clk`` period and counted 9 transfers each time, and 10 with
+START delayed by one ``clk`` cycle to stand in for a late synchronizer (the
+simulator does not model metastability). The full top was not simulated for
+this count. The ``tready`` bound of seven cycles was not revisited.
