@@ -19,11 +19,12 @@ of logic and SRAMs along the north edge.
 ## Status
 
 **Release 1.3 (commit 7ac85e3), the block interval ECO with the status
-reset mend on the released top, with the released partition, is signed
-off: its whole sign-off passed the partition and the ECO'd top with every
-own check on release 1.3, and its release run passed the release bars (see
-Release 1.3). Releases 1.2 (commit 156ae9e) and 1.1 (commit 42b63fd) were
-signed off the same way.**
+reset mend on the released top, with the released partition, is not signed
+off: `make signoff` has not run whole at a commit that builds it. Its
+steps passed in two parts on one build (below), and its release run
+passed the release bars on that build (see Release 1.3). Releases 1.2
+(commit 156ae9e) and 1.1 (commit 42b63fd) are signed off, each by one
+whole `make signoff` from a clean checkout and a release run.**
 
 The whole sign-off of release 1.3 ran `make signoff SIGNOFF_FLAGS=--record`
 (THREADS = 4) from a clean checkout of commit f6f6af3 with an empty build
@@ -316,13 +317,15 @@ KLayout.
 ## Release 1.3
 
 Release 1.3 is commit 7ac85e3: release 1.2 with the status reset mend and
-`scan_en` timed in capture, on the released partition. Its whole sign-off
-(`make signoff` from a clean checkout of commit f6f6af3, finished from
-commit 7ac85e3 on the same build, see Open items) ended SIGNOFF PASS for
-the partition and the ECO'd top, with every own check on release 1.3
-passing, and its release run (`signoff run --release` on the partition, then on the
-ECO configuration, on that run's build) ended **SIGNOFF PASS** on both, so
-release 1.3 is **signed off at the release bars**. Lines and verdicts are in
+`scan_en` timed in capture, on the released partition. Its sign-off ran in
+two parts on one build: `make signoff` from a clean checkout of commit
+f6f6af3, which stopped at the ECO'd top, and its remaining steps from
+commit 7ac85e3 (see Open items). They ended SIGNOFF PASS for the partition
+and the ECO'd top, with every own check on release 1.3 passing, and its
+release run (`signoff run --release` on the partition, then on the ECO
+configuration, on that build) ended SIGNOFF PASS on both. Since no single
+`make signoff` has run whole at a commit that builds release 1.3, release
+1.3 is **not signed off**. Lines and verdicts are in
 [runs/release_1_3.rst](runs/release_1_3.rst). The hand-off, with its
 `MANIFEST`, is collected in `build/release_1_3/handoff/` by `make signoff`
 and `make verify-block-gap`.
