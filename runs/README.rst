@@ -654,7 +654,7 @@ sign-off run give sign-off's own setup and hold over every mode and corner.
      - 88
      - 0
      - 4,625 x 2,718
-   * - `Whole sign-off of release 1.3 <signoff_status_reset.rst>`_
+   * - `First sign-off of release 1.3, in two parts <signoff_status_reset.rst>`_
      - f6f6af3
      - rxlink, 1
      - SIGNOFF PASS
@@ -664,7 +664,7 @@ sign-off run give sign-off's own setup and hold over every mode and corner.
      - 
      - 0
      - 1,100 x 2,136
-   * - `Whole sign-off of release 1.3 <signoff_status_reset.rst>`_
+   * - `First sign-off of release 1.3, in two parts <signoff_status_reset.rst>`_
      - f6f6af3
      - tormentil, 1
      - SIGNOFF OPEN (capture at the TDO flop)
@@ -674,7 +674,7 @@ sign-off run give sign-off's own setup and hold over every mode and corner.
      - 
      - 0
      - 4,625 x 2,718
-   * - `Whole sign-off of release 1.3 <signoff_status_reset.rst>`_
+   * - `First sign-off of release 1.3, in two parts <signoff_status_reset.rst>`_
      - 7ac85e3
      - tormentil ECO, 1
      - SIGNOFF PASS
@@ -702,5 +702,35 @@ sign-off run give sign-off's own setup and hold over every mode and corner.
      - 0
      - +0.158
      - 
+     - 0
+     - 4,625 x 2,718
+   * - `Whole sign-off of release 1.3, uninterrupted <signoff_release_1_3.rst>`_
+     - e9a0ffc
+     - rxlink, 1
+     - SIGNOFF PASS
+     - +0.353
+     - 0
+     - +0.163
+     - 
+     - 0
+     - 1,100 x 2,136
+   * - `Whole sign-off of release 1.3, uninterrupted <signoff_release_1_3.rst>`_
+     - e9a0ffc
+     - tormentil, 1
+     - SIGNOFF OPEN (capture at the TDO flop)
+     - -0.815
+     - -0.815
+     - +0.162
+     - 
+     - 0
+     - 4,625 x 2,718
+   * - `Whole sign-off of release 1.3, uninterrupted <signoff_release_1_3.rst>`_
+     - e9a0ffc
+     - tormentil ECO, 1
+     - SIGNOFF PASS
+     - +0.089
+     - 0
+     - +0.158
+     - 88
      - 0
      - 4,625 x 2,718

@@ -12,7 +12,8 @@ partition keeps its released layout and views.
    :width: 480
    :alt: routed top level with the block interval ECO
 
-The ECO layout of release 1.3 (whole sign-off of commit f6f6af3), which
+The ECO layout of release 1.3 (uninterrupted whole sign-off of commit
+e9a0ffc; the first sign-off, of commit f6f6af3, drew the same file), which
 adds two cells of the status reset mend beside the TAP to the layout of
 release 1.2 (`status reset mend <status_reset_eco.rst>`_). The new cells lie in the band's
 west end, between the register file and the free rows between the SRAM

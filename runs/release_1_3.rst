@@ -107,3 +107,8 @@ Verdict
 
 Both runs end SIGNOFF PASS, so release 1.3 (commit 7ac85e3, hand-off views
 built at commit f6f6af3) is signed off at the release bars.
+
+The uninterrupted whole sign-off of release 1.3, from a clean checkout of
+commit e9a0ffc, is recorded in
+`whole sign-off of release 1.3, uninterrupted <signoff_release_1_3.rst>`_;
+its layouts' DEFs are the same files as those of this build.

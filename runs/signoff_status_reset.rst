@@ -1,6 +1,6 @@
-==========================================
-Run: whole sign-off of release 1.3
-==========================================
+=====================================================
+Run: first sign-off of release 1.3, in two parts
+=====================================================
 
 One ``make signoff SIGNOFF_FLAGS=--record THREADS=4`` started from a fresh
 clone of commit f6f6af3 with an empty build folder at 11:58 UTC. It built
