@@ -24,8 +24,8 @@ layout. In this revision they come from the ECO layout of release 1.3 (the
 block interval ECO and the status reset mend on the released top, RTL
 frozen at commit 41471f4 with the patches in ``eco/block_gap/`` and
 ``eco/status_reset/``), as the whole sign-off of release 1.3 built them at
-commit f6f6af3 and checked them. Release 1.3 (commit 7ac85e3) is not
-signed off (see Open items). The figures of release 1.2 are in the
+commit e9a0ffc and checked them. Release 1.3 (commit 7ac85e3) is signed
+off (see Open items). The figures of release 1.2 are in the
 records of commit 156ae9e, and those of release 1.1 in the records of
 commit 42b63fd.
 
@@ -389,19 +389,20 @@ signed off at the release bars. The whole sign-off of commit 156ae9e
 ended SIGNOFF PASS for ``rxlink``, for ``tormentil`` and for the ECO'd top
 of release 1.2, with every own check passing, and release 1.2 passed its
 release run (``signoff run --release`` on the partition and on the ECO
-configuration, both SIGNOFF PASS). Release 1.3 (commit 7ac85e3) is not
-signed off, because ``make signoff`` has not run whole at a commit that
-builds it: the run from a clean checkout of commit f6f6af3 stopped at the
-ECO'd top, and its remaining steps were run from commit 7ac85e3 on the
-same build. Those two parts ended SIGNOFF PASS for ``rxlink`` and for the
-ECO'd top, with every own check on release 1.3 passing, and release 1.3
-passed its release run on that build. These items stay open, with their
-figures:
+configuration, both SIGNOFF PASS). Release 1.3 (commit 7ac85e3) is
+signed off: one uninterrupted ``make signoff`` from a clean checkout of
+commit e9a0ffc, which holds the same design files, with an empty build
+folder, ended SIGNOFF PASS for ``rxlink`` and for the ECO'd top, with every
+own check on release 1.3 passing, and release 1.3 passed its release run
+(on the build of an earlier sign-off whose layouts are the same files).
+The released ``tormentil``, the ECO's frozen start, ends SIGNOFF OPEN in
+that run on its listed miss of ``scan_en`` at the TDO flop in capture.
+These items stay open, with their figures:
 
 =====================================  ==========================================  ==================================
 item                                   figure                                      run
 =====================================  ==========================================  ==================================
-release 1.3 routing                    global route 88 tracks over capacity at     whole sign-off of release 1.3
+release 1.3 routing                    global route 88 tracks over capacity at     whole sign-off of commit e9a0ffc
                                        the ECO's route stage; nets rerouted 1,466
                                        against the ECO's own goal of 1,500
 mutant survivors                       the design's own bench kills 26 of the      release run of commit 42b63fd

@@ -12,40 +12,44 @@ constraint. The design holds 30 SRAMs, six in each level.
 
 <img src="doc/images/tormentil_routed.png" width="480" alt="routed tormentil top level">
 
-The routed top level (ECO layout of the whole sign-off of commit 42b63fd),
-with the four partitions in a row along the south edge and the top's band
+The routed released top level (its layout in the whole sign-off of commit
+e9a0ffc, the same file as at 42b63fd), with the four partitions in a row along the south edge and the top's band
 of logic and SRAMs along the north edge.
 
 ## Status
 
 **Release 1.3 (commit 7ac85e3), the block interval ECO with the status
-reset mend on the released top, with the released partition, is not signed
-off: `make signoff` has not run whole at a commit that builds it. Its
-steps passed in two parts on one build (below), and its release run
-passed the release bars on that build (see Release 1.3). Releases 1.2
-(commit 156ae9e) and 1.1 (commit 42b63fd) are signed off, each by one
-whole `make signoff` from a clean checkout and a release run.**
+reset mend on the released top, with the released partition, is signed
+off** by one uninterrupted `make signoff` from a clean checkout of commit
+e9a0ffc, which holds the same design files, and by its release run (see
+Release 1.3). Releases 1.2 (commit 156ae9e) and 1.1 (commit 42b63fd) are
+signed off, each by one whole `make signoff` from a clean checkout and a
+release run.
 
 The whole sign-off of release 1.3 ran `make signoff SIGNOFF_FLAGS=--record`
-(THREADS = 4) from a clean checkout of commit f6f6af3 with an empty build
-folder. It stopped at the ECO'd top, whose patched sources `make
-block-gap` no longer built, and its remaining steps ran on the same build
-from commit 7ac85e3, which builds them (11:58 to 15:05 UTC, no layout stage
-run twice, [record](runs/signoff_status_reset.rst)). It ended:
+(THREADS = 4) from a fresh clone of commit e9a0ffc with an empty build
+folder, from 19:32 to 22:54 UTC, and ended `signoff: every step passed`
+([record](runs/signoff_release_1_3.rst)):
 
 - SIGNOFF PASS for `rxlink` (29 checks), with its own checks passing.
-- SIGNOFF OPEN for the released `tormentil`, the ECO's start: in capture,
-  which now times `scan_en`, it misses by 0.815 ns at the falling-edge
-  TDO flop, which signoff/pending lists, and so does its flat timing
-  (`make verify` ends OPEN). Release 1.3 mends it.
+- SIGNOFF OPEN for the released `tormentil`, the ECO's frozen start: in
+  capture, which times `scan_en`, it misses by 0.815 ns at the
+  falling-edge TDO flop, which signoff/pending lists, and so does its flat
+  timing (`make verify` ends OPEN). Release 1.3 mends it.
 - SIGNOFF PASS for the ECO'd top (`tormentil_block_gap`, 31 checks),
   among them DRC, LVS, equivalence, frozen (no released cell moved or
   resized), slack (+0.089 ns setup, +0.158 ns hold), clocks, bench, coverage,
   mutants and the ECO's own goals (cells added 698 of at most 800, none
-  moved, nets rerouted 1,466 of at most 1,500). On release 1.3 scan shift,
-  four-state outputs, netlist memory BIST (IDCODE 0x27AE1001), flat timing
-  (+0.096 ns setup in `func`, +1.893 ns from `scan_en` in capture) and the
-  views check pass.
+  moved, nets rerouted 1,466 of at most 1,500).
+- Every own check on release 1.3 passed: scan shift, four-state outputs,
+  netlist memory BIST (IDCODE 0x27AE1001), flat timing (+0.096 ns setup in
+  `func`, +1.893 ns from `scan_en` in capture), the views check, IR drop
+  under memory BIST, correlation and the survivor proofs.
+
+Every layout's DEF in that run is the same file as in the first sign-off
+of release 1.3, which ran in two parts on one build from commits f6f6af3
+and 7ac85e3 ([record](runs/signoff_status_reset.rst)), and in its release
+run.
 
 The test command, `make ci`, passed from a fresh clone of the release
 commit 7ac85e3 with an empty HOME in 2,618 s, running beside the release
@@ -106,13 +110,13 @@ the rows of the partition and the released top come from the whole
 sign-off of commit 42b63fd, run as `make signoff SIGNOFF_FLAGS=--record`
 from a clean checkout with an empty build folder (THREADS = 4), whose record
 is the third run of [runs/signoff_closure.rst](runs/signoff_closure.rst).
-The whole sign-offs of commits 71e80b3, 3dd4a1c, 156ae9e and f6f6af3
-rebuilt the released layouts from the same flow and gave the same figures
-(at f6f6af3 the capture modes time `scan_en`, see below). The ECO's rows
-come from the ECO layout (`build/block_gap/`) of the whole sign-off of
-commit f6f6af3, release 1.3 ([record](runs/signoff_status_reset.rst)). The figures of these runs
-are in
-[runs/signoff.csv](runs/signoff.csv). The ECO's goals for cells added,
+The whole sign-offs of commits 71e80b3, 3dd4a1c, 156ae9e, f6f6af3 and
+e9a0ffc rebuilt the released layouts from the same flow and gave the same
+figures (from f6f6af3 on, the capture modes time `scan_en`, see below).
+The ECO's rows come from the ECO layout (`build/block_gap/`) of the
+uninterrupted whole sign-off of commit e9a0ffc, release 1.3
+([record](runs/signoff_release_1_3.rst)), unless a row names another run.
+The figures of these runs are in [runs/signoff.csv](runs/signoff.csv). The ECO's goals for cells added,
 cells moved and nets rerouted are its own, set from the estimate of the
 change before its first run.
 
@@ -127,7 +131,7 @@ change before its first run.
 | coverage, lines and branches | 90% | partition 99.2% and 97.6%, top 99.4% and 97.4% | 42b63fd, whole sign-off |
 | mutants, all and control | 85%, 70% | partition 86.7% and 90.0% (own bench alone 86.7% and 80.0%), top 93.3% and 95.0% | 42b63fd, whole sign-off ([mutants](runs/mutants.rst)) |
 | setup / hold, sign-off, every mode and corner | 0 or better | partition +0.353 / +0.163 ns, top +0.107 / +0.162 ns | 42b63fd, whole sign-off |
-| released top under release 1.3's constraints | 0 or better | capture setup **-0.815 ns** at the TDO flop (slow corner), listed in signoff/pending; every other mode and corner passes | f6f6af3, whole sign-off |
+| released top under release 1.3's constraints | 0 or better | capture setup **-0.815 ns** at the TDO flop (slow corner), listed in signoff/pending; every other mode and corner passes | e9a0ffc, whole sign-off |
 | flat timing across the levels | 0 or better | `func` setup +0.149 ns, hold +0.151 ns; every mode passes | 42b63fd, `make verify` in the whole sign-off |
 | utilization of the counted core | 62%, within one point | partition 62.0%, top 62.1% (band 62.9%) | 42b63fd layouts, `make floorplan-check` ([floorplan](doc/floorplan.rst)) |
 | partition die, `die_area_um2` | at most 2,350,000 um2 | 2,349,612 um2 (1,100.16 x 2,135.70 um) | 42b63fd, whole sign-off |
@@ -143,23 +147,23 @@ change before its first run.
 | power, workload | | partition 66.5 mW, whole block 329.1 mW | 42b63fd, whole sign-off |
 | sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, every own check passes | 42b63fd, `make signoff` |
 | release | `signoff run --release` at both levels | SIGNOFF PASS at both levels: partition 30 checks (mutants 86.7% and 80.0% with the own bench), top 31 | 42b63fd, [release 1.1](runs/release_1_1.rst) |
-| ECO: sign-off of the ECO'd top | SIGNOFF PASS | SIGNOFF PASS, 31 checks | f6f6af3 and 7ac85e3, ECO layout, whole sign-off ([record](runs/signoff_status_reset.rst)) |
+| ECO: sign-off of the ECO'd top | SIGNOFF PASS | SIGNOFF PASS, 31 checks | e9a0ffc, ECO layout, whole sign-off ([record](runs/signoff_release_1_3.rst)) |
 | ECO: release 1.3 | `signoff run --release` on the partition and the ECO configuration | SIGNOFF PASS: partition 30 checks, ECO'd top 32 | 7ac85e3, [release 1.3](runs/release_1_3.rst) |
-| ECO: setup / hold, sign-off | 0 or better | +0.089 / +0.158 ns; capture +1.891 ns setup at the slow corner | 7ac85e3, ECO layout |
-| ECO: clock edges | at most 150 ps | within the limit at every corner (clocks check passes) | 7ac85e3, ECO layout |
-| ECO: flat timing with the partitions | 0 or better | `func` setup +0.096 ns (slow corner), hold +0.137 ns (fast corner); from `scan_en` in capture setup +1.893 ns and hold +0.771 ns (slow), +0.253 ns hold (fast), every scan enable reached; every mode passes | 7ac85e3, ECO layout, `make verify-block-gap` |
-| ECO: cells added | at most 800 (own goal) | 698 (696 in release 1.2) | 7ac85e3, ECO layout, frozen check |
-| ECO: cells moved / resized / removed | moved 0 (own goal) | 0 / 0 / 99 | 7ac85e3, ECO layout, frozen check |
-| ECO: nets rerouted | at most 1,500 (own goal) | 1,466 (1,460 in release 1.2, 2,708 before the eco stage routed around the released wires, commit 3dd4a1c) | 7ac85e3, ECO layout, frozen check |
-| ECO: kept ports, pins, pin order, outline, placement | unchanged | unchanged | 7ac85e3, ECO layout, frozen check |
-| ECO: global route overflow | none (own check) | **88 tracks**, listed in signoff/pending | 7ac85e3, ECO route stage (release 1.2's, unchanged) |
-| ECO: bench, coverage, mutants | every run, 90%, 85% and 70% | 17 of 17 items, 99.4% and 97.5%, 90.0% and 95.0% | 7ac85e3, ECO's whole sign-off |
+| ECO: setup / hold, sign-off | 0 or better | +0.089 / +0.158 ns; capture +1.891 ns setup at the slow corner | e9a0ffc, ECO layout, whole sign-off |
+| ECO: clock edges | at most 150 ps | within the limit at every corner (clocks check passes) | e9a0ffc, ECO layout, whole sign-off |
+| ECO: flat timing with the partitions | 0 or better | `func` setup +0.096 ns (slow corner), hold +0.137 ns (fast corner); from `scan_en` in capture setup +1.893 ns and hold +0.771 ns (slow), +0.253 ns hold (fast), every scan enable reached; every mode passes | e9a0ffc, ECO layout, `make verify-block-gap` in the whole sign-off |
+| ECO: cells added | at most 800 (own goal) | 698 (696 in release 1.2) | e9a0ffc, ECO layout, frozen check |
+| ECO: cells moved / resized / removed | moved 0 (own goal) | 0 / 0 / 99 | e9a0ffc, ECO layout, frozen check |
+| ECO: nets rerouted | at most 1,500 (own goal) | 1,466 (1,460 in release 1.2, 2,708 before the eco stage routed around the released wires, commit 3dd4a1c) | e9a0ffc, ECO layout, frozen check |
+| ECO: kept ports, pins, pin order, outline, placement | unchanged | unchanged | e9a0ffc, ECO layout, frozen check |
+| ECO: global route overflow | none (own check) | **88 tracks**, listed in signoff/pending | e9a0ffc, ECO route stage (release 1.2's, unchanged) of the whole sign-off's build, read by the overflow check |
+| ECO: bench, coverage, mutants | every run, 90%, 85% and 70% | 17 of 17 items, 99.4% and 97.5%, 90.0% and 95.0% | e9a0ffc, ECO'd top's sign-off in the whole sign-off |
 | ECO: BLOCK_GAP in the workload run | within the run's own intervals | 3,240 (3,203 to 3,277 allowed) | 71e80b3, bench ([bench record](runs/block_gap_bench.rst)) |
 | ECO: status capture against `rst_n` | the word from before the reset or 0 | 9 of 9 captures in the resets run (1 before, 8 after); release 1.2's RTL reads 0x00000001 in 6 | 7ac85e3, bench ([record](runs/status_reset_eco.rst)) |
-| ECO: scan chains, 16 within 3% | 3% of the mean | 399 to 404 flops of the top's own (mean 401.4), 1,871 to 1,880 in all; shift through every chain passes | 7ac85e3, ECO layout, `make verify-block-gap` |
-| ECO: netlist memory BIST | IDCODE 0x27AE1001, under 40,000 cycles | 0x27AE1001, 5,244 cycles | 7ac85e3, ECO layout |
-| ECO: DRC, LVS, equivalence, IR drop | clean, 0.6% | clean, routed netlist proved, 0.37% workload and 0.18% memory BIST | 7ac85e3, ECO layout |
-| ECO: flow against sign-off, setup | within 50 ps (own check) | mean -4 ps, spread 49 ps | 7ac85e3, `make correlation-block-gap` |
+| ECO: scan chains, 16 within 3% | 3% of the mean | 399 to 404 flops of the top's own (mean 401.4), 1,871 to 1,880 in all; shift through every chain passes | e9a0ffc, ECO layout, `make verify-block-gap` |
+| ECO: netlist memory BIST | IDCODE 0x27AE1001, under 40,000 cycles | 0x27AE1001, 5,244 cycles | e9a0ffc, ECO layout, `make verify-block-gap` |
+| ECO: DRC, LVS, equivalence, IR drop | clean, 0.6% | clean, routed netlist proved, 0.37% workload and 0.18% memory BIST | e9a0ffc, ECO layout, whole sign-off (the routed equivalence against the mended sources: 7ac85e3, `make ci`) |
+| ECO: flow against sign-off, setup | within 50 ps (own check) | mean -4 ps, spread 49 ps | e9a0ffc, `make correlation-block-gap` in the whole sign-off |
 
 ## Building and checking
 
@@ -212,13 +216,6 @@ KLayout.
 
 ## Open items
 
-- Release 1.3's whole sign-off was not one uninterrupted `make signoff`.
-  The run from a clean checkout of commit f6f6af3 built every level and
-  signed off the partition and the released top, and then found no
-  patched sources for the ECO'd top. After commit 7ac85e3 added them to
-  `make block-gap`, the remaining steps ran on the same build with the
-  target's own commands, and no layout stage ran again
-  ([record](runs/signoff_status_reset.rst)).
 - `make ci` failed at commit f6f6af3, the first time on the routed
   equivalence's missing inner stages and then on a prerequisite that
   named a variable before its definition. It passed from a fresh clone of
@@ -317,15 +314,18 @@ KLayout.
 ## Release 1.3
 
 Release 1.3 is commit 7ac85e3: release 1.2 with the status reset mend and
-`scan_en` timed in capture, on the released partition. Its sign-off ran in
-two parts on one build: `make signoff` from a clean checkout of commit
-f6f6af3, which stopped at the ECO'd top, and its remaining steps from
-commit 7ac85e3 (see Open items). They ended SIGNOFF PASS for the partition
-and the ECO'd top, with every own check on release 1.3 passing, and its
-release run (`signoff run --release` on the partition, then on the ECO
-configuration, on that build) ended SIGNOFF PASS on both. Since no single
-`make signoff` has run whole at a commit that builds release 1.3, release
-1.3 is **not signed off**. Lines and verdicts are in
+`scan_en` timed in capture, on the released partition. It is **signed
+off**: one uninterrupted `make signoff SIGNOFF_FLAGS=--record` from a clean
+checkout of commit e9a0ffc, which holds the same design files, with an
+empty build folder, ended SIGNOFF PASS for the partition and the ECO'd
+top, with every own check on release 1.3 passing
+([record](runs/signoff_release_1_3.rst)). Its release run
+(`signoff run --release` on the partition, then on the ECO configuration)
+ended SIGNOFF PASS on both on the build of the first sign-off of release
+1.3, which ran in two parts from commits f6f6af3 and 7ac85e3
+([record](runs/signoff_status_reset.rst)); the DEFs of every layout of
+that build are the same files as those of the whole sign-off. Lines and
+verdicts of the release run are in
 [runs/release_1_3.rst](runs/release_1_3.rst). The hand-off, with its
 `MANIFEST`, is collected in `build/release_1_3/handoff/` by `make signoff`
 and `make verify-block-gap`.
@@ -333,9 +333,9 @@ and `make verify-block-gap`.
 | item | value |
 |---|---|
 | release commit | 7ac85e3 |
-| whole sign-off | `rxlink` SIGNOFF PASS (29), `tormentil_block_gap` SIGNOFF PASS (31), the released `tormentil` SIGNOFF OPEN on its listed `scan_en` miss ([record](runs/signoff_status_reset.rst)) |
-| release run | SIGNOFF PASS: `rxlink` 30 checks, `tormentil_block_gap` 32 checks ([release 1.3](runs/release_1_3.rst)) |
-| hand-off `MANIFEST` | names commit f6f6af3, at which the views were built, without local changes; 7ac85e3 changes no view |
+| whole sign-off | commit e9a0ffc: `rxlink` SIGNOFF PASS (29), `tormentil_block_gap` SIGNOFF PASS (31), the released `tormentil` SIGNOFF OPEN on its listed `scan_en` miss ([record](runs/signoff_release_1_3.rst)) |
+| release run | SIGNOFF PASS: `rxlink` 30 checks, `tormentil_block_gap` 32 checks, on the first sign-off's build ([release 1.3](runs/release_1_3.rst)) |
+| hand-off `MANIFEST` | the whole sign-off's names commit e9a0ffc for every view, without local changes; the release run's build named f6f6af3, at which its views were built; 7ac85e3 changes no view, and the commits after it change only records and documents |
 
 The scripts and patches of the block interval ECO stay in use: release 1.3
 is that ECO with two more patches and a last edit of its eco stage.
