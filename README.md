@@ -53,7 +53,8 @@ run.
 
 The test command, `make ci`, passed from a fresh clone of the release
 commit 7ac85e3 with an empty HOME in 2,618 s, running beside the release
-run, and from a clone of commit 13e03ea in 2,929 s. It had failed at
+run, from a clone of commit 13e03ea in 2,929 s, and from a fresh clone of
+commit eecf77b, after the whole sign-off, in 2,918 s. It had failed at
 f6f6af3 (see Open items). The commits after 7ac85e3 change only records,
 documents, the layout picture and the provenance lines of the generated
 integration tables.
